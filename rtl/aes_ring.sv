@@ -1,0 +1,232 @@
+// ==========================================================================
+// aes_ring.sv  AES round ring with two entry points
+// ==========================================================================
+// Stage s (0 to R-1) runs one round in two sub-stages. Blocks enter at the
+// head (stage 0) and at stage R/2, and leave at the outputs of stage R-1
+// (exit 0) and stage R/2-1 (exit 1), which feed those entry points. For R = 4
+// both key sizes (Nr = 10, 14, both 2 mod 4) always leave at the entry point
+// opposite to the one they used. For R = 3 a block would need a third exit
+// whenever Nr + entry offset is 2 mod 3, so each entry point only takes the key
+// size that ends at an exit (AES-128 at the head, AES-256 at stage 1). R = 2
+// needs no restriction. Other values of R are refused at elaboration.
+
+module aes_ring #(
+  parameter int ROUND_STAGES = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         req_valid,
+  output logic         req_ready,
+  input  logic [127:0] req_block,
+  input  logic [255:0] req_key,
+  input  logic         req_aes256,
+  input  logic [5:0]   req_addr,
+  output logic [1:0]   out_valid,
+  output logic [255:0] out_block,
+  output logic [11:0]  out_addr
+);
+
+  localparam int R      = ROUND_STAGES;
+  localparam int MIDDLE = R / 2;
+
+  localparam logic HEAD_TAKES_128   = (10 % R == 0) || (10 % R == MIDDLE);
+  localparam logic HEAD_TAKES_256   = (14 % R == 0) || (14 % R == MIDDLE);
+  localparam logic MIDDLE_TAKES_128 = ((MIDDLE + 10) % R == 0) || ((MIDDLE + 10) % R == MIDDLE);
+  localparam logic MIDDLE_TAKES_256 = ((MIDDLE + 14) % R == 0) || ((MIDDLE + 14) % R == MIDDLE);
+
+  // An unsupported R instantiates a module that does not exist, to stop elaboration.
+  if (R < 2 || R > 4 || !(HEAD_TAKES_128 || MIDDLE_TAKES_128) || !(HEAD_TAKES_256 || MIDDLE_TAKES_256)) begin : unsupported
+    aes_ring_round_stages_must_be_2_to_4 u_check ();
+  end
+
+  // ------------------------------------------------------------------------
+  // Entry
+  // ------------------------------------------------------------------------
+
+  logic         mid_valid    [R];
+  logic         mid_last     [R];
+  logic         ring_valid   [R];
+  logic         ring_done    [R];
+  logic [127:0] ring_state   [R];
+  logic [255:0] ring_key     [R];
+  logic [3:0]   ring_round   [R];
+  logic         ring_aes256  [R];
+  logic [5:0]   ring_addr    [R];
+
+  logic         head_busy;
+  logic         middle_busy;
+  logic         head_open;
+  logic         middle_open;
+  logic         enter_head;
+  logic         enter_middle;
+  logic [127:0] entry_state;
+
+  // An entry point is busy when the block arriving there goes on round the
+  // ring. The flags are registered one cycle ahead from the exit stages'
+  // first half, so the wide entry multiplexers select from a flop and only
+  // the valid bits wait for req_valid.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_busy   <= 1'b0;
+      middle_busy <= 1'b0;
+    end else begin
+      head_busy   <= mid_valid[R-1] && !mid_last[R-1];
+      middle_busy <= mid_valid[MIDDLE-1] && !mid_last[MIDDLE-1];
+    end
+  end
+
+  assign head_open   = !head_busy && (req_aes256 ? HEAD_TAKES_256 : HEAD_TAKES_128);
+  assign middle_open = !middle_busy && (req_aes256 ? MIDDLE_TAKES_256 : MIDDLE_TAKES_128);
+
+  assign req_ready    = head_open || middle_open;
+  assign enter_head   = req_valid && head_open;
+  assign enter_middle = req_valid && middle_open && !head_open;
+
+  // initial AddRoundKey
+  assign entry_state = req_block ^ req_key[255:128];
+
+  // ------------------------------------------------------------------------
+  // Stages
+  // ------------------------------------------------------------------------
+
+  for (genvar s = 0; s < R; s++) begin : stage
+    localparam int  PREVIOUS = (s + R - 1) % R;
+    localparam bit  ENTRY    = (s == 0) || (s == MIDDLE);
+    localparam bit  EXIT     = (s == R - 1) || (s == MIDDLE - 1);
+
+    logic         in_valid;
+    logic [127:0] in_state;
+    logic [255:0] in_key;
+    logic [3:0]   in_round;
+    logic         in_aes256;
+    logic [5:0]   in_addr;
+
+    logic [191:0] split_state;
+    logic [127:0] split_prefix;
+    logic [47:0]  split_key;
+    logic [127:0] round_key;
+    logic [127:0] next_state;
+    logic [255:0] next_key;
+
+    logic [191:0] mid_state;
+    logic [127:0] mid_prefix;
+    logic [47:0]  mid_split_key;
+    logic [127:0] mid_newer;
+    logic [3:0]   mid_round;
+    logic         mid_aes256;
+    logic [5:0]   mid_addr;
+
+    // stage input
+    if (ENTRY) begin : entry
+      logic busy;
+      logic enter;
+
+      assign busy      = (s == 0) ? head_busy : middle_busy;
+      assign enter     = (s == 0) ? enter_head : enter_middle;
+      assign in_valid  = busy || enter;
+      assign in_state  = busy ? ring_state[PREVIOUS] : entry_state;
+      assign in_key    = busy ? ring_key[PREVIOUS] : req_key;
+      assign in_round  = busy ? ring_round[PREVIOUS] : 4'd1;
+      assign in_aes256 = busy ? ring_aes256[PREVIOUS] : req_aes256;
+      assign in_addr   = busy ? ring_addr[PREVIOUS] : req_addr;
+    end else begin : pass
+      assign in_valid  = ring_valid[PREVIOUS];
+      assign in_state  = ring_state[PREVIOUS];
+      assign in_key    = ring_key[PREVIOUS];
+      assign in_round  = ring_round[PREVIOUS];
+      assign in_aes256 = ring_aes256[PREVIOUS];
+      assign in_addr   = ring_addr[PREVIOUS];
+    end
+
+    // first sub-stage
+    aes_round u_round (
+      .state_in   (in_state),
+      .split_out  (split_state),
+      .split_in   (mid_state),
+      .last_round (mid_last[s]),
+      .round_key  (round_key),
+      .state_out  (next_state)
+    );
+
+    aes_key_step u_key_step (
+      .key_in     (in_key),
+      .aes256     (in_aes256),
+      .round      (in_round),
+      .prefix_out (split_prefix),
+      .split_out  (split_key),
+      .prefix_in  (mid_prefix),
+      .split_in   (mid_split_key),
+      .newer_in   (mid_newer),
+      .aes256_in  (mid_aes256),
+      .round_key  (round_key),
+      .key_out    (next_key)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        mid_valid[s] <= 1'b0;
+      end else begin
+        mid_valid[s] <= in_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      mid_state     <= split_state;
+      mid_prefix    <= split_prefix;
+      mid_split_key <= split_key;
+      mid_newer     <= in_key[127:0];
+      mid_round     <= in_round;
+      mid_aes256    <= in_aes256;
+      mid_addr      <= in_addr;
+    end
+
+    // second sub-stage
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ring_valid[s] <= 1'b0;
+      end else begin
+        ring_valid[s] <= mid_valid[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      ring_state[s]  <= next_state;
+      ring_key[s]    <= next_key;
+      ring_round[s]  <= mid_round + 4'd1;
+      ring_aes256[s] <= mid_aes256;
+      ring_addr[s]   <= mid_addr;
+    end
+
+    // Only exit stages can run a last round, so only they carry the flag.
+    if (EXIT) begin : last_flag
+      logic in_last;
+      logic last;
+      logic done;
+
+      assign in_last = in_round == (in_aes256 ? 4'd14 : 4'd10);
+
+      always_ff @(posedge clk) begin
+        last <= in_last;
+        done <= last;
+      end
+
+      assign mid_last[s]  = last;
+      assign ring_done[s] = done;
+    end else begin : no_last_flag
+      assign mid_last[s]  = 1'b0;
+      assign ring_done[s] = 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Exits
+  // ------------------------------------------------------------------------
+
+  assign out_valid[0]       = ring_valid[R-1] && ring_done[R-1];
+  assign out_valid[1]       = ring_valid[MIDDLE-1] && ring_done[MIDDLE-1];
+  assign out_block[127:0]   = ring_state[R-1];
+  assign out_block[255:128] = ring_state[MIDDLE-1];
+  assign out_addr[5:0]      = ring_addr[R-1];
+  assign out_addr[11:6]     = ring_addr[MIDDLE-1];
+
+endmodule
