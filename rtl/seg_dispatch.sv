@@ -1,0 +1,328 @@
+// ==========================================================================
+// seg_dispatch.sv  Segment checks and context beats to engines
+// ==========================================================================
+
+module seg_dispatch (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         bist_hold,
+
+  input  logic         opening,
+  input  logic [7:0]   opening_slot,
+
+  input  logic [3:0]   sd_valid,
+  output logic [3:0]   sd_ready,
+  input  logic [383:0] sd_data,
+
+  input  logic         table_free,
+  output logic         table_read,
+  output logic [7:0]   table_session,
+  input  logic [255:0] table_key,
+  input  logic [127:0] table_hash_key,
+  input  logic [95:0]  table_salt,
+  input  logic         table_aes256,
+  input  logic         table_valid,
+
+  output logic         control_request,
+  output logic [7:0]   control_slot,
+  input  logic         control_grant,
+  input  logic [63:0]  control_rdata,
+  input  logic [255:0] slot_open,
+  input  logic [255:0] slot_failed,
+
+  output logic [3:0]   ctx_valid,
+  input  logic [3:0]   ctx_ready,
+  output logic [511:0] ctx_data,
+
+  output logic         idle
+);
+
+  localparam logic [14:0] PARK_BYTES = 15'd8192;
+
+  logic [95:0] descriptor [4];
+  logic [3:0]  descriptor_full;
+  logic [3:0]  in_flight;
+  logic [3:0]  bank_full;
+
+  // --------------------------------------------------------------------------
+  // Descriptor registers
+  // --------------------------------------------------------------------------
+  // An empty register loads sd_data in every cycle, so the late sd_valid only
+  // sets the full flop and never reaches the clock gate.
+
+  for (genvar e = 0; e < 4; e++) begin : g_descriptor
+    logic        descriptor_clk;
+    logic [95:0] held;
+
+    clock_gate u_descriptor_gate (
+      .clk         (clk),
+      .enable      (sd_ready[e]),
+      .test_enable (scan_en),
+      .gated_clk   (descriptor_clk)
+    );
+
+    always_ff @(posedge descriptor_clk) begin
+      held <= sd_data[96*e +: 96];
+    end
+
+    assign descriptor[e] = held;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage A: round-robin read issue
+  // --------------------------------------------------------------------------
+  // One segment is checked at a time (three cycles), which is far more than
+  // four engines need since each takes five context beats a segment.
+
+  logic [3:0]  candidate;
+  logic [1:0]  c_engine;
+  logic [1:0]  last_engine;
+  logic [1:0]  pick;
+  logic        any_candidate;
+  logic        issue;
+  logic        b_valid;
+  logic        c_valid;
+
+  // A segment of a record whose OPEN is still running waits, because the
+  // slot would read as closed and the segment be rejected. The slot compare
+  // is registered, so a descriptor waits one cycle before it is considered.
+  logic [3:0] settled;
+  logic [3:0] blocked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settled <= '0;
+      blocked <= '0;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        settled[e] <= descriptor_full[e] && !(c_valid && c_engine == 2'(e));
+        blocked[e] <= opening && descriptor[e][7:0] == opening_slot;
+      end
+    end
+  end
+
+  assign candidate = descriptor_full & settled & ~blocked & ~in_flight & ~bank_full;
+
+  assign any_candidate = |candidate;
+
+  always_comb begin
+    pick = last_engine;
+    for (int step = 4; step >= 1; step--) begin
+      if (candidate[2'(last_engine + 2'(step))]) begin
+        pick = 2'(last_engine + 2'(step));
+      end
+    end
+  end
+
+  assign control_request = any_candidate && table_free && !bist_hold && !b_valid && !c_valid;
+  assign control_slot    = descriptor[pick][7:0];
+  assign issue           = control_request && control_grant;
+  assign table_read      = issue;
+  assign table_session   = descriptor[pick][15:8];
+
+  // --------------------------------------------------------------------------
+  // Stage B: table and slot state capture
+  // --------------------------------------------------------------------------
+
+  logic [1:0]  b_engine;
+  logic [95:0] b_descriptor;
+  logic [31:0] record_sequence;
+  logic [14:0] record_length;
+  logic [15:0] segment_end;
+  logic        open_q;
+  logic        failed_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_valid     <= 1'b0;
+      b_engine    <= '0;
+      c_valid     <= 1'b0;
+      c_engine    <= '0;
+      last_engine <= '0;
+      open_q      <= 1'b0;
+      failed_q    <= 1'b0;
+    end else begin
+      b_valid <= issue;
+      c_valid <= b_valid;
+      if (issue) begin
+        b_engine    <= pick;
+        last_engine <= pick;
+      end
+      if (b_valid) begin
+        c_engine <= b_engine;
+        open_q   <= slot_open[b_descriptor[7:0]];
+        failed_q <= slot_failed[b_descriptor[7:0]];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (control_request) begin
+      b_descriptor <= descriptor[pick];
+    end
+    if (b_valid) begin
+      record_sequence <= control_rdata[63:32];
+      record_length   <= control_rdata[30:16];
+      segment_end     <= 16'(b_descriptor[30:16]) + 16'(b_descriptor[45:31]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage C: segment checks
+  // --------------------------------------------------------------------------
+
+  logic [14:0]  c_offset;
+  logic [14:0]  c_length;
+  logic [47:0]  c_sequence;
+  logic         c_retransmit;
+  logic         c_end_of_record;
+  logic         reject;
+  logic [255:0] c_key;
+  logic [127:0] c_hash_key;
+  logic [95:0]  c_nonce;
+  logic [50:0]  c_info;
+
+  assign c_offset        = b_descriptor[30:16];
+  assign c_length        = b_descriptor[45:31];
+  assign c_sequence      = b_descriptor[93:46];
+  assign c_retransmit    = b_descriptor[94];
+  assign c_end_of_record = b_descriptor[95];
+
+  always_comb begin
+    reject = 1'b0;
+    if (!open_q) begin
+      reject = 1'b1;
+    end
+    if (c_sequence[31:0] != record_sequence) begin
+      reject = 1'b1;
+    end
+    if (!table_valid) begin
+      reject = 1'b1;
+    end
+    if (segment_end > 16'(record_length)) begin
+      reject = 1'b1;
+    end
+    if (c_end_of_record != (segment_end == 16'(record_length))) begin
+      reject = 1'b1;
+    end
+    if (c_length == '0) begin
+      reject = 1'b1;
+    end
+    if (c_end_of_record && c_length > PARK_BYTES) begin
+      reject = 1'b1;
+    end
+  end
+
+  // An invalid session's entry may be stale or never written, so its key,
+  // hash key and salt go out as zeros. Key bytes 16..31 are zero for AES-128.
+  assign c_key      = table_valid ? {table_key[255:128], table_aes256 ? table_key[127:0] : 128'b0} : '0;
+  assign c_hash_key = table_valid ? table_hash_key : '0;
+  assign c_nonce    = (table_valid ? table_salt : '0) ^ {48'b0, c_sequence};
+
+  assign c_info = {failed_q && open_q,
+                   reject,
+                   c_end_of_record,
+                   c_retransmit,
+                   table_valid && table_aes256,
+                   c_length,
+                   c_offset,
+                   b_descriptor[15:8],
+                   b_descriptor[7:0]};
+
+  // --------------------------------------------------------------------------
+  // Context banks and beats
+  // --------------------------------------------------------------------------
+
+  for (genvar e = 0; e < 4; e++) begin : g_bank
+    logic         load;
+    logic         bank_clk;
+    logic [255:0] key;
+    logic [127:0] hash_key;
+    logic [95:0]  nonce;
+    logic [50:0]  info;
+    logic [2:0]   beat;
+    logic         beat_done;
+    logic         full;
+    logic         full_next;
+    logic         flight;
+    logic         loaded;
+    logic         not_ready;
+
+    assign load = c_valid && c_engine == 2'(e);
+
+    clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      key      <= c_key;
+      hash_key <= c_hash_key;
+      nonce    <= c_nonce;
+      info     <= c_info;
+    end
+
+    assign beat_done = ctx_valid[e] && ctx_ready[e];
+
+    always_comb begin
+      full_next = full;
+      if (sd_valid[e] && sd_ready[e]) begin
+        full_next = 1'b1;
+      end
+      if (load) begin
+        full_next = 1'b0;
+      end
+    end
+
+    // The ready flop is held inverted so that its QN output drives the port
+    // without an inverter, because the port has 340 ps outside.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        full      <= 1'b0;
+        flight    <= 1'b0;
+        loaded    <= 1'b0;
+        not_ready <= 1'b1;
+        beat      <= '0;
+      end else begin
+        full      <= full_next;
+        not_ready <= full_next || bist_hold;
+        if (issue && pick == 2'(e)) begin
+          flight <= 1'b1;
+        end
+        if (load) begin
+          flight <= 1'b0;
+          loaded <= 1'b1;
+          beat   <= '0;
+        end
+        if (beat_done) begin
+          beat <= beat + 3'd1;
+          if (beat == 3'd4) begin
+            loaded <= 1'b0;
+          end
+        end
+      end
+    end
+
+    assign sd_ready[e]        = !not_ready;
+    assign descriptor_full[e] = full;
+    assign in_flight[e]       = flight;
+    assign bank_full[e]       = loaded;
+    assign ctx_valid[e]       = loaded;
+
+    always_comb begin
+      case (beat)
+        3'd0:    ctx_data[128*e +: 128] = key[255:128];
+        3'd1:    ctx_data[128*e +: 128] = key[127:0];
+        3'd2:    ctx_data[128*e +: 128] = hash_key;
+        3'd3:    ctx_data[128*e +: 128] = {nonce, 32'b0};
+        default: ctx_data[128*e +: 128] = {77'b0, info};
+      endcase
+    end
+  end
+
+  assign idle = !(|descriptor_full) && !(|in_flight) && !(|bank_full);
+
+endmodule
