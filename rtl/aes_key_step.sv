@@ -5,6 +5,8 @@
 // round key in the older half and derives this round's key from it. AES-256
 // holds the previous and the current round key and derives the next one, so
 // both sizes need one S-box word a stage. Both leave as {round key, derived}.
+// The caller registers the first half's outputs and aes256 into the second
+// half's inputs.
 
 module aes_key_step (
   input  logic [255:0] key_in,
@@ -12,6 +14,7 @@ module aes_key_step (
   input  logic [3:0]   round,
   output logic [127:0] prefix_out,
   output logic [47:0]  split_out,
+  output logic [127:0] newer_out,
   input  logic [127:0] prefix_in,
   input  logic [47:0]  split_in,
   input  logic [127:0] newer_in,
@@ -52,6 +55,7 @@ module aes_key_step (
   assign constant_index = aes256 ? 4'((round + 4'd1) >> 1) : round;
   assign constant_byte  = rotate ? round_constant(constant_index) : 8'h00;
 
+  assign newer_out = key_in[127:0];
   assign last_word = aes256 ? key_in[31:0] : key_in[159:128];
   assign sbox_word = rotate ? {last_word[23:0], last_word[31:24]} : last_word;
 

@@ -1,14 +1,11 @@
 // ==========================================================================
 // aes_ring.sv  AES round ring with two entry points
 // ==========================================================================
-// Stage s (0 to R-1) runs one round in two sub-stages. Blocks enter at the
-// head (stage 0) and at stage R/2, and leave at the outputs of stage R-1
-// (exit 0) and stage R/2-1 (exit 1), which feed those entry points. For R = 4
-// both key sizes (Nr = 10, 14, both 2 mod 4) always leave at the entry point
-// opposite to the one they used. For R = 3 a block would need a third exit
-// whenever Nr + entry offset is 2 mod 3, so each entry point only takes the key
-// size that ends at an exit (AES-128 at the head, AES-256 at stage 1). R = 2
-// needs no restriction. Other values of R are refused at elaboration.
+// Blocks enter at the head (stage 0) and at stage R/2, and leave at the
+// outputs of stage R-1 (exit 0) and stage R/2-1 (exit 1). With R = 4 both key
+// sizes leave at the entry point they did not use. With R = 3 some pairs of key
+// size and entry point would end at a third stage, so each entry point takes
+// only the size that ends at an exit (AES-128 at the head, AES-256 at stage 1).
 
 module aes_ring #(
   parameter int ROUND_STAGES = 4
@@ -104,6 +101,7 @@ module aes_ring #(
     logic [191:0] split_state;
     logic [127:0] split_prefix;
     logic [47:0]  split_key;
+    logic [127:0] split_newer;
     logic [127:0] round_key;
     logic [127:0] next_state;
     logic [255:0] next_key;
@@ -138,7 +136,7 @@ module aes_ring #(
       assign in_addr   = ring_addr[PREVIOUS];
     end
 
-    // first sub-stage
+    // round and key step, both halves
     aes_round u_round (
       .state_in   (in_state),
       .split_out  (split_state),
@@ -154,6 +152,7 @@ module aes_ring #(
       .round      (in_round),
       .prefix_out (split_prefix),
       .split_out  (split_key),
+      .newer_out  (split_newer),
       .prefix_in  (mid_prefix),
       .split_in   (mid_split_key),
       .newer_in   (mid_newer),
@@ -162,6 +161,7 @@ module aes_ring #(
       .key_out    (next_key)
     );
 
+    // first sub-stage register
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         mid_valid[s] <= 1'b0;
@@ -174,13 +174,13 @@ module aes_ring #(
       mid_state     <= split_state;
       mid_prefix    <= split_prefix;
       mid_split_key <= split_key;
-      mid_newer     <= in_key[127:0];
+      mid_newer     <= split_newer;
       mid_round     <= in_round;
       mid_aes256    <= in_aes256;
       mid_addr      <= in_addr;
     end
 
-    // second sub-stage
+    // second sub-stage register
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ring_valid[s] <= 1'b0;
