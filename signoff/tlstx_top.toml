@@ -1,0 +1,68 @@
+# ==========================================================================
+# tlstx_top.toml  Top-level sign-off configuration
+# ==========================================================================
+
+include = "signoff/tlstx_top.limits.toml"
+design  = "designs/tlstx_top.json"
+patience = 4
+
+[files]
+synth = "build/tlstx_top/synth.v"
+def   = "build/tlstx_top/final.def"
+gds   = "build/tlstx_top/final.gds"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tlstx_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tlstx_top.shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# --------------------------------------------------------------------------
+
+# Resets and test pins at the south edge, with the descriptors' budget
+[[timing.port]]
+name      = ["rst_n", "presetn", "test_mode", "scan_*"]
+input_ns  = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 8.0
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "tlstx_engine"
+lef  = "build/tlstx_engine/views/tlstx_engine.lef"
+gds  = "build/tlstx_engine/final.gds"
+lib  = { slow = "build/tlstx_engine/views/tlstx_engine_SS.lib", typical = "build/tlstx_engine/views/tlstx_engine_TT.lib", fast = "build/tlstx_engine/views/tlstx_engine_FF.lib" }
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after placement"

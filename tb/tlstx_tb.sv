@@ -1,0 +1,2317 @@
+// ==========================================================================
+// tlstx_tb.sv  self-checking testbench of tlstx_top
+// ==========================================================================
+
+`timescale 1ns/1ps
+
+module tlstx_tb;
+  import tlstx_model::*;
+
+  // rst_n reaches the engines through two synchronizer flops, a top flop
+  // and the engine's own rst_q, so readies and ct_tvalid are given this
+  // many clk cycles to fall before they are checked
+  localparam int RESET_GRACE = 8;
+
+  localparam int PCLK_NS     = 10;
+  localparam int STALL_LIMIT = 40000;
+
+  localparam bit [11:0] ADDR_ID          = 12'h000;
+  localparam bit [11:0] ADDR_STATUS      = 12'h004;
+  localparam bit [11:0] ADDR_KEY0        = 12'h010;
+  localparam bit [11:0] ADDR_HKEY0       = 12'h030;
+  localparam bit [11:0] ADDR_SALT0       = 12'h040;
+  localparam bit [11:0] ADDR_COMMIT      = 12'h050;
+  localparam bit [11:0] ADDR_BIST_CTRL   = 12'h060;
+  localparam bit [11:0] ADDR_BIST_RESULT = 12'h064;
+  localparam bit [11:0] ADDR_ERR_COUNT   = 12'h070;
+  localparam bit [11:0] ADDR_REC_COUNT   = 12'h074;
+
+  localparam int ST_COMMIT_BUSY = 0;
+  localparam int ST_BIST_BUSY   = 1;
+  localparam int ST_BIST_DONE   = 2;
+  localparam int ST_BIST_FAIL   = 3;
+  localparam int ST_CORE_RESET  = 4;
+  localparam int ST_IDLE        = 5;
+  localparam int ST_OPEN        = 6;
+
+  // ========================================================================
+  // DUT
+  // ========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         pclk;
+  logic         presetn;
+  logic         test_mode;
+  logic         scan_en;
+  logic [71:0]  scan_in;
+  wire  [71:0]  scan_out;
+
+  logic [127:0] pt_tdata  [4];
+  logic [15:0]  pt_tkeep  [4];
+  logic         pt_tlast  [4];
+  logic         pt_tvalid [4];
+  wire          pt_tready [4];
+
+  wire  [127:0] ct_tdata  [4];
+  wire  [15:0]  ct_tkeep  [4];
+  wire          ct_tlast  [4];
+  wire  [24:0]  ct_tuser  [4];
+  wire          ct_tvalid [4];
+  logic         ct_tready [4];
+
+  logic         rd_valid;
+  wire          rd_ready;
+  logic [63:0]  rd_data;
+
+  logic         sd_valid [4];
+  wire          sd_ready [4];
+  logic [95:0]  sd_data  [4];
+
+  logic [11:0]  apb_paddr;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [31:0]  apb_pwdata;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+
+  tlstx_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .pt0_tdata    (pt_tdata[0]),
+    .pt0_tkeep    (pt_tkeep[0]),
+    .pt0_tlast    (pt_tlast[0]),
+    .pt0_tvalid   (pt_tvalid[0]),
+    .pt0_tready   (pt_tready[0]),
+    .pt1_tdata    (pt_tdata[1]),
+    .pt1_tkeep    (pt_tkeep[1]),
+    .pt1_tlast    (pt_tlast[1]),
+    .pt1_tvalid   (pt_tvalid[1]),
+    .pt1_tready   (pt_tready[1]),
+    .pt2_tdata    (pt_tdata[2]),
+    .pt2_tkeep    (pt_tkeep[2]),
+    .pt2_tlast    (pt_tlast[2]),
+    .pt2_tvalid   (pt_tvalid[2]),
+    .pt2_tready   (pt_tready[2]),
+    .pt3_tdata    (pt_tdata[3]),
+    .pt3_tkeep    (pt_tkeep[3]),
+    .pt3_tlast    (pt_tlast[3]),
+    .pt3_tvalid   (pt_tvalid[3]),
+    .pt3_tready   (pt_tready[3]),
+    .ct0_tdata    (ct_tdata[0]),
+    .ct0_tkeep    (ct_tkeep[0]),
+    .ct0_tlast    (ct_tlast[0]),
+    .ct0_tuser    (ct_tuser[0]),
+    .ct0_tvalid   (ct_tvalid[0]),
+    .ct0_tready   (ct_tready[0]),
+    .ct1_tdata    (ct_tdata[1]),
+    .ct1_tkeep    (ct_tkeep[1]),
+    .ct1_tlast    (ct_tlast[1]),
+    .ct1_tuser    (ct_tuser[1]),
+    .ct1_tvalid   (ct_tvalid[1]),
+    .ct1_tready   (ct_tready[1]),
+    .ct2_tdata    (ct_tdata[2]),
+    .ct2_tkeep    (ct_tkeep[2]),
+    .ct2_tlast    (ct_tlast[2]),
+    .ct2_tuser    (ct_tuser[2]),
+    .ct2_tvalid   (ct_tvalid[2]),
+    .ct2_tready   (ct_tready[2]),
+    .ct3_tdata    (ct_tdata[3]),
+    .ct3_tkeep    (ct_tkeep[3]),
+    .ct3_tlast    (ct_tlast[3]),
+    .ct3_tuser    (ct_tuser[3]),
+    .ct3_tvalid   (ct_tvalid[3]),
+    .ct3_tready   (ct_tready[3]),
+    .rd_valid     (rd_valid),
+    .rd_ready     (rd_ready),
+    .rd_data      (rd_data),
+    .sd0_valid    (sd_valid[0]),
+    .sd0_ready    (sd_ready[0]),
+    .sd0_data     (sd_data[0]),
+    .sd1_valid    (sd_valid[1]),
+    .sd1_ready    (sd_ready[1]),
+    .sd1_data     (sd_data[1]),
+    .sd2_valid    (sd_valid[2]),
+    .sd2_ready    (sd_ready[2]),
+    .sd2_data     (sd_data[2]),
+    .sd3_valid    (sd_valid[3]),
+    .sd3_ready    (sd_ready[3]),
+    .sd3_data     (sd_data[3]),
+    .apb_paddr    (apb_paddr),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr)
+  );
+
+  // ========================================================================
+  // Bench state
+  // ========================================================================
+
+  string     test_name;
+  int        seed;
+  real       period_ns;
+  real       pclk_phase_ns;
+  longint    cycle;
+  int        errors;
+  int        error_prints;
+
+  bit [63:0] rng_state;
+
+  Session    sessions [256];
+  Record     slot_record [256];
+  bit        slot_busy [256];
+  int        next_slot;
+  int        record_count;
+  int        packet_count;
+
+  Record     rd_queue [$];
+  Packet     sd_queue [4][$];
+  Packet     pt_queue [4][$];
+  Packet     direct_expect [4][$];
+  Packet     parked_expect [4][$];
+  Packet     current [4];
+  int        beat_index [4];
+  Session    chosen [4];
+  bit        expect_error [4];
+
+  int        epoch;
+  bit        core_flushed;
+  int        rst_low_cycles;
+  int        rst_high_cycles;
+  bit        ready_hold;
+  int        ct_ready_percent [4];
+  bit        bist_window;
+  realtime   bist_first_ready;
+  bit        watchdog_off;
+  longint    last_progress;
+
+  // statistics
+  longint    beats_checked;
+  longint    tags_checked;
+  longint    packets_checked;
+  longint    error_packets;
+  longint    failed_records;
+  longint    parked_packets;
+  int        probe_latency_max;
+  int        probe_beats;
+  int        direct_latency_max;
+  int        parked_latency_max;
+
+  // throughput window
+  bit        window_open;
+  longint    window_bytes;
+  longint    window_cycles;
+
+  // ========================================================================
+  // Bench procedures
+  // ========================================================================
+
+  class Bench;
+
+    function new();
+      apb_lock      = 0;
+      apb_free_time = -1.0;
+      staged_known  = 0;
+    endfunction
+
+    // ========================================================================
+    // Utilities
+    // ========================================================================
+
+    function automatic void fail(string message);
+      errors++;
+      if (error_prints < 40)
+        $display("tb: error at %0.1f ns: %s", $realtime, message);
+      error_prints++;
+    endfunction
+
+    function automatic bit [31:0] rand32();
+      rng_state ^= rng_state << 13;
+      rng_state ^= rng_state >> 7;
+      rng_state ^= rng_state << 17;
+      return rng_state[31:0] ^ rng_state[63:32];
+    endfunction
+
+    function automatic int urange(int low, int high);
+      return low + int'(rand32() % (high - low + 1));
+    endfunction
+
+    function automatic bit chance(int percent);
+      return urange(0, 99) < percent;
+    endfunction
+
+    function automatic bit [255:0] rand256();
+      return {rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32()};
+    endfunction
+
+    function automatic Session random_session(bit aes256);
+      Session s;
+      s = new(1, aes256, rand256(), 96'(rand256()));
+      return s;
+    endfunction
+
+    function automatic bit session_valid(int index);
+      return sessions[index] != null && sessions[index].valid;
+    endfunction
+
+    function automatic bit [15:0] keep_mask(int bytes);
+      return (bytes >= 16) ? 16'hffff : 16'((1 << bytes) - 1);
+    endfunction
+
+    // ========================================================================
+    // Clocks
+    // ========================================================================
+
+    task automatic run_clk();
+      forever begin
+        #(period_ns / 2.0);
+        clk = ~clk;
+      end
+    endtask
+
+    task automatic run_pclk();
+      #(pclk_phase_ns);
+      forever begin
+        #(PCLK_NS / 2.0);
+        pclk = ~pclk;
+      end
+    endtask
+
+    task automatic clk_cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    task automatic pclk_cycles(int count);
+      repeat (count) @(posedge pclk);
+    endtask
+
+    // ========================================================================
+    // APB master
+    // ========================================================================
+
+    bit        apb_lock;
+    realtime   apb_free_time;
+    bit [31:0] staged [15];
+    bit        staged_known;
+    Session    staged_session;
+
+    // Returns aborted = 1 when presetn falls during the transfer, because the
+    // master sits in the pclk domain and is reset with it.
+    task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                                output bit [31:0] rdata, output bit slverr, output bit aborted,
+                                input bit at_once = 0);
+      int waited;
+      while (apb_lock)
+        @(posedge pclk);
+      apb_lock = 1;
+      aborted  = 0;
+      slverr   = 0;
+      rdata    = 0;
+      if (!at_once && $realtime != apb_free_time)
+        @(posedge pclk);
+      while (!presetn)
+        @(posedge pclk);
+      apb_psel    <= 1;
+      apb_penable <= 0;
+      apb_pwrite  <= write;
+      apb_paddr   <= address;
+      apb_pwdata  <= wdata;
+      @(posedge pclk);
+      if (!presetn) begin
+        aborted = 1;
+      end else begin
+        apb_penable <= 1;
+        waited = 0;
+        forever begin
+          @(posedge pclk);
+          if (!presetn) begin
+            aborted = 1;
+            break;
+          end
+          if (apb_pready) begin
+            rdata  = apb_prdata;
+            slverr = apb_pslverr;
+            break;
+          end
+          waited++;
+          if (waited == 100) begin
+            fail($sformatf("APB transfer to 0x%03x never got pready", address));
+            break;
+          end
+        end
+      end
+      apb_psel    <= 0;
+      apb_penable <= 0;
+      apb_lock      = 0;
+      apb_free_time = $realtime;
+    endtask
+
+    task automatic apb_write(input bit [11:0] address, input bit [31:0] data, output bit slverr);
+      bit [31:0] unused;
+      bit        aborted;
+      apb_transfer(1, address, data, unused, slverr, aborted);
+    endtask
+
+    task automatic apb_read(input bit [11:0] address, output bit [31:0] data);
+      bit slverr;
+      bit aborted;
+      apb_transfer(0, address, 0, data, slverr, aborted);
+      if (slverr)
+        fail($sformatf("read of 0x%03x got PSLVERR", address));
+    endtask
+
+    task automatic apb_write_ok(input bit [11:0] address, input bit [31:0] data);
+      bit slverr;
+      apb_write(address, data, slverr);
+      if (slverr)
+        fail($sformatf("write of 0x%03x got PSLVERR", address));
+    endtask
+
+    task automatic read_expect(input bit [11:0] address, input bit [31:0] expected, input string what);
+      bit [31:0] data;
+      apb_read(address, data);
+      if (data !== expected)
+        fail($sformatf("%s: 0x%03x read 0x%08x, expected 0x%08x", what, address, data, expected));
+    endtask
+
+    task automatic read_status(output bit [31:0] status);
+      apb_read(ADDR_STATUS, status);
+    endtask
+
+    // poll STATUS until (status & mask) == value
+    task automatic wait_status(input bit [31:0] mask, input bit [31:0] value, input int limit,
+                               input string what);
+      bit [31:0] status;
+      for (int i = 0; i < limit; i++) begin
+        read_status(status);
+        if ((status & mask) == value)
+          return;
+      end
+      fail($sformatf("STATUS never reached 0x%08x under mask 0x%08x (%s), last 0x%08x",
+                     value, mask, what, status));
+    endtask
+
+    // ========================================================================
+    // Sessions
+    // ========================================================================
+
+    function automatic bit [11:0] staging_address(int index);
+      return (index < 8) ? ADDR_KEY0 + 12'(4 * index)
+           : (index < 12) ? ADDR_HKEY0 + 12'(4 * (index - 8))
+           : ADDR_SALT0 + 12'(4 * (index - 12));
+    endfunction
+
+    // only the words that differ from what is staged are written
+    task automatic stage_session(Session s);
+      bit [31:0] words [15];
+      for (int i = 0; i < 8; i++)
+        words[i] = s.key[255 - 32 * i -: 32];
+      for (int i = 0; i < 4; i++)
+        words[8 + i] = s.h[127 - 32 * i -: 32];
+      for (int i = 0; i < 3; i++)
+        words[12 + i] = s.salt[95 - 32 * i -: 32];
+      for (int i = 0; i < 15; i++)
+        if (!staged_known || staged[i] != words[i]) begin
+          apb_write_ok(staging_address(i), words[i]);
+          staged[i] = words[i];
+        end
+      staged_known   = 1;
+      staged_session = s;
+    endtask
+
+    // a session whose key differs from the staged one in its first word only
+    function automatic Session nearby_session(Session s, bit aes256);
+      Session near;
+      near = new(1, aes256, {rand32(), s.key[223:0]}, s.salt);
+      return near;
+    endfunction
+
+    function automatic bit [31:0] commit_word(int index, bit aes256, bit valid);
+      return {22'h0, valid, aes256, 8'(index)};
+    endfunction
+
+    task automatic commit_session(int index, Session s);
+      bit        slverr;
+      bit [31:0] status;
+      stage_session(s);
+      apb_write(ADDR_COMMIT, commit_word(index, s.aes256, 1), slverr);
+      if (slverr)
+        fail($sformatf("COMMIT of session %0d got PSLVERR", index));
+      read_status(status);
+      if (!slverr && !status[ST_COMMIT_BUSY])
+        fail($sformatf("commit_busy not set after COMMIT of session %0d", index));
+      wait_status(1 << ST_COMMIT_BUSY, 0, 400, "commit");
+      if (!slverr)
+        sessions[index] = s;
+    endtask
+
+    task automatic invalidate_session(int index);
+      bit slverr;
+      apb_write(ADDR_COMMIT, commit_word(index, 0, 0), slverr);
+      if (slverr)
+        fail($sformatf("invalidate of session %0d got PSLVERR", index));
+      wait_status(1 << ST_COMMIT_BUSY, 0, 400, "invalidate");
+      sessions[index] = null;
+    endtask
+
+    function automatic void forget_sessions();
+      for (int i = 0; i < 256; i++)
+        sessions[i] = null;
+    endfunction
+
+    // ========================================================================
+    // Traffic generation
+    // ========================================================================
+
+    function automatic int take_slot();
+      for (int i = 0; i < 256; i++) begin
+        int slot;
+        slot = (next_slot + i) % 256;
+        if (!slot_busy[slot]) begin
+          slot_busy[slot] = 1;
+          next_slot = (slot + 1) % 256;
+          return slot;
+        end
+      end
+      return -1;
+    endfunction
+
+    function automatic int free_slots();
+      int count;
+      count = 0;
+      for (int i = 0; i < 256; i++)
+        if (!slot_busy[i])
+          count++;
+      return count;
+    endfunction
+
+    function automatic Record make_record(int session, int length, int slot = -1);
+      Record rec;
+      rec         = new;
+      rec.id      = record_count++;
+      rec.slot    = (slot < 0) ? take_slot() : slot;
+      rec.session = session;
+      rec.length  = length;
+      rec.seq     = 48'({rand32(), rand32()});
+      rec.plain   = new[length];
+      for (int i = 0; i < length; i++)
+        rec.plain[i] = 8'(rand32());
+      rec.keys   = session_valid(session) ? sessions[session] : null;
+      rec.failed = (rec.keys == null);
+      rec.encrypt();
+      rec.observed     = new[length];
+      rec.observed_set = new[length];
+      return rec;
+    endfunction
+
+    function automatic void open_record(Record rec);
+      slot_busy[rec.slot]   = 1;
+      slot_record[rec.slot] = rec;
+      rd_queue.push_back(rec);
+    endfunction
+
+    function automatic Packet make_segment(Record rec, int engine, int offset, int length,
+                                           bit retransmit = 0);
+      Packet p;
+      p            = new;
+      p.id         = packet_count++;
+      p.engine     = engine;
+      p.rec        = rec;
+      p.slot       = rec.slot;
+      p.session    = rec.session;
+      p.offset     = offset;
+      p.length     = length;
+      p.seq        = rec.seq;
+      p.retransmit = retransmit;
+      p.eor        = (offset + length == rec.length);
+      p.plain      = new[length];
+      for (int j = 0; j < length; j++)
+        p.plain[j] = (offset + j < rec.length) ? rec.plain[offset + j] : 8'(rand32());
+      return p;
+    endfunction
+
+    // Expected outcome at dispatch, from the slot's record as the bench sees it.
+    function automatic void predict(Packet p);
+      Record cur;
+      bit    valid;
+      cur   = slot_record[p.slot];
+      valid = session_valid(p.session);
+      p.reject = (cur == null)
+              || (p.seq[31:0] != cur.seq[31:0])
+              || !valid
+              || (p.offset + p.length > cur.length)
+              || (p.eor != (p.offset + p.length == cur.length))
+              || (p.length == 0)
+              || (p.eor && p.length > 8192);
+      p.parked     = p.eor && !p.reject;
+      p.check_data = valid;
+      if (p.choices.size() == 0 && valid)
+        p.choices.push_back(sessions[p.session]);
+      if (p.reject && !p.retransmit && cur != null)
+        cur.failed = 1;
+      if (!p.retransmit && !p.eor && p.rec != null)
+        p.rec.first_send_waiting++;
+      p.wait_last = p.eor && !p.retransmit;
+    endfunction
+
+    function automatic void submit(Packet p);
+      predict(p);
+      if (p.rec != null)
+        p.rec.packets_left++;
+      sd_queue[p.engine].push_back(p);
+      pt_queue[p.engine].push_back(p);
+    endfunction
+
+    function automatic Packet send(Record rec, int engine, int offset, int length, bit retransmit = 0);
+      Packet p;
+      p = make_segment(rec, engine, offset, length, retransmit);
+      submit(p);
+      return p;
+    endfunction
+
+    // split [0, len) into segments of `size` bytes, on one engine or spread
+    function automatic void send_record(Record rec, int size, int first_engine, int gap = 0,
+                                        bit spread = 1);
+      int offset;
+      int engine;
+      offset = 0;
+      engine = first_engine;
+      while (offset < rec.length) begin
+        int    length;
+        Packet p;
+        length = (rec.length - offset > size) ? size : rec.length - offset;
+        p = make_segment(rec, engine, offset, length);
+        p.gap_percent = gap;
+        p.early       = 1;
+        submit(p);
+        offset += length;
+        if (spread)
+          engine = (engine + 1) % 4;
+      end
+    endfunction
+
+    function automatic int queued(int engine);
+      return sd_queue[engine].size();
+    endfunction
+
+    function automatic int outstanding();
+      int count;
+      count = rd_queue.size();
+      for (int e = 0; e < 4; e++)
+        count += sd_queue[e].size() + pt_queue[e].size() + direct_expect[e].size()
+               + parked_expect[e].size() + (current[e] != null);
+      return count;
+    endfunction
+
+    // wait until every queued packet has left, or fail
+    task automatic drain(int limit = 200000);
+      for (int i = 0; i < limit; i++) begin
+        if (outstanding() == 0)
+          return;
+        @(posedge clk);
+      end
+      report_outstanding("drain timed out");
+    endtask
+
+    function automatic void report_outstanding(string why);
+      fail($sformatf("%s with %0d items outstanding", why, outstanding()));
+      for (int e = 0; e < 4; e++) begin
+        for (int i = 0; i < parked_expect[e].size(); i++)
+          $display("tb:   engine %0d parked segment slot %0d offset %0d length %0d: tag never came",
+                   e, parked_expect[e][i].slot, parked_expect[e][i].offset, parked_expect[e][i].length);
+        for (int i = 0; i < direct_expect[e].size(); i++)
+          $display("tb:   engine %0d direct segment slot %0d offset %0d length %0d not emitted",
+                   e, direct_expect[e][i].slot, direct_expect[e][i].offset, direct_expect[e][i].length);
+        if (sd_queue[e].size() > 0)
+          $display("tb:   engine %0d: %0d descriptors not accepted", e, sd_queue[e].size());
+        if (pt_queue[e].size() > 0)
+          $display("tb:   engine %0d: %0d plaintext packets not taken", e, pt_queue[e].size());
+      end
+      if (rd_queue.size() > 0)
+        $display("tb:   %0d record descriptors not accepted", rd_queue.size());
+    endfunction
+
+    // drop all stream state after a core reset
+    function automatic void flush_streams();
+      epoch++;
+      rd_queue.delete();
+      for (int e = 0; e < 4; e++) begin
+        sd_queue[e].delete();
+        pt_queue[e].delete();
+        direct_expect[e].delete();
+        parked_expect[e].delete();
+        current[e] = null;
+      end
+      for (int i = 0; i < 256; i++) begin
+        slot_record[i] = null;
+        slot_busy[i]   = 0;
+      end
+    endfunction
+
+    // ========================================================================
+    // Stream drivers
+    // ========================================================================
+
+    task automatic rd_driver();
+      forever begin
+        Record rec;
+        int    my_epoch;
+        while (rd_queue.size() == 0)
+          @(posedge clk);
+        rec      = rd_queue[0];
+        my_epoch = epoch;
+        rd_valid <= 1;
+        rd_data  <= {rec.seq[31:0], 1'b0, 15'(rec.length), 8'(rec.session), 8'(rec.slot)};
+        forever begin
+          @(posedge clk);
+          if (epoch != my_epoch)
+            break;
+          if (rd_ready) begin
+            rec.rd_accepted = 1;
+            void'(rd_queue.pop_front());
+            last_progress = cycle;
+            break;
+          end
+        end
+        rd_valid <= 0;
+      end
+    endtask
+
+    task automatic sd_driver(int engine);
+      forever begin
+        Packet p;
+        int    my_epoch;
+        while (sd_queue[engine].size() == 0)
+          @(posedge clk);
+        p        = sd_queue[engine][0];
+        my_epoch = epoch;
+        while (epoch == my_epoch && p.rec != null
+               && (!p.rec.rd_accepted || (p.wait_last && p.rec.first_send_waiting > 0)))
+          @(posedge clk);
+        if (epoch != my_epoch)
+          continue;
+        sd_valid[engine] <= 1;
+        sd_data[engine]  <= p.descriptor();
+        forever begin
+          @(posedge clk);
+          if (epoch != my_epoch)
+            break;
+          if (sd_ready[engine]) begin
+            p.accepted     = 1;
+            p.accept_cycle = cycle;
+            void'(sd_queue[engine].pop_front());
+            if (p.parked)
+              parked_expect[engine].push_back(p);
+            else
+              direct_expect[engine].push_back(p);
+            if (!p.retransmit && !p.eor && p.rec != null)
+              p.rec.first_send_waiting--;
+            last_progress = cycle;
+            break;
+          end
+        end
+        sd_valid[engine] <= 0;
+      end
+    endtask
+
+    task automatic pt_driver(int engine);
+      forever begin
+        Packet p;
+        int    my_epoch;
+        while (pt_queue[engine].size() == 0)
+          @(posedge clk);
+        p        = pt_queue[engine][0];
+        my_epoch = epoch;
+        while (epoch == my_epoch && !(p.early && p.pre_delay == 0) && !p.accepted)
+          @(posedge clk);
+        while (epoch == my_epoch && p.pre_delay > 0 && cycle < p.accept_cycle + p.pre_delay)
+          @(posedge clk);
+        for (int k = 0; k < p.beats() && epoch == my_epoch; k++) begin
+          bit [127:0] data;
+          int         bytes;
+          if (p.gap_percent > 0 && chance(p.gap_percent)) begin
+            pt_tvalid[engine] <= 0;
+            clk_cycles(urange(1, 6));
+            if (epoch != my_epoch)
+              break;
+          end
+          data  = 0;
+          bytes = (p.length - 16 * k >= 16) ? 16 : p.length - 16 * k;
+          for (int j = 0; j < bytes; j++)
+            data[8 * j +: 8] = p.plain[16 * k + j];
+          for (int j = bytes; j < 16; j++)
+            data[8 * j +: 8] = 8'(rand32());
+          pt_tvalid[engine] <= 1;
+          pt_tdata[engine]  <= data;
+          pt_tkeep[engine]  <= keep_mask(bytes);
+          pt_tlast[engine]  <= (k == p.beats() - 1);
+          forever begin
+            @(posedge clk);
+            if (epoch != my_epoch)
+              break;
+            if (pt_tready[engine]) begin
+              p.beat_cycle.push_back(cycle);
+              last_progress = cycle;
+              if (window_open)
+                window_bytes += bytes;
+              break;
+            end
+          end
+        end
+        pt_tvalid[engine] <= 0;
+        if (epoch == my_epoch) begin
+          p.pt_done = 1;
+          if (!p.retransmit && !p.reject && p.rec != null)
+            p.rec.first_send_done += p.length;
+          void'(pt_queue[engine].pop_front());
+        end
+      end
+    endtask
+
+    // ========================================================================
+    // Scoreboard
+    // ========================================================================
+
+    function automatic byte_array expected_cipher(Packet p, Session s);
+      byte_array stream;
+      byte_array bytes;
+      stream = s.keystream(p.seq, p.offset, p.length);
+      bytes  = new[p.length];
+      for (int j = 0; j < p.length; j++)
+        bytes[j] = p.plain[j] ^ stream[j];
+      return bytes;
+    endfunction
+
+    function automatic bit beat_matches(Packet p, Session s, bit [127:0] data, bit [15:0] keep);
+      byte_array bytes;
+      int        count;
+      bytes = expected_cipher(p, s);
+      count = (p.length >= 16) ? 16 : p.length;
+      for (int j = 0; j < count; j++)
+        if (keep[j] && data[8 * j +: 8] != bytes[j])
+          return 0;
+      return 1;
+    endfunction
+
+    // First beat of a packet: the next direct segment, or a parked one of this
+    // slot and offset whose tag or failure has come back.
+    function automatic Packet select_packet(int e, int slot, int offset);
+      Packet head;
+      head = (direct_expect[e].size() > 0) ? direct_expect[e][0] : null;
+      if (head != null && head.slot == slot && head.offset == offset) begin
+        void'(direct_expect[e].pop_front());
+        return head;
+      end
+      for (int i = 0; i < parked_expect[e].size(); i++) begin
+        if (parked_expect[e][i].slot == slot && parked_expect[e][i].offset == offset) begin
+          Packet p;
+          p = parked_expect[e][i];
+          parked_expect[e].delete(i);
+          return p;
+        end
+      end
+      if (head != null)
+        void'(direct_expect[e].pop_front());
+      return head;
+    endfunction
+
+    function automatic void start_packet(int e, bit [127:0] data, bit [15:0] keep, bit [24:0] user);
+      Packet p;
+      p = select_packet(e, user[7:0], user[22:8]);
+      current[e]    = p;
+      beat_index[e] = 0;
+      chosen[e]     = null;
+      if (p == null) begin
+        fail($sformatf("engine %0d: ct beat with no segment expected (slot %0d offset %0d user 0x%07x)",
+                       e, user[7:0], user[22:8], user));
+        return;
+      end
+
+      // pick the session that explains the first beat when several may
+      if (p.choices.size() > 0) begin
+        chosen[e] = p.choices[0];
+        foreach (p.choices[i])
+          if (beat_matches(p, p.choices[i], data, keep)) begin
+            chosen[e] = p.choices[i];
+            break;
+          end
+        if (p.choices.size() > 1 && p.rec != null && p.rec.keys != chosen[e]) begin
+          p.rec.keys   = chosen[e];
+          p.rec.failed = 0;
+          p.rec.encrypt();
+        end
+        p.cipher = expected_cipher(p, chosen[e]);
+      end
+
+      if (p.parked) begin
+        parked_packets++;
+        expect_error[e] = p.rec.failed;
+        if (!p.pt_done)
+          fail($sformatf("engine %0d: parked segment slot %0d offset %0d left before all its plaintext was taken",
+                         e, p.slot, p.offset));
+        if (!p.rec.failed && p.rec.first_send_done != p.rec.length)
+          fail($sformatf("engine %0d: slot %0d released with a tag after %0d of %0d bytes",
+                         e, p.slot, p.rec.first_send_done, p.rec.length));
+      end else begin
+        expect_error[e] = p.reject;
+      end
+    endfunction
+
+    function automatic void check_beat(int e, bit [127:0] data, bit [15:0] keep, bit last, bit [24:0] user);
+      Packet      p;
+      int         k;
+      int         total;
+      bit         tag_beat;
+      bit [15:0]  keep_expected;
+      bit         last_expected;
+      bit [24:0]  user_expected;
+      string      where;
+
+      if (current[e] == null)
+        start_packet(e, data, keep, user);
+      p = current[e];
+      if (p == null)
+        return;
+      k        = beat_index[e];
+      total    = p.beats() + ((p.parked && !expect_error[e]) ? 1 : 0);
+      tag_beat = (k == p.beats());
+      where    = $sformatf("engine %0d slot %0d offset %0d length %0d beat %0d", e, p.slot, p.offset,
+                           p.length, k);
+      if (p.retransmit)
+        where = {where, " (retransmitted)"};
+
+      if (tag_beat) begin
+        bit [127:0] tag;
+        bit [127:0] tag_stream;
+        tag = p.rec.expected_tag();
+        for (int j = 0; j < 16; j++)
+          tag_stream[8 * j +: 8] = tag[127 - 8 * j -: 8];
+        keep_expected = 16'hffff;
+        last_expected = 1;
+        user_expected = {1'b1, 1'b0, 15'(p.rec.length), 8'(p.slot)};
+        if (data != tag_stream)
+          fail($sformatf("%s: tag 0x%032x, expected 0x%032x", where, data, tag_stream));
+        tags_checked++;
+      end else begin
+        int bytes;
+        bytes         = (p.length - 16 * k >= 16) ? 16 : p.length - 16 * k;
+        keep_expected = keep_mask(bytes);
+        last_expected = (k == total - 1);
+        user_expected = {1'b0, expect_error[e], 15'(p.offset + 16 * k), 8'(p.slot)};
+        if (p.check_data && chosen[e] != null) begin
+          bit [127:0] expected;
+          bit         plain_equal;
+          expected    = 0;
+          plain_equal = (bytes == 16);
+          for (int j = 0; j < bytes; j++) begin
+            expected[8 * j +: 8] = p.cipher[16 * k + j];
+            if (data[8 * j +: 8] != p.plain[16 * k + j])
+              plain_equal = 0;
+          end
+          for (int j = 0; j < bytes; j++)
+            if (data[8 * j +: 8] != expected[8 * j +: 8]) begin
+              fail($sformatf("%s: data 0x%032x, expected 0x%032x (kept bytes %0d)", where, data,
+                             expected, bytes));
+              break;
+            end
+          if (plain_equal)
+            fail($sformatf("%s: ciphertext beat equals its plaintext", where));
+        end
+        if (!p.retransmit && p.rec != null) begin
+          for (int j = 0; j < bytes; j++)
+            if (p.offset + 16 * k + j < p.rec.length) begin
+              p.rec.observed[p.offset + 16 * k + j]     = data[8 * j +: 8];
+              p.rec.observed_set[p.offset + 16 * k + j] = 1;
+            end
+        end else if (p.rec != null && p.check_data) begin
+          for (int j = 0; j < bytes; j++) begin
+            int at;
+            at = p.offset + 16 * k + j;
+            if (at < p.rec.length && p.rec.observed_set[at] && p.rec.observed[at] != data[8 * j +: 8]) begin
+              fail($sformatf("%s: retransmitted byte %0d differs from the first send", where, at));
+              break;
+            end
+          end
+        end
+
+        // latency, parked and direct apart
+        if (k < p.beat_cycle.size()) begin
+          int latency;
+          latency = int'(cycle - p.beat_cycle[k]);
+          if (p.parked) begin
+            if (latency > parked_latency_max)
+              parked_latency_max = latency;
+          end else begin
+            if (latency > direct_latency_max)
+              direct_latency_max = latency;
+            if (p.probe) begin
+              probe_beats++;
+              if (latency > probe_latency_max)
+                probe_latency_max = latency;
+            end
+          end
+        end else begin
+          fail($sformatf("%s: ciphertext beat before its plaintext beat was taken", where));
+        end
+      end
+
+      if (keep != keep_expected)
+        fail($sformatf("%s: tkeep 0x%04x, expected 0x%04x", where, keep, keep_expected));
+      if (last != last_expected)
+        fail($sformatf("%s: tlast %0d, expected %0d", where, last, last_expected));
+      if (user != user_expected)
+        fail($sformatf("%s: tuser 0x%07x (tag %0d error %0d offset %0d slot %0d), expected 0x%07x (tag %0d error %0d offset %0d slot %0d)",
+                       where, user, user[24], user[23], user[22:8], user[7:0], user_expected,
+                       user_expected[24], user_expected[23], user_expected[22:8], user_expected[7:0]));
+      beats_checked++;
+
+      beat_index[e] = k + 1;
+      if (last || beat_index[e] == total) begin
+        if (beat_index[e] < total)
+          fail($sformatf("%s: packet ended %0d beats early", where, total - beat_index[e]));
+        p.emitted = 1;
+        packets_checked++;
+        if (expect_error[e])
+          error_packets++;
+        if (p.parked && expect_error[e])
+          failed_records++;
+        if (p.rec != null)
+          p.rec.packets_left--;
+        current[e] = null;
+      end
+    endfunction
+
+    // ========================================================================
+    // Model self-test
+    // ========================================================================
+
+    function automatic void model_self_test();
+      AesKey        key;
+      bit [127:0]   result;
+      bit [127:0]   tag;
+      byte unsigned aad[];
+      byte unsigned plain[];
+      byte unsigned cipher[];
+      bit [479:0]   plain_vector;
+      bit [479:0]   cipher_vector;
+      bit [159:0]   aad_vector;
+      bit [479:0]   cipher_got;
+
+      // FIPS-197 Appendix C.3
+      key    = new(256'h000102030405060708090a0b0c0d0e0f101112131415161718191a1b1c1d1e1f, 1);
+      result = key.encrypt(128'h00112233445566778899aabbccddeeff);
+      if (result != 128'h8ea2b7ca516745bfeafc49904b496089)
+        fail($sformatf("model: AES-256 gives %032x", result));
+
+      // FIPS-197 Appendix C.1
+      key    = new({128'h000102030405060708090a0b0c0d0e0f, 128'h0}, 0);
+      result = key.encrypt(128'h00112233445566778899aabbccddeeff);
+      if (result != 128'h69c4e0d86a7b0430d8cdb78070b4c55a)
+        fail($sformatf("model: AES-128 gives %032x", result));
+
+      // The Galois/Counter Mode of Operation (GCM), Appendix B, Test Case 16
+      key           = new(256'hfeffe9928665731c6d6a8f9467308308feffe9928665731c6d6a8f9467308308, 1);
+      plain_vector  = 480'hd9313225f88406e5a55909c5aff5269a86a7a9531534f7da2e4c303d8a318a721c3c0c95956809532fcf0e2449a6b525b16aedf5aa0de657ba637b39;
+      cipher_vector = 480'h522dc1f099567d07f47f37a32a84427d643a8cdcbfe5c0c97598a2bd2555d1aa8cb08e48590dbb3da7b08b1056828838c5f61e6393ba7a0abcc9f662;
+      aad_vector    = 160'hfeedfacedeadbeeffeedfacedeadbeefabaddad2;
+      plain = new[60];
+      aad   = new[20];
+      for (int i = 0; i < 60; i++)
+        plain[i] = plain_vector[479 - 8 * i -: 8];
+      for (int i = 0; i < 20; i++)
+        aad[i] = aad_vector[159 - 8 * i -: 8];
+      if (key.encrypt(0) != 128'hacbef20579b4b8ebce889bac8732dad7)
+        fail("model: GCM test case 16 hash key differs");
+      gcm_encrypt(key, 96'hcafebabefacedbaddecaf888, aad, plain, cipher, tag);
+      for (int i = 0; i < 60; i++)
+        cipher_got[479 - 8 * i -: 8] = cipher[i];
+      if (cipher_got != cipher_vector)
+        fail("model: GCM test case 16 ciphertext differs");
+      if (tag != 128'h76fc6ece0f4e1768cddf8853bb2d551b)
+        fail($sformatf("model: GCM test case 16 tag %032x", tag));
+      if (errors == 0)
+        $display("tb: model checked against FIPS-197 C.1, C.3 and GCM test case 16");
+    endfunction
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+
+    // kind: 0 presetn alone, 1 rst_n alone, 2 both
+    task automatic pulse_reset(int kind, real length_ns = 8.0 * PCLK_NS);
+      if (kind != 1) begin
+        presetn = 0;
+        for (int i = 0; i < 15; i++)
+          staged[i] = 0;
+        staged_session = new(1, 1, 0, 0);
+      end
+      if (kind != 0)
+        rst_n = 0;
+      #(length_ns);
+      if (kind != 1)
+        presetn = 1;
+      if (kind != 0)
+        rst_n = 1;
+    endtask
+
+    task automatic wait_core_out_of_reset();
+      wait_status(1 << ST_CORE_RESET, 0, 100, "core_in_reset after rst_n");
+    endtask
+
+    // ========================================================================
+    // Common steps
+    // ========================================================================
+
+    // Four non-parked segments with their keystream made well ahead, taken at
+    // full rate with ct_tready held, give the latency figure.
+    task automatic latency_probe(int session);
+      Record rec;
+      int    bounds [6];
+      bit    hold;
+      hold       = ready_hold;
+      ready_hold = 1;
+      rec        = make_record(session, 2112);
+      open_record(rec);
+      bounds = '{0, 500, 1012, 1530, 2048, 2112};
+      for (int e = 0; e < 5; e++) begin
+        Packet p;
+        p = make_segment(rec, e % 4, bounds[e], bounds[e + 1] - bounds[e]);
+        if (e < 4) begin
+          p.probe     = 1;
+          p.pre_delay = 400;
+        end else begin
+          p.early = 1;
+        end
+        submit(p);
+      end
+      drain();
+      ready_hold = hold;
+      slot_busy[rec.slot] = 0;
+    endtask
+
+    // A one-segment record on a session that may hold one of several keys, or
+    // none (an empty list expects the session to be invalid). The keys that
+    // explained the ciphertext are returned.
+    task automatic probe_session(input int session, input Session choices [$], input int engine,
+                                 output Session found);
+      Record rec;
+      Packet p;
+      if (choices.size() > 0)
+        sessions[session] = choices[0];
+      rec = make_record(session, 40);
+      open_record(rec);
+      p = make_segment(rec, engine, 0, 40);
+      foreach (choices[i])
+        p.choices.push_back(choices[i]);
+      submit(p);
+      drain();
+      slot_busy[rec.slot] = 0;
+      found = rec.keys;
+      if (choices.size() > 0)
+        sessions[session] = found;
+    endtask
+
+    task automatic expect_invalid(int session, int engine);
+      Session none [$];
+      Session found;
+      probe_session(session, none, engine, found);
+    endtask
+
+    task automatic expect_keys(int session, Session keys, int engine);
+      Session one [$];
+      Session found;
+      one.push_back(keys);
+      probe_session(session, one, engine, found);
+    endtask
+
+    // wait until a packet has left on ct, then a little longer for its messages
+    task automatic wait_emitted(Packet p, int extra = 200);
+      for (int i = 0; i < 100000 && !p.emitted; i++)
+        @(posedge clk);
+      if (!p.emitted)
+        fail($sformatf("segment slot %0d offset %0d never left", p.slot, p.offset));
+      clk_cycles(extra);
+    endtask
+
+    // random records kept flowing until `until` on the given sessions
+    task automatic background_traffic(longint stop_cycle, int sessions_used[$], int max_size, bit stop_on_reset = 1);
+      int my_epoch;
+      my_epoch = epoch;
+      while (cycle < stop_cycle && !(stop_on_reset && epoch != my_epoch)) begin
+        int total;
+        total = 0;
+        for (int e = 0; e < 4; e++)
+          total += queued(e);
+        if (total < 6 && free_slots() > 8) begin
+          Record rec;
+          int    length;
+          length = urange(1, max_size);
+          rec    = make_record(sessions_used[urange(0, sessions_used.size() - 1)], length);
+          open_record(rec);
+          send_record(rec, urange(16, 1500), urange(0, 3), 0, 1);
+        end
+        @(posedge clk);
+        release_done_slots();
+      end
+    endtask
+
+    function automatic void release_done_slots();
+      for (int i = 0; i < 256; i++)
+        if (slot_busy[i] && slot_record[i] != null && slot_record[i].rd_accepted
+            && !slot_record[i].retransmit_later
+            && slot_record[i].packets_left == 0 && slot_record[i].first_send_waiting == 0)
+          slot_busy[i] = 0;
+    endfunction
+
+    // ========================================================================
+    // Test: workload
+    // ========================================================================
+
+    task automatic test_workload();
+      longint start;
+      longint warm;
+      longint span;
+      int     spray;
+      real    gbps;
+
+      commit_session(1, random_session(1));
+      commit_session(2, random_session(1));
+      latency_probe(1);
+
+      warm = 1500;
+      span = 6000;
+      void'($value$plusargs("window=%d", span));
+      start = cycle;
+      spray = 0;
+      while (cycle < start + warm + span) begin
+        int lowest;
+        lowest = 0;
+        for (int e = 1; e < 4; e++)
+          if (queued(e) < queued(lowest))
+            lowest = e;
+        if (queued(lowest) < 2 && free_slots() > 20) begin
+          Record rec;
+          if (chance(15)) begin
+            rec = make_record(urange(1, 2), 16384);
+            open_record(rec);
+            send_record(rec, 1024, spray, 0, 1);
+            spray = (spray + 1) % 4;
+          end else begin
+            rec = make_record(urange(1, 2), 1024);
+            open_record(rec);
+            send_record(rec, 1024, lowest, 0, 0);
+          end
+        end
+        if (cycle == start + warm)
+          window_open = 1;
+        @(posedge clk);
+        release_done_slots();
+      end
+      window_open = 0;
+      drain();
+
+      gbps = 8.0 * window_bytes / (window_cycles * period_ns);
+      $display("tb: workload window %0d cycles, %0d payload bytes on pt", window_cycles, window_bytes);
+      $display("FIGURE throughput_gbps %0.1f", gbps);
+      if (gbps < 188.5)
+        fail($sformatf("throughput %0.1f Gb/s is below 188.5", gbps));
+    endtask
+
+    // ========================================================================
+    // Test: mixed_keys
+    // ========================================================================
+
+    task automatic test_mixed_keys();
+      commit_session(1, random_session(1));
+      commit_session(2, random_session(0));
+      commit_session(3, random_session(0));
+      commit_session(4, random_session(1));
+      latency_probe(2);
+
+      // alternating key sizes on one engine
+      for (int i = 0; i < 12; i++) begin
+        Record wide;
+        Record narrow;
+        wide   = make_record(1 + 3 * (i % 2), urange(64, 1024));
+        narrow = make_record(2 + (i % 2), urange(64, 1024));
+        open_record(wide);
+        open_record(narrow);
+        send_record(wide, 512, 0, 0, 0);
+        send_record(narrow, 512, 0, 0, 0);
+      end
+      drain();
+      release_done_slots();
+
+      // 48 bytes of AES-256 at offset 0 right before AES-128 segments
+      for (int i = 0; i < 24; i++) begin
+        Record first;
+        Record second;
+        first  = make_record(1, 48);
+        second = make_record(2 + (i % 2), urange(16, 96));
+        open_record(first);
+        open_record(second);
+        send_record(first, 48, i % 4, 0, 0);
+        send_record(second, 48, i % 4, 0, 0);
+        if (i % 8 == 7) begin
+          drain();
+          release_done_slots();
+        end
+      end
+      drain();
+      release_done_slots();
+
+      // random sizes and key sizes on all engines
+      for (int i = 0; i < 40; i++) begin
+        Record rec;
+        rec = make_record(urange(1, 4), urange(1, 700));
+        open_record(rec);
+        send_record(rec, urange(16, 300), urange(0, 3), 0, chance(50));
+        if (free_slots() < 32 || i % 10 == 9) begin
+          drain();
+          release_done_slots();
+        end
+      end
+      drain();
+    endtask
+
+    // ========================================================================
+    // Test: long_records
+    // ========================================================================
+
+    task automatic test_long_records();
+      int     lengths [4];
+      longint start;
+      real    gbps;
+
+      commit_session(1, random_session(1));
+      commit_session(2, random_session(0));
+      latency_probe(1);
+
+      // longest records, one opening with a 16-byte segment
+      lengths = '{16336, 16337, 16384, 16385};
+      for (int r = 0; r < 4; r++) begin
+        Record rec;
+        int    offset;
+        int    engine;
+        rec = make_record((r == 1) ? 2 : 1, lengths[r]);
+        open_record(rec);
+        offset = 0;
+        engine = r;
+        if (r == 3) begin
+          void'(send(rec, engine, 0, 16));
+          offset = 16;
+          engine = (engine + 1) % 4;
+        end
+        while (offset < rec.length) begin
+          int length;
+          length = rec.length - offset;
+          if (length > 4000)
+            length = urange(1000, 4000);
+          void'(send(rec, engine, offset, length));
+          offset += length;
+          engine = (engine + 1) % 4;
+        end
+      end
+      drain();
+      release_done_slots();
+
+      // about 1 KB segments at offsets that are not multiples of 16
+      start = cycle;
+      while (cycle < start + 5500) begin
+        int lowest;
+        lowest = 0;
+        for (int e = 1; e < 4; e++)
+          if (queued(e) < queued(lowest))
+            lowest = e;
+        if (queued(lowest) < 2 && free_slots() > 20) begin
+          Record rec;
+          int    offset;
+          int    engine;
+          rec = make_record(1, 4096);
+          open_record(rec);
+          offset = 0;
+          engine = lowest;
+          while (offset < rec.length) begin
+            int    length;
+            Packet p;
+            length = (offset == 0) ? 1024 + urange(1, 15) : 1024 + urange(-15, 15);
+            if (offset + length > rec.length || rec.length - offset - length < 16)
+              length = rec.length - offset;
+            p = make_segment(rec, engine, offset, length);
+            p.early = 1;
+            submit(p);
+            offset += length;
+            engine = (engine + 1) % 4;
+          end
+        end
+        if (cycle == start + 1500)
+          window_open = 1;
+        @(posedge clk);
+        release_done_slots();
+      end
+      window_open = 0;
+      drain();
+      gbps = 8.0 * window_bytes / (window_cycles * period_ns);
+      $display("tb: unaligned 1 KB segments: %0.1f Gb/s over %0d cycles", gbps, window_cycles);
+      if (gbps < 188.5)
+        fail($sformatf("throughput with unaligned segments %0.1f Gb/s is below 188.5", gbps));
+    endtask
+
+    // ========================================================================
+    // Test: park
+    // ========================================================================
+
+    task automatic test_park();
+      Record a;
+      Record b;
+      Record x;
+      Record y;
+      Packet p;
+
+      commit_session(1, random_session(1));
+      commit_session(2, random_session(0));
+      latency_probe(1);
+
+      // last segment of exactly the park buffer's size
+      a = make_record(1, 16384);
+      open_record(a);
+      void'(send(a, 1, 0, 4096));
+      void'(send(a, 2, 4096, 4096));
+      void'(send(a, 0, 8192, 8192));
+
+      // one beat longer: emitted at once with the error flag, no tag
+      b = make_record(2, 16400);
+      open_record(b);
+      void'(send(b, 3, 0, 8192));
+      void'(send(b, 3, 8192, 8208));
+      drain();
+      release_done_slots();
+
+      // Two parked segments on engine 0: x waits for a slow middle segment on
+      // engine 1, y completes first and must leave between direct packets.
+      x = make_record(1, 3000);
+      open_record(x);
+      void'(send(x, 0, 0, 1000));
+      p = make_segment(x, 1, 1000, 1000);
+      p.pre_delay = 2500;
+      submit(p);
+      void'(send(x, 0, 2000, 1000));
+      y = make_record(2, 700);
+      open_record(y);
+      void'(send(y, 2, 0, 300));
+      void'(send(y, 0, 300, 400));
+      for (int i = 0; i < 6; i++) begin
+        Record z;
+        z = make_record(1, 2000);
+        open_record(z);
+        p = make_segment(z, 0, 0, 1000);
+        p.gap_percent = 20;
+        submit(p);
+        void'(send(z, 3, 1000, 1000));
+      end
+      drain();
+      release_done_slots();
+
+      // many narrow records parked across all engines
+      for (int i = 0; i < 40; i++) begin
+        Record rec;
+        rec = make_record(urange(1, 2), urange(1, 900));
+        open_record(rec);
+        send_record(rec, urange(32, 400), urange(0, 3), 10, 1);
+        if (free_slots() < 32)
+          release_done_slots();
+      end
+      drain();
+    endtask
+
+    // ========================================================================
+    // Test: bist
+    // ========================================================================
+
+    task automatic start_bist_expect(bit refused, string what);
+      bit slverr;
+      apb_write(ADDR_BIST_CTRL, 1, slverr);
+      if (slverr != refused)
+        fail($sformatf("BIST start %s: PSLVERR %0d, expected %0d", what, slverr, refused));
+    endtask
+
+    task automatic test_bist();
+      Record     rec;
+      Packet     p;
+      Packet     held;
+      bit [31:0] status;
+      bit [31:0] data;
+      int        closed_slot;
+      realtime   begin_time;
+      realtime   last_busy;
+
+      commit_session(1, random_session(1));
+      latency_probe(1);
+
+      // parked segment holds its record open
+      rec = make_record(1, 2000);
+      open_record(rec);
+      p = make_segment(rec, 1, 0, 1000);
+      p.pre_delay = 3000;
+      submit(p);
+      void'(send(rec, 0, 1000, 1000));
+      clk_cycles(2000);
+      read_status(status);
+      if (!status[ST_OPEN])
+        fail("records_open is 0 with a segment parked");
+      start_bist_expect(1, "with a segment parked");
+      drain();
+
+      // mid-segment with a record open
+      rec = make_record(1, 3000);
+      open_record(rec);
+      p = make_segment(rec, 3, 0, 3000);
+      p.gap_percent = 60;
+      submit(p);
+      clk_cycles(800);
+      start_bist_expect(1, "mid-segment");
+      drain();
+
+      // Slots stay open for retransmissions until a reset, so BIST can only
+      // start after one.
+      pulse_reset(1);
+      clk_cycles(2 * RESET_GRACE);
+      wait_core_out_of_reset();
+      forget_sessions();
+      commit_session(1, random_session(1));
+
+      // a segment of a slot that is not open keeps an engine busy with no record open
+      closed_slot = 200;
+      rec = new;
+      rec.slot    = closed_slot;
+      rec.session = 1;
+      rec.length  = 4096;
+      rec.seq     = 48'({rand32(), rand32()});
+      rec.plain   = new[4096];
+      for (int i = 0; i < 4096; i++)
+        rec.plain[i] = 8'(rand32());
+      rec.rd_accepted  = 1;
+      rec.observed     = new[4096];
+      rec.observed_set = new[4096];
+      p = make_segment(rec, 2, 0, 4096);
+      p.gap_percent = 60;
+      submit(p);
+      clk_cycles(600);
+      read_status(status);
+      if (status[ST_IDLE])
+        fail("engines_idle is 1 while a segment streams");
+      if (status[ST_OPEN])
+        fail("records_open is 1 with no record opened");
+      start_bist_expect(1, "while an engine streams");
+      drain();
+
+      // the engine streams on correctly after the refusal
+      void'(send(rec, 2, 0, 1000));
+      drain();
+
+      wait_status((1 << ST_IDLE) | (1 << ST_OPEN), 1 << ST_IDLE, 100, "idle before BIST");
+      // a record and a segment descriptor held valid through BIST must wait
+      start_bist_expect(0, "when idle");
+      begin_time = $realtime;
+      bist_first_ready = 0;
+      pclk_cycles(3);
+      bist_window  = 1;
+      watchdog_off = 1;
+
+      // BIST leaves every session invalid, so the held record fails
+      forget_sessions();
+      rec = make_record(1, 64);
+      open_record(rec);
+      held = send(rec, 0, 0, 64);
+      last_busy = 0;
+      for (int i = 0; i < 20000; i++) begin
+        read_status(status);
+        if (!status[ST_BIST_BUSY])
+          break;
+        last_busy = $realtime;
+      end
+      bist_window = 0;
+      if (last_busy == 0)
+        fail("bist_busy never read 1 after the start");
+      if (status[ST_BIST_BUSY])
+        fail("BIST never finished");
+      $display("tb: BIST ran for about %0.0f ns", last_busy - begin_time);
+
+      // STATUS lags the core by the mirror's round trip, up to about 15 pclk cycles
+      if (bist_first_ready != 0 && bist_first_ready < last_busy - 15.0 * PCLK_NS)
+        fail($sformatf("a ready rose at %0.1f ns while BIST ran (busy read at %0.1f ns)",
+                       bist_first_ready, last_busy));
+      watchdog_off  = 0;
+      last_progress = cycle;
+      if (!status[ST_BIST_DONE])
+        fail("bist_done is 0 after BIST");
+      if (status[ST_BIST_FAIL])
+        fail("bist_fail is 1 with good memories");
+      apb_read(ADDR_BIST_RESULT, data);
+      if (data != 0)
+        fail($sformatf("BIST_RESULT 0x%08x with good memories", data));
+      drain();
+
+      // a new commit brings traffic back
+      commit_session(1, random_session(0));
+      for (int i = 0; i < 8; i++) begin
+        rec = make_record(1, urange(100, 2000));
+        open_record(rec);
+        send_record(rec, 600, i % 4, 0, 1);
+      end
+      drain();
+    endtask
+
+    // ========================================================================
+    // Test: rekey
+    // ========================================================================
+
+    task automatic test_rekey();
+      Record a;
+      Record b;
+      Record c;
+      Record d;
+      Record e;
+      Packet p;
+
+      commit_session(1, random_session(1));
+      commit_session(2, random_session(0));
+      latency_probe(1);
+
+      // first send of a record, then a new key on another index
+      a = make_record(1, 3000);
+      open_record(a);
+      void'(send(a, 0, 0, 1000));
+      void'(send(a, 1, 1000, 1000));
+      void'(send(a, 2, 2000, 1000));
+      drain();
+      commit_session(3, random_session(1));
+
+      // retransmit middle and last on session 1, compared with the first send
+      void'(send(a, 3, 1000, 1000, 1));
+      void'(send(a, 0, 2000, 1000, 1));
+      void'(send(a, 1, 0, 1000, 1));
+      c = make_record(3, 900);
+      open_record(c);
+      send_record(c, 300, 2, 0, 1);
+      drain();
+
+      // retransmission before the record completes: the last one parks until then
+      b = make_record(2, 2500);
+      open_record(b);
+      p = make_segment(b, 0, 0, 1000);
+      p.pre_delay = 1500;
+      submit(p);
+      void'(send(b, 1, 1000, 1000));
+      void'(send(b, 2, 2000, 500));
+      clk_cycles(300);
+      void'(send(b, 3, 2000, 500, 1));
+      void'(send(b, 3, 1000, 1000, 1));
+      drain();
+      void'(send(b, 2, 2000, 500, 1));
+      drain();
+
+      // stale slot: the slot is opened again and the old record's last segment
+      // comes back, so its sequence no longer matches
+      release_done_slots();
+      d = make_record(2, 500, b.slot);
+      d.seq[31:0] = ~b.seq[31:0];
+      d.encrypt();
+      open_record(d);
+      while (!d.rd_accepted)
+        @(posedge clk);
+      void'(send(b, 1, 2000, 500, 1));
+      send_record(d, 250, 0, 0, 1);
+      drain();
+      release_done_slots();
+
+      // sequence mismatch on a first-send segment fails the record
+      e = make_record(1, 1500);
+      open_record(e);
+      void'(send(e, 0, 0, 500));
+      p = make_segment(e, 1, 500, 500);
+      p.seq[31:0] = p.seq[31:0] ^ 32'h1;
+      submit(p);
+      wait_emitted(p);
+      void'(send(e, 2, 500, 500));
+      void'(send(e, 3, 1000, 500));
+      drain();
+      void'(send(e, 0, 1000, 500, 1));
+      drain();
+
+      // more records on the new key
+      for (int i = 0; i < 10; i++) begin
+        Record rec;
+        rec = make_record(urange(1, 3), urange(16, 1500));
+        open_record(rec);
+        send_record(rec, urange(100, 600), urange(0, 3), 0, 1);
+      end
+      drain();
+    endtask
+
+    // ========================================================================
+    // Test: errors
+    // ========================================================================
+
+    task automatic test_errors();
+      Record     rec;
+      Packet     p;
+      bit [31:0] data;
+      bit [31:0] err_start;
+      bit [31:0] rec_start;
+      longint    tags_start;
+      longint    errors_start;
+      bit        slverr;
+      Session    pending;
+      Record     longs [4];
+      Record     short_one;
+
+      // registers
+      read_expect(ADDR_ID, 32'h544C5354, "ID");
+      for (int i = 0; i < 15; i++)
+        apb_write_ok(staging_address(i), 32'h01010101 * (i + 1) ^ 32'h80402010);
+      staged_known = 0;
+      begin
+        bit [11:0] unmapped [11];
+        unmapped = '{12'h008, 12'h00c, 12'h04c, 12'h054, 12'h058, 12'h068, 12'h06c, 12'h078,
+                     12'h100, 12'h7fc, 12'hffc};
+        foreach (unmapped[i]) begin
+          apb_write(unmapped[i], 32'hffffffff, slverr);
+          if (slverr)
+            fail($sformatf("write of unmapped 0x%03x got PSLVERR", unmapped[i]));
+          read_expect(unmapped[i], 0, "unmapped address");
+        end
+      end
+      apb_write(ADDR_ID, 0, slverr);
+      read_expect(ADDR_ID, 32'h544C5354, "ID after a write");
+      for (int i = 0; i < 15; i++)
+        read_expect(staging_address(i), 32'h01010101 * (i + 1) ^ 32'h80402010, "staging register");
+
+      commit_session(1, random_session(1));
+      commit_session(2, random_session(0));
+      latency_probe(1);
+
+      // tags returned, read once the mirrors have caught up
+      pclk_cycles(20);
+      apb_read(ADDR_REC_COUNT, rec_start);
+      apb_read(ADDR_ERR_COUNT, err_start);
+      tags_start   = tags_checked;
+      errors_start = error_packets;
+      for (int i = 0; i < 6; i++) begin
+        rec = make_record(urange(1, 2), urange(20, 800));
+        open_record(rec);
+        send_record(rec, 300, i % 4, 0, 1);
+      end
+      drain();
+      release_done_slots();
+      pclk_cycles(20);
+      read_expect(ADDR_REC_COUNT, rec_start + 32'(tags_checked - tags_start), "REC_COUNT");
+      read_expect(ADDR_ERR_COUNT, err_start, "ERR_COUNT with no errors");
+
+      // session never committed
+      rec = make_record(200, 300);
+      open_record(rec);
+      void'(send(rec, 0, 0, 100));
+      void'(send(rec, 1, 100, 200));
+
+      // slot not open
+      rec = new;
+      rec.slot    = 250;
+      rec.session = 1;
+      rec.length  = 600;
+      rec.seq     = 48'({rand32(), rand32()});
+      rec.plain   = new[600];
+      rec.rd_accepted  = 1;
+      rec.observed     = new[600];
+      rec.observed_set = new[600];
+      void'(send(rec, 2, 0, 200));
+      void'(send(rec, 3, 200, 400));
+      drain();
+
+      // offset + length beyond len, then the real last segment gets the failure
+      rec = make_record(1, 512);
+      open_record(rec);
+      void'(send(rec, 0, 0, 256));
+      p = make_segment(rec, 1, 256, 344);
+      p.eor = 0;
+      submit(p);
+      wait_emitted(p);
+      void'(send(rec, 2, 256, 256));
+
+      // eor set early and eor missing at the end
+      rec = make_record(2, 512);
+      open_record(rec);
+      p = make_segment(rec, 0, 0, 256);
+      p.eor = 1;
+      submit(p);
+      p = make_segment(rec, 1, 256, 256);
+      p.eor = 0;
+      submit(p);
+      wait_emitted(p);
+      void'(send(rec, 2, 0, 256));
+      void'(send(rec, 3, 256, 256));
+      drain();
+      release_done_slots();
+      pclk_cycles(20);
+      read_expect(ADDR_ERR_COUNT, err_start + 32'(error_packets - errors_start), "ERR_COUNT");
+
+      // COMMIT and BIST_CTRL while a commit is busy
+      pending = random_session(1);
+      stage_session(pending);
+      apb_write(ADDR_COMMIT, commit_word(5, 1, 1), slverr);
+      if (slverr)
+        fail("first COMMIT got PSLVERR");
+      apb_write(ADDR_COMMIT, commit_word(6, 1, 1), slverr);
+      if (!slverr)
+        fail("COMMIT while commit_busy was accepted");
+      apb_write(ADDR_BIST_CTRL, 1, slverr);
+      if (!slverr)
+        fail("BIST_CTRL while commit_busy was accepted");
+      wait_status(1 << ST_COMMIT_BUSY, 0, 400, "commit");
+      expect_keys(5, pending, 0);
+      expect_invalid(6, 1);
+
+      // COMMIT with valid = 0 takes a session out of use
+      invalidate_session(5);
+      expect_invalid(5, 2);
+
+      // four longest-but-one records opened back to back, then a short one
+      for (int r = 0; r < 4; r++) begin
+        longs[r] = make_record(2, 16336);
+        open_record(longs[r]);
+      end
+      short_one = make_record(1, 16);
+      open_record(short_one);
+      void'(send(short_one, 0, 0, 16));
+      drain();
+      for (int r = 0; r < 4; r++)
+        send_record(longs[r], 4084, r, 0, 1);
+      drain();
+      release_done_slots();
+
+      // core reset in the middle of a commit's power table writes
+      for (int step = 0; step < 6; step++) begin
+        stage_session(random_session(1));
+        apb_write(ADDR_COMMIT, commit_word(7, 1, 1), slverr);
+        clk_cycles(4 + 9 * step);
+        pulse_reset(1);
+        forget_sessions();
+        clk_cycles(2 * RESET_GRACE);
+        wait_status(1 << ST_COMMIT_BUSY, 0, 400, "commit_busy after rst_n");
+        wait_core_out_of_reset();
+        expect_invalid(7, step % 4);
+      end
+    endtask
+
+    // ========================================================================
+    // Test: backpressure
+    // ========================================================================
+
+    // Retransmit the tail and a head of each finished record, on two engines so
+    // that the parked tail and the direct head never meet in one queue.
+    function automatic void retransmit_finished(ref Record waiting [$]);
+      for (int i = waiting.size() - 1; i >= 0; i--) begin
+        Record rec;
+        int    at;
+        int    engine;
+        rec = waiting[i];
+        if (rec.packets_left == 0 && rec.rd_accepted && rec.first_send_waiting == 0) begin
+          at     = urange(0, rec.length - 1);
+          engine = urange(0, 3);
+          void'(send(rec, engine, at, rec.length - at, 1));
+          void'(send(rec, (engine + 1) % 4, 0, urange(1, rec.length - 1), 1));
+          rec.retransmit_later = 0;
+          waiting.delete(i);
+        end
+      end
+    endfunction
+
+    task automatic test_backpressure();
+      Record waiting [$];
+      int    count;
+      commit_session(1, random_session(1));
+      commit_session(2, random_session(0));
+      commit_session(3, random_session(1));
+      commit_session(4, random_session(0));
+      latency_probe(3);
+
+      count = 75;
+      void'($value$plusargs("records=%d", count));
+      for (int i = 0; i < count; i++) begin
+        Record rec;
+        int    offset;
+        if (i % 15 == 0)
+          for (int e = 0; e < 4; e++)
+            ct_ready_percent[e] = urange(20, 100);
+        while (free_slots() < 16) begin
+          @(posedge clk);
+          retransmit_finished(waiting);
+          release_done_slots();
+        end
+        rec = make_record(urange(1, 4), chance(20) ? urange(1, 64) : urange(65, 4000));
+        open_record(rec);
+        offset = 0;
+        while (offset < rec.length) begin
+          int    length;
+          Packet p;
+          length = urange(1, 1200);
+          if (length > rec.length - offset)
+            length = rec.length - offset;
+          if (offset + length == rec.length && length > 8192)
+            length = 8192;
+          p = make_segment(rec, urange(0, 3), offset, length);
+          p.gap_percent = urange(0, 40);
+          p.early       = chance(50);
+          submit(p);
+          offset += length;
+        end
+
+        if (chance(15) && rec.length > 32) begin
+          rec.retransmit_later = 1;
+          waiting.push_back(rec);
+        end
+        retransmit_finished(waiting);
+        while (queued(0) + queued(1) + queued(2) + queued(3) > 10) begin
+          @(posedge clk);
+          release_done_slots();
+        end
+      end
+      drain();
+      retransmit_finished(waiting);
+      drain();
+      if (waiting.size() > 0)
+        fail("records kept for retransmission never finished");
+      for (int e = 0; e < 4; e++)
+        ct_ready_percent[e] = 100;
+    endtask
+
+    // ========================================================================
+    // Test: resets
+    // ========================================================================
+
+    // One reset of the given kind `delay_ns` after a COMMIT write starts.
+    task automatic reset_point(int kind, int session, real delay_ns);
+      Session    old_keys;
+      Session    new_keys;
+      Session    either [$];
+      Session    found;
+      bit        slverr;
+      bit        aborted;
+      bit [31:0] unused;
+      bit [31:0] status;
+      bit [31:0] id;
+
+      old_keys = sessions[session];
+      new_keys = nearby_session(staged_session, session == 1);
+      stage_session(new_keys);
+
+      @(posedge pclk);
+      fork
+        apb_transfer(1, ADDR_COMMIT, commit_word(session, new_keys.aes256, 1), unused, slverr, aborted, 1);
+        begin
+          #(delay_ns);
+          pulse_reset(kind);
+        end
+        if (kind == 1) begin
+          // a write that needs the core while it is in reset is refused
+          #(delay_ns + 5.0 * PCLK_NS);
+          read_status(status);
+          if (!status[ST_CORE_RESET])
+            fail("core_in_reset is 0 in the middle of rst_n");
+          apb_write(ADDR_COMMIT, commit_word(9, 1, 1), slverr);
+          if (!slverr)
+            fail("COMMIT while the core is in reset was accepted");
+        end
+      join
+
+      // an APB access in the first pclk cycle after the reset ends
+      @(posedge pclk);
+      apb_transfer(0, ADDR_ID, 0, id, slverr, aborted, 1);
+      if (id != 32'h544C5354 || slverr)
+        fail($sformatf("first access after the reset read ID 0x%08x", id));
+      wait_status(1 << ST_COMMIT_BUSY, 0, 400, "commit_busy after reset");
+
+      if (kind == 0) begin
+        // the core ran on, so the session holds the old or the new keys
+        read_expect(ADDR_KEY0, 0, "KEY0 after presetn");
+        either.push_back(old_keys);
+        either.push_back(new_keys);
+        probe_session(session, either, urange(0, 3), found);
+        expect_keys(0, sessions[0], urange(0, 3));
+      end else begin
+        // nothing may run again after rst_n: the session stays invalid
+        forget_sessions();
+        wait_core_out_of_reset();
+        read_expect(ADDR_KEY0, (kind == 1) ? new_keys.key[255:224] : 0, "KEY0 after the reset");
+        pclk_cycles(10);
+        expect_invalid(session, urange(0, 3));
+        if (kind == 2)
+          stage_session(new_keys);
+        apb_write(ADDR_COMMIT, commit_word(session, new_keys.aes256, 1), slverr);
+        if (slverr)
+          fail("COMMIT after the reset got PSLVERR");
+        wait_status(1 << ST_COMMIT_BUSY, 0, 400, "commit after reset");
+        expect_keys(session, new_keys, urange(0, 3));
+      end
+    endtask
+
+    task automatic test_reset(int kind);
+      int      used [$];
+      longint  stop_cycle;
+      real     commit_ns;
+      real     step_ns;
+      int      points;
+      int      stride;
+      realtime begin_time;
+      bit      slverr;
+
+      commit_session(0, random_session(1));
+      commit_session(1, random_session(1));
+      commit_session(2, random_session(0));
+      latency_probe(1);
+
+      // a reset in mid-traffic
+      used  = '{1, 2};
+      stop_cycle = cycle + 4000;
+      fork
+        background_traffic(stop_cycle, used, 3000);
+        begin
+          clk_cycles(urange(600, 2500));
+          pulse_reset(kind);
+          if (kind == 0) begin
+            bit [31:0] id;
+            bit        aborted;
+            @(posedge pclk);
+            apb_transfer(0, ADDR_ID, 0, id, slverr, aborted, 1);
+            if (id != 32'h544C5354)
+              fail($sformatf("first access after presetn read 0x%08x", id));
+            read_expect(ADDR_KEY0, 0, "KEY0 after presetn");
+          end else begin
+            forget_sessions();
+          end
+        end
+      join
+      drain();
+      release_done_slots();
+
+      // Descriptors queued during a core reset are presented from its first
+      // cycle on and must wait for the readies. The session is invalid by then.
+      if (kind != 0) begin
+        Record rec;
+        fork
+          pulse_reset(kind);
+        join_none
+        clk_cycles(RESET_GRACE + 2);
+        rec = make_record(1, 100);
+        open_record(rec);
+        void'(send(rec, 0, 0, 60));
+        void'(send(rec, 1, 60, 40));
+        #(8.0 * PCLK_NS);
+        drain();
+        release_done_slots();
+        wait_core_out_of_reset();
+        commit_session(0, random_session(1));
+        commit_session(1, random_session(1));
+        commit_session(2, random_session(0));
+      end
+      for (int i = 0; i < 6; i++) begin
+        Record rec;
+        rec = make_record(urange(1, 2), urange(16, 2000));
+        open_record(rec);
+        send_record(rec, 700, i % 4, 0, 1);
+      end
+      drain();
+      release_done_slots();
+
+      // length of one commit crossing, from the write to commit_busy clear
+      stage_session(sessions[1]);
+      begin_time = $realtime;
+      apb_write(ADDR_COMMIT, commit_word(1, sessions[1].aes256, 1), slverr);
+      wait_status(1 << ST_COMMIT_BUSY, 0, 400, "commit");
+      commit_ns = $realtime - begin_time;
+      $display("tb: one commit crossing takes %0.1f ns with polling", commit_ns);
+
+      // Sweep the reset over the crossing. Each point lands on a random clk
+      // cycle of its own window of `stride` cycles.
+      stride = (kind == 0) ? 6 : 7;
+      void'($value$plusargs("stride=%d", stride));
+      step_ns = stride * period_ns;
+      points  = int'((commit_ns + 2.0 * PCLK_NS) / step_ns) + 1;
+      $display("tb: %0d reset points, %0.3f ns apart", points, step_ns);
+      for (int i = 0; i < points; i++)
+        reset_point(kind, 1 + i % 2, i * step_ns + (urange(0, 99) / 100.0) * step_ns);
+    endtask
+
+    // ========================================================================
+    // Main
+    // ========================================================================
+
+    task automatic finish_run();
+      $display("tb: %0d packets, %0d beats, %0d tags checked, %0d error packets, %0d parked, %0d failed records",
+               packets_checked, beats_checked, tags_checked, error_packets, parked_packets, failed_records);
+      $display("tb: latency direct beats max %0d, parked beats max %0d, probe beats %0d",
+               direct_latency_max, parked_latency_max, probe_beats);
+      if (probe_beats == 0)
+        fail("no beat was measured for latency");
+      else
+        $display("FIGURE latency_cycles %0d", probe_latency_max);
+      if (probe_latency_max > 8)
+        fail($sformatf("latency %0d cycles is above 8", probe_latency_max));
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL (%0d errors)", errors);
+      $finish;
+    endtask
+
+  endclass
+
+  Bench bench;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge clk) begin
+    for (int e = 0; e < 4; e++)
+      ct_tready[e] <= (ready_hold || ct_ready_percent[e] >= 100) ? 1'b1 : bench.chance(ct_ready_percent[e]);
+  end
+
+  always @(posedge clk)
+    if (window_open)
+      window_cycles <= window_cycles + 1;
+
+  always @(posedge clk) begin
+    for (int e = 0; e < 4; e++)
+      if (ct_tvalid[e] === 1'b1 && ct_tready[e] && rst_n) begin
+        last_progress = cycle;
+        bench.check_beat(e, ct_tdata[e], ct_tkeep[e], ct_tlast[e], ct_tuser[e]);
+      end
+  end
+
+  // ========================================================================
+  // Protocol assertions
+  // ========================================================================
+
+  logic [127:0] last_ct_data  [4];
+  logic [15:0]  last_ct_keep  [4];
+  logic         last_ct_last  [4];
+  logic [24:0]  last_ct_user  [4];
+  bit           last_ct_stall [4];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rst_low_cycles  <= rst_low_cycles + 1;
+      rst_high_cycles <= 0;
+    end else begin
+      rst_low_cycles  <= 0;
+      rst_high_cycles <= rst_high_cycles + 1;
+    end
+
+    // valid and payload held until ready
+    for (int e = 0; e < 4; e++) begin
+      if (last_ct_stall[e] && rst_n && rst_high_cycles > 0) begin
+        ct_hold: assert (ct_tvalid[e] === 1'b1 && ct_tdata[e] === last_ct_data[e]
+                         && ct_tkeep[e] === last_ct_keep[e] && ct_tlast[e] === last_ct_last[e]
+                         && ct_tuser[e] === last_ct_user[e])
+          else bench.fail($sformatf("ct%0d dropped or changed a beat before ct_tready", e));
+      end
+      last_ct_stall[e] <= rst_n && ct_tvalid[e] === 1'b1 && !ct_tready[e];
+      last_ct_data[e]  <= ct_tdata[e];
+      last_ct_keep[e]  <= ct_tkeep[e];
+      last_ct_last[e]  <= ct_tlast[e];
+      last_ct_user[e]  <= ct_tuser[e];
+    end
+
+    // no ready and no ct beat in reset
+    if (!rst_n && rst_low_cycles >= RESET_GRACE) begin
+      no_ready_in_reset: assert (rd_ready !== 1'b1 && sd_ready[0] !== 1'b1 && sd_ready[1] !== 1'b1
+                                 && sd_ready[2] !== 1'b1 && sd_ready[3] !== 1'b1
+                                 && pt_tready[0] !== 1'b1 && pt_tready[1] !== 1'b1
+                                 && pt_tready[2] !== 1'b1 && pt_tready[3] !== 1'b1)
+        else bench.fail("a ready is 1 while rst_n is low");
+      no_ct_in_reset: assert (ct_tvalid[0] !== 1'b1 && ct_tvalid[1] !== 1'b1
+                              && ct_tvalid[2] !== 1'b1 && ct_tvalid[3] !== 1'b1)
+        else bench.fail("ct_tvalid is 1 while rst_n is low");
+    end
+
+    // first ready seen after a BIST start, judged once the end is known
+    if (bist_window && bist_first_ready == 0
+        && (rd_ready === 1'b1 || sd_ready[0] === 1'b1 || sd_ready[1] === 1'b1 || sd_ready[2] === 1'b1
+            || sd_ready[3] === 1'b1 || pt_tready[0] === 1'b1 || pt_tready[1] === 1'b1
+            || pt_tready[2] === 1'b1 || pt_tready[3] === 1'b1))
+      bist_first_ready = $realtime;
+
+    // outputs known once out of reset
+    if (rst_n && rst_high_cycles > 2 * RESET_GRACE) begin
+      known_outputs: assert (!$isunknown({rd_ready, sd_ready[0], sd_ready[1], sd_ready[2], sd_ready[3],
+                                          pt_tready[0], pt_tready[1], pt_tready[2], pt_tready[3],
+                                          ct_tvalid[0], ct_tvalid[1], ct_tvalid[2], ct_tvalid[3]}))
+        else bench.fail("a ready or ct_tvalid is unknown after reset");
+    end
+  end
+
+  // flush the expected streams once the core reset has taken hold
+  always @(posedge clk) begin
+    if (!rst_n && rst_low_cycles == RESET_GRACE && !core_flushed) begin
+      bench.flush_streams();
+      core_flushed = 1;
+    end
+    if (rst_n)
+      core_flushed = 0;
+  end
+
+  always @(posedge pclk) begin
+    if (apb_psel && apb_penable && apb_pslverr === 1'b1) begin
+      slverr_with_ready: assert (apb_pready === 1'b1)
+        else bench.fail("PSLVERR without PREADY");
+    end
+  end
+
+  // ========================================================================
+  // Watchdogs
+  // ========================================================================
+
+  longint time_limit_ns;
+
+  initial begin
+    time_limit_ns = 400000;
+    void'($value$plusargs("limit_ns=%d", time_limit_ns));
+    #(time_limit_ns * 1.0);
+    bench.fail($sformatf("watchdog: run still going after %0d ns", time_limit_ns));
+    bench.finish_run();
+  end
+
+  always @(posedge clk) begin
+    if (!watchdog_off && bench.outstanding() > 0 && cycle - last_progress > STALL_LIMIT) begin
+      bench.report_outstanding($sformatf("watchdog: no transfer for %0d cycles", STALL_LIMIT));
+      bench.finish_run();
+    end
+  end
+
+  initial begin
+    clk         = 0;
+    pclk        = 0;
+    rst_n       = 0;
+    presetn     = 0;
+    test_mode   = 0;
+    scan_en     = 0;
+    scan_in     = 0;
+    rd_valid    = 0;
+    rd_data     = 0;
+    apb_paddr   = 0;
+    apb_psel    = 0;
+    apb_penable = 0;
+    apb_pwrite  = 0;
+    apb_pwdata  = 0;
+    for (int e = 0; e < 4; e++) begin
+      pt_tdata[e]         = 0;
+      pt_tkeep[e]         = 0;
+      pt_tlast[e]         = 0;
+      pt_tvalid[e]        = 0;
+      ct_tready[e]        = 1;
+      sd_valid[e]         = 0;
+      sd_data[e]          = 0;
+      current[e]          = null;
+      ct_ready_percent[e] = 100;
+      last_ct_stall[e]    = 0;
+    end
+    cycle               = 0;
+    errors              = 0;
+    error_prints        = 0;
+    epoch               = 0;
+    next_slot           = 0;
+    record_count        = 0;
+    packet_count        = 0;
+    core_flushed        = 0;
+    rst_low_cycles      = 0;
+    rst_high_cycles     = 0;
+    ready_hold          = 0;
+    bist_window         = 0;
+    watchdog_off        = 0;
+    last_progress       = 0;
+    window_open         = 0;
+    window_bytes        = 0;
+    window_cycles       = 0;
+    beats_checked       = 0;
+    tags_checked        = 0;
+    packets_checked     = 0;
+    error_packets       = 0;
+    failed_records      = 0;
+    parked_packets      = 0;
+    probe_latency_max   = 0;
+    probe_beats         = 0;
+    direct_latency_max  = 0;
+    parked_latency_max  = 0;
+    for (int i = 0; i < 256; i++) begin
+      sessions[i]    = null;
+      slot_record[i] = null;
+      slot_busy[i]   = 0;
+    end
+
+    bench = new;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    period_ns = 0.678;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    rng_state     = 64'h9e3779b97f4a7c15 ^ 64'(seed) * 64'hbf58476d1ce4e5b9;
+    pclk_phase_ns = 0.5 + (bench.urange(0, 999) / 1000.0) * PCLK_NS;
+    $display("tb: test %s seed %0d clk %0.3f ns", test_name, seed, period_ns);
+
+    bench.model_self_test();
+
+    fork
+      bench.run_clk();
+      bench.run_pclk();
+      bench.rd_driver();
+    join_none
+    for (int e = 0; e < 4; e++) begin
+      automatic int engine = e;
+      fork
+        bench.sd_driver(engine);
+        bench.pt_driver(engine);
+      join_none
+    end
+
+    // both resets from the random start state
+    #(10.0 * PCLK_NS);
+    @(posedge pclk);
+    presetn = 1;
+    rst_n   = 1;
+    bench.clk_cycles(4 * RESET_GRACE);
+    bench.wait_core_out_of_reset();
+    bench.read_expect(ADDR_ID, 32'h544C5354, "ID");
+
+    case (test_name)
+      "workload":     bench.test_workload();
+      "mixed_keys":   bench.test_mixed_keys();
+      "long_records": bench.test_long_records();
+      "park":         bench.test_park();
+      "bist":         bench.test_bist();
+      "rekey":        bench.test_rekey();
+      "errors":       bench.test_errors();
+      "backpressure": bench.test_backpressure();
+      "reset_apb":    bench.test_reset(0);
+      "reset_core":   bench.test_reset(1);
+      "reset_both":   bench.test_reset(2);
+      default:        bench.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    bench.drain();
+    bench.finish_run();
+  end
+
+endmodule
