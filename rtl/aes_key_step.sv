@@ -1,24 +1,30 @@
 // ==========================================================================
-// aes_key_step.sv  On-the-fly AES-128/256 round key in two halves
+// aes_key_step.sv  On-the-fly AES-128/256 round key in three parts
 // ==========================================================================
 // The key state is {older, newer}, 128 bits each. AES-128 keeps the previous
 // round key in the older half and derives this round's key from it. AES-256
 // holds the previous and the current round key and derives the next one, so
-// both sizes need one S-box word a stage. Both leave as {round key, derived}.
-// The caller registers the first half's outputs and aes256 into the second
-// half's inputs.
+// both sizes need one S-box word a stage. Both leave as {round key, derived},
+// which for AES-128 is the same key twice.
+//
+// The S-box word is always the low word of key_in, so the caller must copy
+// the last word of a new AES-128 key there. The caller registers each part's
+// outputs, with aes256 and the round's parity, into the next part.
 
 module aes_key_step (
   input  logic [255:0] key_in,
   input  logic         aes256,
   input  logic [3:0]   round,
   output logic [127:0] prefix_out,
-  output logic [47:0]  split_out,
+  output logic [47:0]  first_out,
   output logic [127:0] newer_out,
+  input  logic [47:0]  first_in,
+  output logic [31:0]  second_out,
   input  logic [127:0] prefix_in,
-  input  logic [47:0]  split_in,
+  input  logic [31:0]  second_in,
   input  logic [127:0] newer_in,
   input  logic         aes256_in,
+  input  logic         odd_round_in,
   output logic [127:0] round_key,
   output logic [255:0] key_out
 );
@@ -41,14 +47,12 @@ module aes_key_step (
   endfunction
 
   // ------------------------------------------------------------------------
-  // First half
+  // First part
   // ------------------------------------------------------------------------
 
   logic         rotate;
   logic [3:0]   constant_index;
   logic [7:0]   constant_byte;
-  logic [31:0]  last_word;
-  logic [31:0]  sbox_word;
 
   // AES-256 rotates and adds Rcon on even key rounds, that is odd cipher rounds
   assign rotate         = !aes256 || round[0];
@@ -56,8 +60,6 @@ module aes_key_step (
   assign constant_byte  = rotate ? round_constant(constant_index) : 8'h00;
 
   assign newer_out = key_in[127:0];
-  assign last_word = aes256 ? key_in[31:0] : key_in[159:128];
-  assign sbox_word = rotate ? {last_word[23:0], last_word[31:24]} : last_word;
 
   // running XOR of the older words, Rcon folded in
   assign prefix_out[127:96] = key_in[255:224] ^ {constant_byte, 24'h000000};
@@ -66,27 +68,35 @@ module aes_key_step (
   assign prefix_out[31:0]   = prefix_out[63:32] ^ key_in[159:128];
 
   // ------------------------------------------------------------------------
-  // SubWord, both halves
+  // SubWord, all three parts
   // ------------------------------------------------------------------------
 
   logic [31:0] substituted;
 
   for (genvar i = 0; i < 4; i++) begin : sbox
     aes_sbox u_sbox (
-      .in_byte   (sbox_word[31-8*i -: 8]),
-      .split_out (split_out[47-12*i -: 12]),
-      .split_in  (split_in[47-12*i -: 12]),
-      .out_byte  (substituted[31-8*i -: 8])
+      .in_byte    (key_in[31-8*i -: 8]),
+      .first_out  (first_out[47-12*i -: 12]),
+      .first_in   (first_in[47-12*i -: 12]),
+      .second_out (second_out[31-8*i -: 8]),
+      .second_in  (second_in[31-8*i -: 8]),
+      .out_byte   (substituted[31-8*i -: 8])
     );
   end
 
   // ------------------------------------------------------------------------
-  // Second half
+  // Third part
   // ------------------------------------------------------------------------
 
+  // RotWord is a byte rotation, so it is applied after SubWord, off the
+  // S-box input.
+  logic         rotate_in;
+  logic [31:0]  rotated;
   logic [127:0] derived;
 
-  assign derived   = prefix_in ^ {4{substituted}};
+  assign rotate_in = !aes256_in || odd_round_in;
+  assign rotated   = rotate_in ? {substituted[23:0], substituted[31:24]} : substituted;
+  assign derived   = prefix_in ^ {4{rotated}};
   assign round_key = aes256_in ? newer_in : derived;
   assign key_out   = {round_key, derived};
 

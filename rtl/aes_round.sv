@@ -1,13 +1,16 @@
 // ==========================================================================
-// aes_round.sv  One AES round in two sub-stages
+// aes_round.sv  One AES round in three sub-stages
 // ==========================================================================
 // Byte i of the state sits in bits [127-8i -: 8] and state column c holds
-// bytes 4c to 4c+3. The caller registers split_out into split_in.
+// bytes 4c to 4c+3. The caller registers first_out into first_in and
+// second_out into second_in.
 
 module aes_round (
   input  logic [127:0] state_in,
-  output logic [191:0] split_out,
-  input  logic [191:0] split_in,
+  output logic [191:0] first_out,
+  input  logic [191:0] first_in,
+  output logic [127:0] second_out,
+  input  logic [127:0] second_in,
   input  logic         last_round,
   input  logic [127:0] round_key,
   output logic [127:0] state_out
@@ -18,17 +21,19 @@ module aes_round (
   endfunction
 
   // ------------------------------------------------------------------------
-  // SubBytes, both halves
+  // SubBytes, all three parts
   // ------------------------------------------------------------------------
 
   logic [127:0] substituted;
 
   for (genvar i = 0; i < 16; i++) begin : sbox
     aes_sbox u_sbox (
-      .in_byte   (state_in[127-8*i -: 8]),
-      .split_out (split_out[191-12*i -: 12]),
-      .split_in  (split_in[191-12*i -: 12]),
-      .out_byte  (substituted[127-8*i -: 8])
+      .in_byte    (state_in[127-8*i -: 8]),
+      .first_out  (first_out[191-12*i -: 12]),
+      .first_in   (first_in[191-12*i -: 12]),
+      .second_out (second_out[127-8*i -: 8]),
+      .second_in  (second_in[127-8*i -: 8]),
+      .out_byte   (substituted[127-8*i -: 8])
     );
   end
 

@@ -1,17 +1,20 @@
 // ==========================================================================
-// aes_sbox.sv  Composite-field AES S-box in two halves
+// aes_sbox.sv  Composite-field AES S-box in three parts
 // ==========================================================================
 // The inverse is taken in GF((2^4)^2) rather than through a table, and the
 // round is cut inside it, following "High throughput rate AES algorithm
 // structure based on the pipelining and subpipelining", sections 1.2 and 2.2.
 // Here GF(2^4) = GF(2)[y]/(y^4 + y + 1) and the extension is x^2 + x + lambda
-// with lambda = y^3 + y. The first half ends at the inverse of the norm, so the
-// caller can put a register between split_out and split_in (12 bits).
+// with lambda = y^3 + y. The caller can register first_out into first_in
+// (12 bits, ending at the norm) and second_out into second_in (8 bits, the
+// inverse still in the composite basis).
 
 module aes_sbox (
   input  logic [7:0]  in_byte,
-  output logic [11:0] split_out,
-  input  logic [11:0] split_in,
+  output logic [11:0] first_out,
+  input  logic [11:0] first_in,
+  output logic [7:0]  second_out,
+  input  logic [7:0]  second_in,
   output logic [7:0]  out_byte
 );
 
@@ -99,7 +102,7 @@ module aes_sbox (
   endfunction
 
   // ------------------------------------------------------------------------
-  // First half: map, norm, norm inverse
+  // First part: map, norm
   // ------------------------------------------------------------------------
 
   logic [7:0] composite;
@@ -112,17 +115,21 @@ module aes_sbox (
   assign low       = composite[3:0];
   assign norm      = scaled_square(high) ^ multiply(high, low) ^ square(low);
 
-  assign split_out = {high, high ^ low, inverse(norm)};
+  assign first_out = {high, high ^ low, norm};
 
   // ------------------------------------------------------------------------
-  // Second half: products, map back, affine constant
+  // Second part: norm inverse, products
   // ------------------------------------------------------------------------
 
-  logic [3:0] inverse_high;
-  logic [3:0] inverse_low;
+  logic [3:0] norm_inverse;
 
-  assign inverse_high = multiply(split_in[11:8], split_in[3:0]);
-  assign inverse_low  = multiply(split_in[7:4], split_in[3:0]);
-  assign out_byte     = from_composite({inverse_high, inverse_low}) ^ 8'h63;
+  assign norm_inverse = inverse(first_in[3:0]);
+  assign second_out   = {multiply(first_in[11:8], norm_inverse), multiply(first_in[7:4], norm_inverse)};
+
+  // ------------------------------------------------------------------------
+  // Third part: map back, affine constant
+  // ------------------------------------------------------------------------
+
+  assign out_byte = from_composite(second_in) ^ 8'h63;
 
 endmodule

@@ -80,20 +80,21 @@ module ks_fifo (
   // ------------------------------------------------------------------------
   // Write buffer
   // ------------------------------------------------------------------------
-  // A ring slot leaves at most once every 20 cycles (AES-128, ten rounds of
-  // two sub-stages) and at most two blocks leave in a cycle, so a window of
-  // L cycles brings at most min(2L, 8*ceil(L/20)) blocks against L writes.
-  // The excess peaks at 4 (L = 4). Exits are captured before they are
-  // written, which adds one entry: 5.
+  // Each of the 12 ring slots leaves at most once every 30 cycles (AES-128,
+  // ten rounds of three sub-stages) and at most two blocks leave in a cycle,
+  // so a window of L cycles brings at most min(2L, 12*ceil(L/30)) blocks
+  // against L writes. The excess peaks at 6 (L = 6). Exits are captured
+  // before they are written, which adds one entry: 7. The count is one bit
+  // wider than the depth needs so that the overflow check can see 8 and 9.
 
-  localparam int BUFFER_DEPTH = 5;
+  localparam int BUFFER_DEPTH = 7;
 
   logic [5:0]   buffer_addr_q [BUFFER_DEPTH];
   logic [127:0] buffer_data_q [BUFFER_DEPTH];
   logic [2:0]   buffer_head_q;
   logic [2:0]   buffer_tail_q;
-  logic [2:0]   buffer_count_q;
-  logic [2:0]   buffer_count_next;
+  logic [3:0]   buffer_count_q;
+  logic [3:0]   buffer_count_next;
   logic [2:0]   buffer_second;
   logic         buffer_write;
   logic [1:0]   push_count;
@@ -102,9 +103,9 @@ module ks_fifo (
     return (index == 3'(BUFFER_DEPTH - 1)) ? 3'd0 : index + 3'd1;
   endfunction
 
-  assign buffer_write      = buffer_count_q != 3'd0;
+  assign buffer_write      = buffer_count_q != 4'd0;
   assign push_count        = {1'b0, exit_valid[0]} + {1'b0, exit_valid[1]};
-  assign buffer_count_next = buffer_count_q + {1'b0, push_count} - {2'b0, buffer_write};
+  assign buffer_count_next = buffer_count_q + {2'b0, push_count} - {3'b0, buffer_write};
   assign buffer_second     = buffer_step(buffer_tail_q);
 
   always_ff @(posedge clk) begin
@@ -138,7 +139,7 @@ module ks_fifo (
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (buffer_count_next <= 3'(BUFFER_DEPTH))
+      assert (buffer_count_next <= 4'(BUFFER_DEPTH))
         else $error("ks_fifo: write buffer overflow");
     end
   end
@@ -236,6 +237,6 @@ module ks_fifo (
   assign out_data  = queue_data_q[0];
   assign out_j0    = queue_j0_q[0];
 
-  assign empty = (used_q == 7'd0) && (buffer_count_q == 3'd0) && (queue_count_q == 2'd0) && !read_pending_q;
+  assign empty = (used_q == 7'd0) && (buffer_count_q == 4'd0) && (queue_count_q == 2'd0) && !read_pending_q;
 
 endmodule
