@@ -63,12 +63,15 @@ module apb_regs (
   logic       pslverr_q;
   logic [31:0] prdata_q;
   logic [9:0] word;
-  logic       setup;
+  logic       respond;
   logic       access;
   logic       write_access;
 
+  // A setup phase seen while reset is still held is lost, so the response
+  // is also computed in any selected cycle that has no pready yet. An
+  // access started right after reset then waits in its access phase.
   assign word         = apb_paddr[11:2];
-  assign setup        = apb_psel && !apb_penable;
+  assign respond      = apb_psel && !pready_q;
   assign access       = apb_psel && apb_penable && pready_q;
   assign write_access = access && apb_pwrite && !pslverr_q;
 
@@ -247,9 +250,9 @@ module apb_regs (
       pslverr_q <= 1'b0;
       prdata_q  <= '0;
     end else begin
-      pready_q  <= setup;
-      pslverr_q <= setup && write_error;
-      if (setup && !apb_pwrite) begin
+      pready_q  <= respond;
+      pslverr_q <= respond && write_error;
+      if (respond && !apb_pwrite) begin
         prdata_q <= read_value;
       end else begin
         prdata_q <= '0;

@@ -10,7 +10,7 @@ module combiner (
   input  logic [3:0]    part_valid,
   output logic [3:0]    part_ready,
   input  logic [511:0]  part_data,
-  input  logic [175:0]  part_info,
+  input  logic [303:0]  part_info,
 
   input  logic          open_valid,
   output logic          open_ready,
@@ -118,9 +118,10 @@ module combiner (
   logic [14:0]  op_length;
   logic [127:0] op_data;
   logic         op_failed;
-  logic [43:0]  source_info;
+  logic [31:0]  op_sequence;
+  logic [75:0]  source_info;
 
-  assign source_info = part_info[44*source[1:0] +: 44];
+  assign source_info = part_info[76*source[1:0] +: 76];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,6 +152,7 @@ module combiner (
         op_length     <= open_length;
         op_data       <= open_aad;
         op_failed     <= open_failed;
+        op_sequence   <= open_sequence;
       end else begin
         op_slot       <= source_info[9:2];
         op_session    <= source_info[17:10];
@@ -158,6 +160,7 @@ module combiner (
         op_length     <= source_info[43:29];
         op_data       <= part_data[128*source[1:0] +: 128];
         op_failed     <= 1'b0;
+        op_sequence   <= source_info[75:44];
       end
     end
   end
@@ -314,11 +317,16 @@ module combiner (
   logic [10:0] exponent;
   logic [10:0] exponent_mask;
   logic        hash_live;
+  logic        stale;
   logic        drop;
   logic        decide_ends;
   logic        no_multiply;
 
-  assign hash_live = flag_open && !flag_failed && !flag_done;
+  // J0, HASH and REJECT carry the slot's seq_lo as read at dispatch. A
+  // mismatch means the slot was opened again for another record since, so
+  // the message is dropped.
+  assign stale     = op_sequence != record_sequence;
+  assign hash_live = flag_open && !flag_failed && !flag_done && !stale;
   assign drop      = (op_code == OP_HASH || op_code == OP_J0) && !hash_live;
 
   always_comb begin
@@ -563,7 +571,7 @@ module combiner (
 
   assign decide_pending = state == STATE_DECIDE && op_code == OP_TAGREQ
                        && !flag_done && flag_open && !flag_failed;
-  assign decide_reject  = state == STATE_DECIDE && op_code == OP_REJECT && flag_open && !flag_done;
+  assign decide_reject  = state == STATE_DECIDE && op_code == OP_REJECT && flag_open && !flag_done && !stale;
   assign decide_tag     = state == STATE_DECIDE && op_code == OP_TAGREQ && flag_done;
   assign decide_fail    = (state == STATE_DECIDE && op_code == OP_TAGREQ && !flag_done && (flag_failed || !flag_open))
                        || (decide_reject && flag_pending);

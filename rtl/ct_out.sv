@@ -77,8 +77,28 @@ module ct_out (
     end
   end
 
+  // ------------------------------------------------------------------------
+  // Assertion arming
+  // ------------------------------------------------------------------------
+  // Only a reset loads the pattern, so the checks stay off from a random
+  // power-up state until a reset has been seen and released. The register
+  // feeds nothing but assertions and is removed in synthesis.
+
+  localparam logic [15:0] CHECK_ARMED = 16'hA53C;
+
+  logic [15:0] check_arm_q;
+  logic        check_on;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      check_arm_q <= CHECK_ARMED;
+    end
+  end
+
+  assign check_on = rst_n && (check_arm_q == CHECK_ARMED);
+
+  always_ff @(posedge clk) begin
+    if (check_on) begin
       assert (!(direct_valid && (queue_fill == 3'(QUEUE_DEPTH))))
         else $error("ct_out: direct queue overflow");
     end

@@ -19,6 +19,7 @@ module part_out #(
   input  logic                  seg_hashed,
   input  logic                  seg_parked,
   input  logic                  seg_reject_message,
+  input  logic [31:0]           seg_sequence,
   input  logic [ENTRY_BITS-1:0] seg_park_entry,
 
   // message payloads
@@ -36,7 +37,7 @@ module part_out #(
   output logic                  part_valid,
   input  logic                  part_ready,
   output logic [127:0]          part_data,
-  output logic [43:0]           part_info,
+  output logic [75:0]           part_info,
 
   output logic                  idle
 );
@@ -51,7 +52,7 @@ module part_out #(
   // Segment queue
   // ------------------------------------------------------------------------
 
-  logic [41:0]           field_q  [QUEUE_DEPTH];
+  logic [73:0]           field_q  [QUEUE_DEPTH];
   logic [3:0]            flags_q  [QUEUE_DEPTH];
   logic [ENTRY_BITS-1:0] entry_q  [QUEUE_DEPTH];
   logic [2:0]            count_q;
@@ -73,7 +74,7 @@ module part_out #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (take && (fill == 3'(i))) begin
-        field_q[i] <= {seg_length, seg_last_block, seg_session, seg_slot};
+        field_q[i] <= {seg_sequence, seg_length, seg_last_block, seg_session, seg_slot};
         flags_q[i] <= {seg_reject_message, seg_parked, seg_hashed, seg_j0};
         entry_q[i] <= seg_park_entry;
       end else if (head_pop && (i < QUEUE_DEPTH - 1)) begin

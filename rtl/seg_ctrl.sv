@@ -42,6 +42,7 @@ module seg_ctrl (
   output logic         seg_error,
   output logic         seg_j0,
   output logic         seg_reject_message,
+  output logic [31:0]  seg_sequence,
   output logic [127:0] seg_h,
 
   output logic         idle
@@ -51,17 +52,17 @@ module seg_ctrl (
   // Segment fields
   // ------------------------------------------------------------------------
 
-  function automatic logic [15:0] end_offset(input logic [50:0] info);
+  function automatic logic [15:0] end_offset(input logic [83:0] info);
     return {1'b0, info[30:16]} + {1'b0, info[45:31]};
   endfunction
 
-  function automatic logic [11:0] beat_count(input logic [50:0] info);
+  function automatic logic [11:0] beat_count(input logic [83:0] info);
     logic [15:0] rounded;
     rounded = {1'b0, info[45:31]} + 16'd15;
     return rounded[15:4];
   endfunction
 
-  function automatic logic hashed(input logic [50:0] info);
+  function automatic logic hashed(input logic [83:0] info);
     return !info[47] && !info[49] && !info[50];
   endfunction
 
@@ -75,7 +76,7 @@ module seg_ctrl (
   logic [127:0] key_low_q  [2];
   logic [127:0] hash_key_q [2];
   logic [95:0]  nonce_q    [2];
-  logic [50:0]  info_q     [2];
+  logic [83:0]  info_q     [2];
 
   // flags_q: {reject message, E_K(J0), parked, hashed}
   logic [15:0]  end_offset_q    [2];
@@ -110,7 +111,7 @@ module seg_ctrl (
     logic [127:0] key_low;
     logic [127:0] hash_key;
     logic [95:0]  nonce;
-    logic [50:0]  info;
+    logic [83:0]  info;
 
     always_ff @(posedge beat_clk[0]) begin
       key_high <= ctx_data;
@@ -129,7 +130,7 @@ module seg_ctrl (
     end
 
     always_ff @(posedge beat_clk[4]) begin
-      info <= ctx_data[50:0];
+      info <= ctx_data[83:0];
     end
 
     // Fields worked out once, in the two cycles after the info beat, so that
@@ -146,7 +147,7 @@ module seg_ctrl (
       end_offset_d    <= end_offset(info);
       last_byte_d     <= end_offset(info) - 16'd1;
       beats_d         <= beat_count(info);
-      flags_d         <= {info[49] && !info[47], hashed(info) && (info[30:16] == '0), info[48] && !info[49], hashed(info)};
+      flags_d         <= {info[49] && !info[47] && !info[83], hashed(info) && (info[30:16] == '0), info[48] && !info[49], hashed(info)};
       last_block_d    <= last_byte_d[15:4] + 12'd1;
       blocks_d        <= (info[45:31] == '0) ? 12'd0 : last_byte_d[15:4] - {1'b0, info[30:20]} + 12'd1;
       first_counter_d <= {1'b0, info[30:20]} + 12'd2;
@@ -233,7 +234,7 @@ module seg_ctrl (
   // ------------------------------------------------------------------------
   // Block i of the record takes counter i + 1, E_K(J0) counter 1.
 
-  logic [50:0]  generate_info;
+  logic [83:0]  generate_info;
   logic         request_q;
   logic [255:0] request_key_q;
   logic [95:0]  request_nonce_q;
@@ -323,7 +324,7 @@ module seg_ctrl (
   // Hand-off
   // ------------------------------------------------------------------------
 
-  logic [50:0] take_info;
+  logic [83:0] take_info;
   logic        park_room;
 
   assign take_info = info_q[take_select_q];
@@ -341,6 +342,7 @@ module seg_ctrl (
   assign seg_error          = take_info[49];
   assign seg_j0             = flags_q[take_select_q][2];
   assign seg_reject_message = flags_q[take_select_q][3];
+  assign seg_sequence       = take_info[82:51];
   assign seg_h              = hash_key_q[take_select_q];
 
   assign park_room = park_entry_free && ({2'b0, park_free_beats} >= seg_beats);

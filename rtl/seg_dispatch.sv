@@ -181,7 +181,8 @@ module seg_dispatch (
   logic [255:0] c_key;
   logic [127:0] c_hash_key;
   logic [95:0]  c_nonce;
-  logic [50:0]  c_info;
+  logic         c_quiet;
+  logic [83:0]  c_info;
 
   assign c_offset        = b_descriptor[30:16];
   assign c_length        = b_descriptor[45:31];
@@ -220,7 +221,15 @@ module seg_dispatch (
   assign c_hash_key = table_valid ? table_hash_key : '0;
   assign c_nonce    = (table_valid ? table_salt : '0) ^ {48'b0, c_sequence};
 
-  assign c_info = {failed_q && open_q,
+  // A segment of a closed slot sends no REJECT, because the slot may already
+  // hold a newer record. The slot's seq_lo as read here (not the segment's)
+  // goes with every segment, so the combiner drops messages of a record that
+  // has since been replaced but still fails a record on a foreign sequence.
+  assign c_quiet = !open_q;
+
+  assign c_info = {c_quiet,
+                   record_sequence,
+                   failed_q && open_q,
                    reject,
                    c_end_of_record,
                    c_retransmit,
@@ -240,7 +249,7 @@ module seg_dispatch (
     logic [255:0] key;
     logic [127:0] hash_key;
     logic [95:0]  nonce;
-    logic [50:0]  info;
+    logic [83:0]  info;
     logic [2:0]   beat;
     logic         beat_done;
     logic         full;
@@ -318,7 +327,7 @@ module seg_dispatch (
         3'd1:    ctx_data[128*e +: 128] = key[127:0];
         3'd2:    ctx_data[128*e +: 128] = hash_key;
         3'd3:    ctx_data[128*e +: 128] = {nonce, 32'b0};
-        default: ctx_data[128*e +: 128] = {77'b0, info};
+        default: ctx_data[128*e +: 128] = {44'b0, info};
       endcase
     end
   end

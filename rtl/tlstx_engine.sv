@@ -31,7 +31,7 @@ module tlstx_engine #(
 
   output logic         part_valid,
   output logic [127:0] part_data,
-  output logic [43:0]  part_info,
+  output logic [75:0]  part_info,
   input  logic         part_ready,
 
   input  logic         tag_valid,
@@ -96,6 +96,7 @@ module tlstx_engine #(
   logic         seg_error;
   logic         seg_j0;
   logic         seg_reject_message;
+  logic [31:0]  seg_sequence;
   logic [127:0] seg_h;
   logic         seg_idle;
 
@@ -133,6 +134,7 @@ module tlstx_engine #(
     .seg_error          (seg_error),
     .seg_j0             (seg_j0),
     .seg_reject_message (seg_reject_message),
+    .seg_sequence       (seg_sequence),
     .seg_h              (seg_h),
     .idle               (seg_idle)
   );
@@ -380,6 +382,7 @@ module tlstx_engine #(
     .seg_hashed         (seg_hashed),
     .seg_parked         (seg_parked),
     .seg_reject_message (seg_reject_message),
+    .seg_sequence       (seg_sequence),
     .seg_park_entry     (park_alloc_entry),
     .j0_valid           (j0_valid),
     .j0_ready           (j0_ready),

@@ -404,7 +404,7 @@ module tlstx_top (
   logic [3:0]   part_valid;
   logic [3:0]   part_ready;
   logic [511:0] part_data;
-  logic [175:0] part_info;
+  logic [303:0] part_info;
   logic         combiner_idle;
   logic         record_bist_busy;
   logic         record_bist_done;
@@ -530,7 +530,7 @@ module tlstx_top (
     .ctx_ready  (ctx_ready[0]),
     .part_valid (part_valid[0]),
     .part_data  (part_data[127:0]),
-    .part_info  (part_info[43:0]),
+    .part_info  (part_info[75:0]),
     .part_ready (part_ready[0]),
     .tag_valid  (tag_valid),
     .tag_slot   (tag_slot),
@@ -565,7 +565,7 @@ module tlstx_top (
     .ctx_ready  (ctx_ready[1]),
     .part_valid (part_valid[1]),
     .part_data  (part_data[255:128]),
-    .part_info  (part_info[87:44]),
+    .part_info  (part_info[151:76]),
     .part_ready (part_ready[1]),
     .tag_valid  (tag_valid),
     .tag_slot   (tag_slot),
@@ -600,7 +600,7 @@ module tlstx_top (
     .ctx_ready  (ctx_ready[2]),
     .part_valid (part_valid[2]),
     .part_data  (part_data[383:256]),
-    .part_info  (part_info[131:88]),
+    .part_info  (part_info[227:152]),
     .part_ready (part_ready[2]),
     .tag_valid  (tag_valid),
     .tag_slot   (tag_slot),
@@ -635,7 +635,7 @@ module tlstx_top (
     .ctx_ready  (ctx_ready[3]),
     .part_valid (part_valid[3]),
     .part_data  (part_data[511:384]),
-    .part_info  (part_info[175:132]),
+    .part_info  (part_info[303:228]),
     .part_ready (part_ready[3]),
     .tag_valid  (tag_valid),
     .tag_slot   (tag_slot),

@@ -269,11 +269,31 @@ module xor_path (
     end
   end
 
+  // ------------------------------------------------------------------------
+  // Assertion arming
+  // ------------------------------------------------------------------------
+  // Only a reset loads the pattern, so the checks stay off from a random
+  // power-up state until a reset has been seen and released. The register
+  // feeds nothing but assertions and is removed in synthesis.
+
+  localparam logic [15:0] CHECK_ARMED = 16'hA53C;
+
+  logic [15:0] check_arm_q;
+  logic        check_on;
+
   always_ff @(posedge clk) begin
-    if (rst_n && j0_pop) begin
+    if (!rst_n) begin
+      check_arm_q <= CHECK_ARMED;
+    end
+  end
+
+  assign check_on = rst_n && (check_arm_q == CHECK_ARMED);
+
+  always_ff @(posedge clk) begin
+    if (check_on && j0_pop) begin
       assert (ks_j0) else $error("xor_path: E_K(J0) expected at the FIFO head");
     end
-    if (rst_n && (hold_pop || (beat_push && need_fresh))) begin
+    if (check_on && (hold_pop || (beat_push && need_fresh))) begin
       assert (!ks_j0) else $error("xor_path: keystream block expected at the FIFO head");
     end
   end
@@ -590,7 +610,7 @@ module xor_path (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && trailing_q) begin
+    if (check_on && trailing_q) begin
       assert (!(cipher_valid_q && cipher_hashed_q)) else $error("xor_path: hash block collision");
     end
   end
