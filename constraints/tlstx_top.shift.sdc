@@ -1,0 +1,116 @@
+# ==========================================================================
+# tlstx_top.shift.sdc  Top level, scan shift mode
+# ==========================================================================
+
+set clock_period 10000
+
+# --------------------------------------------------------------------------
+# Clocks
+# --------------------------------------------------------------------------
+
+create_clock -name clk  -period $clock_period [get_ports clk]
+create_clock -name pclk -period 10000         [get_ports pclk]
+set_clock_uncertainty -setup 20 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
+
+# --------------------------------------------------------------------------
+# Derates
+# --------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The macros have a typical view only, so they carry 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+
+# --------------------------------------------------------------------------
+# Test pins
+# --------------------------------------------------------------------------
+
+# Shift: flops take scan_in, clock gates held open
+set_case_analysis 1 [get_ports scan_en]
+# Shift: reset synchronizers bypassed
+set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets inactive while it shifts.
+set_case_analysis 1 [get_ports rst_n]
+# As above, for the APB reset
+set_case_analysis 1 [get_ports presetn]
+
+# --------------------------------------------------------------------------
+# Drivers and loads
+# --------------------------------------------------------------------------
+
+set stream_inputs  [get_ports {pt*_tdata[*] pt*_tkeep[*] pt*_tlast pt*_tvalid ct*_tready}]
+set stream_outputs [get_ports {pt*_tready ct*_tdata[*] ct*_tkeep[*] ct*_tlast ct*_tuser[*] ct*_tvalid}]
+set desc_inputs    [get_ports {rd_valid rd_data[*] sd*_valid sd*_data[*]}]
+set desc_outputs   [get_ports {rd_ready sd*_ready}]
+set apb_inputs     [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set apb_outputs    [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set test_inputs    [get_ports {rst_n presetn test_mode scan_en scan_in[*]}]
+set test_outputs   [get_ports {scan_out[*]}]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $stream_inputs $desc_inputs $apb_inputs $test_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
+set_load 4 $stream_outputs
+set_load 8 [concat $desc_outputs $apb_outputs $test_outputs]
+
+# --------------------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside     [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+
+set_input_delay  {*}$outside -max 270 $stream_inputs
+set_input_delay  {*}$outside -min 0   $stream_inputs
+set_output_delay {*}$outside -max 270 $stream_outputs
+set_output_delay {*}$outside -min 0   $stream_outputs
+
+set_input_delay  {*}$outside -max 340 $desc_inputs
+set_input_delay  {*}$outside -min 0   $desc_inputs
+set_output_delay {*}$outside -max 340 $desc_outputs
+set_output_delay {*}$outside -min 0   $desc_outputs
+
+set_input_delay  {*}$apb_outside -max 4500 $apb_inputs
+set_input_delay  {*}$apb_outside -min 0    $apb_inputs
+set_output_delay {*}$apb_outside -max 4500 $apb_outputs
+set_output_delay {*}$apb_outside -min 0    $apb_outputs
+
+# Test pins come from the tester at the south edge, with the descriptors'
+# budget. Chains 70 and 71 run on pclk.
+set clk_scan_in  {}
+set clk_scan_out {}
+for {set bit 0} {$bit < 70} {incr bit} {
+  lappend clk_scan_in  [get_ports scan_in[$bit]]
+  lappend clk_scan_out [get_ports scan_out[$bit]]
+}
+set pclk_scan_in  [get_ports {scan_in[70] scan_in[71]}]
+set pclk_scan_out [get_ports {scan_out[70] scan_out[71]}]
+
+set_input_delay  {*}$outside -max 340 [concat [get_ports {rst_n test_mode scan_en}] $clk_scan_in]
+set_input_delay  {*}$outside -min 0   [concat [get_ports {rst_n test_mode scan_en}] $clk_scan_in]
+set_input_delay  {*}$apb_outside -max 340 [concat [get_ports presetn] $pclk_scan_in]
+set_input_delay  {*}$apb_outside -min 0   [concat [get_ports presetn] $pclk_scan_in]
+set_input_delay  {*}$apb_outside -max 340 -add_delay [get_ports {test_mode scan_en}]
+set_input_delay  {*}$apb_outside -min 0   -add_delay [get_ports {test_mode scan_en}]
+set_output_delay {*}$outside -max 340 $clk_scan_out
+set_output_delay {*}$outside -min 0   $clk_scan_out
+set_output_delay {*}$apb_outside -max 340 $pclk_scan_out
+set_output_delay {*}$apb_outside -min 0   $pclk_scan_out
+
+# --------------------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------------------
+
+# clk and pclk are asynchronous. Every crossing goes through sync_2ff or
+# through staging and mirror registers that hold still while a toggle
+# passes two synchronizer flops. Each crossing is bounded by one period of
+# the capturing clock, within those two cycles, and has no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay 678   -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
