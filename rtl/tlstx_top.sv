@@ -203,6 +203,31 @@ module tlstx_top (
 
   assign command_done = commit_done || bist_command_done;
 
+  // Command capture
+  // The held request fields are copied into core flops in the cycle the
+  // synchronized toggle arrives, and the command starts a cycle later, so
+  // only these flops are timed against pclk registers.
+  logic       command_start;
+  logic       command_bist;
+  logic [7:0] command_session;
+  logic       command_enable;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      command_start <= 1'b0;
+    end else begin
+      command_start <= command_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_valid) begin
+      command_bist    <= request_bist;
+      command_session <= request_session;
+      command_enable  <= request_enable;
+    end
+  end
+
   assign error_events = {ct3_tvalid && ct3_tready && ct3_tlast && ct3_tuser[23],
                          ct2_tvalid && ct2_tready && ct2_tlast && ct2_tuser[23],
                          ct1_tvalid && ct1_tready && ct1_tlast && ct1_tuser[23],
@@ -262,9 +287,9 @@ module tlstx_top (
   key_power u_key_power (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .command_valid      (command_valid && !request_bist),
-    .command_session    (request_session),
-    .command_enable     (request_enable),
+    .command_valid      (command_start && !command_bist),
+    .command_session    (command_session),
+    .command_enable     (command_enable),
     .command_hash_key   (held_hash_key),
     .command_done       (commit_done),
     .power_busy         (power_busy),
@@ -472,7 +497,7 @@ module tlstx_top (
   top_mbist u_top_mbist (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .command_valid (command_valid && request_bist),
+    .command_valid (command_start && command_bist),
     .command_done  (bist_command_done),
     .quiet         (quiet),
     .records_open  (records_open),
