@@ -89,7 +89,7 @@ proc check_keepout {side} {
   set square {}
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {![$blockage isSoft] && abs([um [$box dx]] - $side) < 0.5 && abs([um [$box dy]] - $side) < 0.5} {
+    if {![$blockage isSoft] && abs([um [$box getDX]] - $side) < 0.5 && abs([um [$box getDY]] - $side) < 0.5} {
       set square $box
     }
   }

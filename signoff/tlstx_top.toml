@@ -2,7 +2,7 @@
 # tlstx_top.toml  Top-level sign-off configuration
 # ==========================================================================
 
-include = "signoff/tlstx_top.limits.toml"
+include = ["signoff/tlstx_top.limits.toml", "flow/tlstx_top/power_sources.toml"]
 design  = "designs/tlstx_top.json"
 patience = 4
 
@@ -29,11 +29,35 @@ sdc  = ["constraints/tlstx_top.shift.sdc"]
 
 # Resets and test pins at the south edge, with the descriptors' budget
 [[timing.port]]
-name      = ["rst_n", "presetn", "test_mode", "scan_*"]
+name      = ["rst_n", "presetn", "test_mode"]
 input_ns  = [0.0, 0.340]
 output_ns = [0.0, 0.340]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 8.0
+
+# Scan data pins in shift, where they carry data
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 8.0
+
+# Scan pins in functional mode, timed from the clock edge
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 8.0
+
+# Clock pins, driven like every other port
+[[timing.port]]
+name    = ["clk", "pclk"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
 
 # --------------------------------------------------------------------------
 # Macros

@@ -1,0 +1,130 @@
+# ==========================================================================
+# config.mk  Top-level settings for the layout flow
+# ==========================================================================
+
+TOP_FLOW     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+TOP_BUILD    ?= $(PROJECT_ROOT)/build/tlstx_top
+
+export TOP_FLOW
+export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
+
+# --------------------------------------------------------------------------
+# Design
+# --------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = tlstx_top
+export DESIGN_NICKNAME = tlstx_top
+
+export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth.v
+
+# scan_en is left free and timed from the clock edge, so that repair builds
+# its tree and hold repair covers the chains.
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/tlstx_top.func.sdc
+export SDC_SCAN_FREE = 1
+
+# --------------------------------------------------------------------------
+# Libraries
+# --------------------------------------------------------------------------
+
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+
+TOP_ENGINE_LEF    ?= $(PROJECT_ROOT)/build/tlstx_engine/views/tlstx_engine.lef
+TOP_ENGINE_LIB_SS ?= $(PROJECT_ROOT)/build/tlstx_engine/views/tlstx_engine_SS.lib
+TOP_ENGINE_LIB_FF ?= $(PROJECT_ROOT)/build/tlstx_engine/views/tlstx_engine_FF.lib
+
+TOP_MACROS     = fakeram_256x128 fakeram_256x64
+TOP_MACRO_LIBS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export ADDITIONAL_LEFS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(TOP_ENGINE_LEF)
+export ADDITIONAL_LIBS = $(TOP_MACRO_LIBS) $(TOP_ENGINE_LIB_SS)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(TOP_ENGINE_LIB_SS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(TOP_ENGINE_LIB_FF)
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+# outline.tcl sizes the die from the scan netlist. Utilization counts the
+# top's cells and RAMs over the die less the engines and the keep-out. The
+# engines abut one another and the north and south edges, because the
+# engine stack sets the die's height and the engine keeps its own cells and
+# straps 2 um and more inside its north and south edges.
+export TOP_UTILIZATION   = 62
+export TOP_ASPECT        = 2.0
+export ENGINE_MASTER     = tlstx_engine
+export ENGINE_GAP        = 0.0
+export ENGINE_EAST_GAP   = 6.0
+export CHANNEL_MAX       = 12.0
+
+# Every RAM has its pins on its west edge, so each lane of RAMs keeps a
+# channel on that side. Groups fill the lanes north to south in this order:
+# the session tables sit just north of the band, where the dispatcher is
+# about equally far from all four engines' context pins, and the
+# accumulator and control sit just south of it beside the combiner.
+export RAM_LANES         = 4
+export RAM_CHANNEL_MIN   = 4.0
+export RAM_GROUPS        = power:4 session accumulator control power
+export RAM_session       = fakeram_256x128 *session*
+export RAM_power         = fakeram_256x128 *power*
+export RAM_accumulator   = fakeram_256x128 *accumulator*
+export RAM_control       = fakeram_256x64 *control*
+export MACRO_ROW_HALO    = 1.0
+
+# The band of the combiner and the dispatcher spans the keep-out's height
+# in every lane
+export MIDDLE_BAND       = 100.0
+
+# The channels hold the logic at the RAM pins, so the placer's halo stays small
+export MACRO_PLACE_HALO  = 1 1
+
+# Bumps on a grid centred on the die, the monitor's pair in the west column
+export BUMP_PITCH        = 50.0
+export BUMP_PAD          = 16.0
+export KEEPOUT_SIZE      = 40.0
+export KEEPOUT_LAYERS    = M1 M2 M3 M4 M5 M6 M7
+
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export TAPCELL_TCL         = $(TOP_FLOW)/tapcell.tcl
+
+# --------------------------------------------------------------------------
+# Grid
+# --------------------------------------------------------------------------
+
+export PDN_TCL           = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL      = $(TOP_FLOW)/ring.tcl
+export GRID_M7_WIDTH     = 0.544
+export GRID_M7_PITCH     = 10.8
+export GRID_M89_WIDTH    = 1.6
+export GRID_M89_PITCH    = 10.0
+export RING_WIDTH        = 1.6
+export RING_SPACING      = 1.6
+export POWER_SOURCES     = $(TOP_BUILD)/power_sources.toml
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export SCAN_CHAIN_REPORT             = $(TOP_BUILD)/scan_chains.tsv
+
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export IO_PLACER_H          = M6
+export IO_PLACER_V          = M5
+export PLACE_PINS_ARGS      = -min_distance 2 -min_distance_in_tracks
+
+export BUFFER_PORTS_ARGS      = -buffer_cell BUFx4_ASAP7_75t_R
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.62
+export TNS_END_PERCENT        = 100

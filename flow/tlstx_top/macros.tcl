@@ -1,0 +1,153 @@
+# ==========================================================================
+# macros.tcl  Engine stack and RAM column placement
+# ==========================================================================
+
+source $::env(TOP_FLOW)/bumps.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set tech  [[ord::get_db] getTech]
+set die   [$block getDieArea]
+set die_w [expr {double([$die xMax]) / $dbu}]
+set die_h [expr {double([$die yMax]) / $dbu}]
+
+# Origins snap to a grid that keeps block pins on their tracks
+proc snap {value grid {direction down}} {
+  set steps [expr {round($value / $grid * 1e6) / 1e6}]
+  set steps [expr {$direction eq "up" ? ceil($steps) : floor($steps)}]
+  expr {$steps * $grid}
+}
+
+# --------------------------------------------------------------------------
+# Keep-out
+# --------------------------------------------------------------------------
+
+# No cells in the square and no signal wires on M1 to M7
+lassign [lmap value $::keepout_box {expr {round($value * $dbu)}}] bx1 by1 bx2 by2
+odb::dbBlockage_create $block $bx1 $by1 $bx2 $by2
+foreach layer $::env(KEEPOUT_LAYERS) {
+  odb::dbObstruction_create $block [$tech findLayer $layer] $bx1 $by1 $bx2 $by2
+}
+utl::info FLW 942 [format "Keep-out %.3f %.3f %.3f %.3f um." {*}$::keepout_box]
+
+# --------------------------------------------------------------------------
+# Engines
+# --------------------------------------------------------------------------
+
+set engines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(ENGINE_MASTER)} {
+    lappend engines $inst
+  }
+}
+set engines [lsort -command {apply {{a b} {
+  regexp {(\d+)} [$a getName] -> ia
+  regexp {(\d+)} [$b getName] -> ib
+  expr {$ia - $ib}
+}}} $engines]
+set engine_master [[lindex $engines 0] getMaster]
+set engine_w [expr {double([$engine_master getWidth]) / $dbu}]
+set engine_h [expr {double([$engine_master getHeight]) / $dbu}]
+set engine_count [llength $engines]
+
+# The stack pitch is a whole number of 0.192 um steps and leaves gaps up
+# to the channel limit. Height beyond that is split north and south.
+set engine_x [snap [expr {$die_w - $::env(ENGINE_EAST_GAP) - $engine_w}] 0.192 up]
+set pitch [snap [expr {min($die_h / $engine_count, $engine_h + $::env(CHANNEL_MAX))}] 0.192]
+if {$pitch < $engine_h} {
+  utl::error FLW 949 "The die is too short for $engine_count engines."
+}
+set south_y [snap [expr {($die_h - ($engine_count - 1) * $pitch - $engine_h) / 2.0}] 0.192]
+set index 0
+foreach inst $engines {
+  set y [expr {$south_y + ($engine_count - 1 - $index) * $pitch}]
+  place_macro -macro_name [$inst getName] -location [list $engine_x $y] -orientation R0
+  utl::info FLW 943 [format "Engine %d %s at %.3f %.3f." $index [$inst getName] $engine_x $y]
+  incr index
+}
+
+# --------------------------------------------------------------------------
+# RAM lanes
+# --------------------------------------------------------------------------
+
+# Every RAM has its pins on the west edge, so each lane keeps a channel on
+# its west side. R0 and MX only, because pins and straps are on M4.
+set ram_w [expr {double([[[ord::get_db] findMaster fakeram_256x128] getWidth]) / $dbu}]
+set lanes $::env(RAM_LANES)
+set channel [expr {($engine_x - $lanes * $ram_w) / ($lanes + 1)}]
+set channel [expr {min($channel, $::env(CHANNEL_MAX))}]
+if {$channel < $::env(RAM_CHANNEL_MIN)} {
+  utl::error FLW 944 "$lanes RAM lanes leave channels of $channel um."
+}
+
+# Lanes from the west edge. Width beyond the channel limit stays between
+# the last lane and the engines.
+set lane_x {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  lappend lane_x [snap [expr {$channel + $lane * ($ram_w + $channel)}] 0.054]
+}
+
+# RAMs by group, in name order within a group. An entry group:count takes
+# only the next count RAMs of its group.
+set rams {}
+set taken {}
+foreach entry $::env(RAM_GROUPS) {
+  lassign [split $entry :] group count
+  lassign $::env(RAM_$group) master pattern
+  set found {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern $name]
+        && [lsearch -exact $taken $name] < 0} {
+      lappend found $name
+    }
+  }
+  set found [lsort -dictionary $found]
+  if {$count ne ""} {
+    set found [lrange $found 0 [expr {$count - 1}]]
+  }
+  utl::info FLW 945 "RAM group $group: [llength $found] x $master."
+  set taken [concat $taken $found]
+  set rams [concat $rams $found]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $::env(ENGINE_MASTER)
+      && [lsearch -exact $taken [$inst getName]] < 0} {
+    utl::error FLW 946 "RAM [$inst getName] matches no group."
+  }
+}
+
+# Fill the lanes row by row from the north. The band at the keep-out's
+# height is left to the combiner and the dispatcher in every lane.
+lassign $::keepout_box kx1 ky1 kx2 ky2
+set band_half [expr {max($::env(MIDDLE_BAND), $ky2 - $ky1 + 2 * $channel) / 2.0}]
+set band_y1 [expr {($ky1 + $ky2) / 2.0 - $band_half}]
+set band_y2 [expr {($ky1 + $ky2) / 2.0 + $band_half}]
+set lane_top {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  lappend lane_top [expr {$die_h - $channel}]
+}
+set index 0
+foreach name $rams {
+  set lane [expr {$index % $lanes}]
+  set inst [$block findInst $name]
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  set x [lindex $lane_x $lane]
+  set top [lindex $lane_top $lane]
+  set y [snap [expr {$top - $height}] 0.048]
+  if {$y < $band_y2 && $top > $band_y1} {
+    set top $band_y1
+    set y [snap [expr {$top - $height}] 0.048]
+  }
+  if {$y < $channel} {
+    utl::error FLW 947 "RAM $name does not fit in lane $lane."
+  }
+
+  # Below the band the RAMs are mirrored, so read data (low pins in R0)
+  # faces the combiner.
+  set orient [expr {$y < $band_y1 ? "MX" : "R0"}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  lset lane_top $lane [expr {$y - $channel}]
+  utl::info FLW 948 [format "RAM %s in lane %d at %.3f %.3f %s." $name $lane $x $y $orient]
+  incr index
+}
