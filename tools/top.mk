@@ -1,0 +1,108 @@
+# ==========================================================================
+# top.mk  Top-level synthesis, placement and picture recipes
+# ==========================================================================
+
+ifndef PROJECT_ROOT
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/tools.mk
+endif
+
+TOP_BUILD   = $(PROJECT_ROOT)/build/tlstx_top
+TOP_CONFIG  = $(PROJECT_ROOT)/flow/tlstx_top/config.mk
+TOP_FLOW    = $(PROJECT_ROOT)/flow/tlstx_top
+TOP_WORK    = $(TOP_BUILD)/flow
+TOP_RESULTS = $(TOP_WORK)/results/asap7/tlstx_top/base
+TOP_SDC     = $(PROJECT_ROOT)/constraints/tlstx_top.func.sdc
+TOP_MACROS  = fakeram_256x128 fakeram_256x64
+TOP_RTL    ?= $(RTL_FILES)
+
+# The engine enters as its abstract and timing views
+TOP_ENGINE_LEF    ?= $(ENGINE_LEF)
+TOP_ENGINE_LIB_SS ?= $(ENGINE_VIEWS)/tlstx_engine_SS.lib
+TOP_ENGINE_LIB_FF ?= $(ENGINE_VIEWS)/tlstx_engine_FF.lib
+TOP_LIBS_SS = $(LIBS_SS) $(call macro_libs,$(TOP_MACROS)) $(TOP_ENGINE_LIB_SS)
+
+TOP_NETLIST = $(TOP_BUILD)/synth.v
+TOP_DEF     = $(TOP_BUILD)/placed.def
+TOP_IMAGE   = $(TOP_BUILD)/placed.png
+
+# The top runs beside the engine, on cores of its own
+TOP_CPU_LIST  ?= 0-3
+TOP_NUM_CORES ?= 4
+$(TOP_NETLIST) $(TOP_DEF) $(TOP_IMAGE) top-check: CPU_LIST  = $(TOP_CPU_LIST)
+$(TOP_NETLIST) $(TOP_DEF) $(TOP_IMAGE) top-check: NUM_CORES = $(TOP_NUM_CORES)
+
+TOP_ORFS = TOP_BUILD=$(TOP_BUILD) TOP_ENGINE_LEF=$(TOP_ENGINE_LEF) \
+  TOP_ENGINE_LIB_SS=$(TOP_ENGINE_LIB_SS) TOP_ENGINE_LIB_FF=$(TOP_ENGINE_LIB_FF) \
+  $(call orfs_make,$(TOP_CONFIG),$(TOP_WORK)) \
+  PRE_GLOBAL_PLACE_TCL=$(PROJECT_ROOT)/tools/top_repair.tcl \
+  PRE_RESIZE_TCL=$(PROJECT_ROOT)/tools/top_repair.tcl \
+  PRE_REPAIR_TIMING_POST_PLACE_TCL=$(PROJECT_ROOT)/tools/top_repair.tcl
+
+# Layout steps in order; TOP_FROM restarts top-place at one of them.
+TOP_STEPS = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+  2_floorplan 2_floorplan.sdc 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp \
+  3_4_place_resized 3_5_place_dp 3_place 3_place.sdc 3_6_place_repair_timing
+TOP_FROM ?= 2_1_floorplan
+TOP_RESTART = $(if $(filter command line,$(origin TOP_FROM)),FORCE)
+
+.PHONY: top-synth top-place top-image top-sources top-check FORCE
+
+top-synth: $(TOP_NETLIST)
+top-place: $(TOP_DEF)
+top-image: $(TOP_IMAGE)
+
+# --------------------------------------------------------------------------
+# Top synthesis, engines as black boxes
+# --------------------------------------------------------------------------
+
+# The reset synchronizers keep their borders, or synthesis merges each test
+# bypass select into the logic behind it and case analysis on test_mode no
+# longer stops the reset inputs at the synchronizer.
+$(TOP_NETLIST): SYNTH_KEEP_MODULES = reset_sync
+
+$(TOP_BUILD)/synth.inputs: FORCE
+	@$(call content_stamp,$@,$(TOP_RTL) $(TOP_SDC) $(PROJECT_ROOT)/tools/synth.tcl $(TOP_LIBS_SS),$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_KEEP_MODULES))
+
+$(TOP_NETLIST): $(TOP_BUILD)/synth.inputs
+	$(call synth_env,tlstx_top,$@.new,$(TOP_SDC),$(TOP_RTL),$(TOP_LIBS_SS),tlstx_engine,$(TOP_BUILD)/synth) \
+	  $(SYNTH_CMD) > $(TOP_BUILD)/synth.log 2>&1
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	grep -h 'FLOW-040' $(TOP_BUILD)/synth.log
+
+# --------------------------------------------------------------------------
+# Top floorplan and placement
+# --------------------------------------------------------------------------
+
+$(TOP_BUILD)/place.inputs: $(TOP_NETLIST) FORCE
+	@$(call content_stamp,$@,$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB_SS) $(TOP_ENGINE_LIB_FF) $(wildcard $(TOP_FLOW)/*.tcl $(PROJECT_ROOT)/flow/common/*.tcl) $(PROJECT_ROOT)/tools/top_repair.tcl,$(LAYOUT_DONT_USE))
+
+# Each step saves its database under TOP_RESULTS, so a run can go on from
+# any step with TOP_FROM=step.
+$(TOP_DEF): $(TOP_BUILD)/place.inputs $(TOP_RESTART)
+	$(TOP_ORFS) synth
+	steps=$$(echo $(TOP_STEPS) | tr ' ' '\n' | sed -n '/^$(TOP_FROM)$$/,$$p'); \
+	  test -n "$$steps" && $(TOP_ORFS) $$(printf 'do-%s ' $$steps)
+	PLATFORM_DIR=$(PLATFORM_DIR) TOP_RESULTS=$(TOP_RESULTS) TOP_SDC=$(TOP_SDC) TOP_BUILD=$(TOP_BUILD) \
+	  LIBS_SS="$(TOP_LIBS_SS)" $(LAYPNR_CMD) $(TOP_FLOW)/place_report.tcl > $(TOP_BUILD)/place_report.log 2>&1
+	cat $(TOP_BUILD)/place_report.txt
+
+# The router draws no pictures, so OpenROAD's viewer makes it
+$(TOP_IMAGE): $(TOP_DEF)
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	  MACRO_LEFS="$(call macro_lefs,$(TOP_MACROS)) $(TOP_ENGINE_LEF)" \
+	  IMAGE_DEF=$(TOP_DEF) IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PINNED) openroad -no_splash -exit $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/image.log 2>&1
+
+# Floorplan and scan targets of the placed top
+top-check: $(TOP_DEF)
+	CHECK_LEVEL=tlstx_top CHECK_DEF=$(TOP_DEF) CHECK_CONFIG=$(TOP_CONFIG) \
+	  CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(TOP_ENGINE_LEF)" $(CHECK_CMD)
+
+# --------------------------------------------------------------------------
+# Bump feed points
+# --------------------------------------------------------------------------
+
+# The sign-off configuration includes the copy beside the flow, which is
+# refreshed whenever the outline changes.
+top-sources: $(TOP_DEF)
+	cp $(TOP_BUILD)/power_sources.toml $(TOP_FLOW)/power_sources.toml
