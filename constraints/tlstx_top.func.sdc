@@ -82,8 +82,8 @@ set_output_delay {*}$apb_outside -max 4500 $apb_outputs
 set_output_delay {*}$apb_outside -min 0    $apb_outputs
 
 # Scan pins carry data only in shift, where the tester's budget applies.
-# Here they are timed from the clock edge with no outside delay, because a
-# chain end can lie 450 um from the south edge. Chains 70 and 71 run on pclk.
+# Here they keep 100 ps outside, because a chain end can lie 450 um from
+# the south edge. Chains 70 and 71 run on pclk.
 set clk_scan_in  {}
 set clk_scan_out {}
 for {set bit 0} {$bit < 70} {incr bit} {
@@ -97,9 +97,9 @@ set_input_delay  {*}$outside -max 340 [get_ports rst_n]
 set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 set_input_delay  {*}$apb_outside -max 340 [get_ports presetn]
 set_input_delay  {*}$apb_outside -min 0   [get_ports presetn]
-set_input_delay  {*}$outside -max 0 $clk_scan_in
+set_input_delay  {*}$outside -max 100 $clk_scan_in
 set_input_delay  {*}$outside -min 0 $clk_scan_in
-set_input_delay  {*}$apb_outside -max 0 $pclk_scan_in
+set_input_delay  {*}$apb_outside -max 100 $pclk_scan_in
 set_input_delay  {*}$apb_outside -min 0 $pclk_scan_in
 
 # test_mode and scan_en are held in this mode. Where the flow frees scan_en,
@@ -110,9 +110,9 @@ set_input_delay  {*}$outside -max $test_ps [get_ports {test_mode scan_en}]
 set_input_delay  {*}$outside -min 0        [get_ports {test_mode scan_en}]
 set_input_delay  {*}$apb_outside -max $test_ps -add_delay [get_ports {test_mode scan_en}]
 set_input_delay  {*}$apb_outside -min 0        -add_delay [get_ports {test_mode scan_en}]
-set_output_delay {*}$outside -max 0 $clk_scan_out
+set_output_delay {*}$outside -max 100 $clk_scan_out
 set_output_delay {*}$outside -min 0 $clk_scan_out
-set_output_delay {*}$apb_outside -max 0 $pclk_scan_out
+set_output_delay {*}$apb_outside -max 100 $pclk_scan_out
 set_output_delay {*}$apb_outside -min 0 $pclk_scan_out
 
 # --------------------------------------------------------------------------

@@ -44,12 +44,12 @@ output_ns = [0.0, 0.340]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 8.0
 
-# Scan pins in functional mode, timed from the clock edge
+# Scan pins in functional mode, where they carry no data
 [[timing.port]]
 name      = ["scan_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 8.0
 
