@@ -1,0 +1,9 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,notes
+engine_place_01,tlstx_engine,place,-84.8,-22911,29.5,,,,63a2d42,two ring sub-stages a round; 507 failing ends in the second
+engine_place_01,tlstx_engine,place,9.3,0,26.4,,,,8769e76,three ring sub-stages a round; utilization 65.3%
+engine_cts_01,tlstx_engine,cts,-64.5,-439.0,10.0,,,14138.5,a4ee2ad,clock gates barred from sizing; ctx_valid to clock gate enables misses by the gates' early clock
+engine_cts_02,tlstx_engine,cts,-71.9,-785.0,10.0,,,14194.9,a4ee2ad,clock gates copied and sized; DC gates (110 ps enable setup) chosen
+engine_cts_03,tlstx_engine,cts,-12.8,-84.7,10.0,,,14181.4,a4ee2ad,clock gates copied and sized with DC gates barred
+engine_grt_01,tlstx_engine,grt,-32.9,-706.5,0.1,0,,14181.4,a4ee2ad,no repair on global routes; 260 tracks over derated capacity with free tracks
+engine_grt_02,tlstx_engine,grt,-11.4,-11.4,10.1,0,,14337.6,a4ee2ad,repair on global routes; one path (scan_out[10]) left
+engine_route_01,tlstx_engine,final,12.0,0.0,8.1,0,0,14337.6,a4ee2ad,extracted in the flow; sign-off SS +17.2 setup and FF +3.9 hold
