@@ -49,6 +49,8 @@
       "rtl/rec_open.sv",
       "rtl/combiner.sv",
       "rtl/top_mbist.sv",
+      "rtl/stream_pipe.sv",
+      "rtl/reg_stage.sv",
       "rtl/tlstx_top.sv",
       "tb/tlstx_model.sv",
       "tb/tlstx_tb.sv"

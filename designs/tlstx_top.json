@@ -32,6 +32,8 @@
     "rtl/rec_open.sv",
     "rtl/combiner.sv",
     "rtl/top_mbist.sv",
+    "rtl/stream_pipe.sv",
+    "rtl/reg_stage.sv",
     "rtl/tlstx_top.sv"
   ],
   "inc": [],

@@ -59,6 +59,7 @@ module apb_regs (
   // Transfer phases
   // --------------------------------------------------------------------------
 
+  logic       rst_q;
   logic       pready_q;
   logic       pslverr_q;
   logic [31:0] prdata_q;
@@ -70,6 +71,10 @@ module apb_regs (
   // A setup phase seen while reset is still held is lost, so the response
   // is also computed in any selected cycle that has no pready yet. An
   // access started right after reset then waits in its access phase.
+  always_ff @(posedge pclk) begin
+    rst_q <= rst_n;
+  end
+
   assign word         = apb_paddr[11:2];
   assign respond      = apb_psel && !pready_q;
   assign access       = apb_psel && apb_penable && pready_q;
@@ -91,7 +96,7 @@ module apb_regs (
   logic        staging_clk;
 
   assign staging_write  = write_access && (word >= ADDR_KEY_FIRST) && (word <= ADDR_SALT_LAST);
-  assign staging_enable = staging_write || !rst_n;
+  assign staging_enable = staging_write || !rst_q;
 
   clock_gate u_staging_gate (
     .clk         (pclk),
@@ -101,7 +106,7 @@ module apb_regs (
   );
 
   always_ff @(posedge staging_clk) begin
-    if (!rst_n) begin
+    if (!rst_q) begin
       for (int i = 0; i < 8; i++) begin
         key_word[i] <= '0;
       end
@@ -164,7 +169,7 @@ module apb_regs (
   assign request_start = commit_write || bist_write;
 
   always_ff @(posedge pclk) begin
-    if (!rst_n) begin
+    if (!rst_q) begin
       request_bist <= 1'b0;
     end else if (request_start) begin
       request_bist <= bist_write;
@@ -245,7 +250,7 @@ module apb_regs (
   // --------------------------------------------------------------------------
 
   always_ff @(posedge pclk) begin
-    if (!rst_n) begin
+    if (!rst_q) begin
       pready_q  <= 1'b0;
       pslverr_q <= 1'b0;
       prdata_q  <= '0;

@@ -34,11 +34,19 @@ module cfg_cdc (
 
   localparam int STATUS_WIDTH = 101;
 
+  // Local resets
   logic pclk_side_rst_n;
   logic clk_side_rst_n;
+  logic core_rst_q;
 
-  assign pclk_side_rst_n = apb_rst_n && apb_core_rst_n;
-  assign clk_side_rst_n  = core_rst_n && core_apb_rst_n;
+  always_ff @(posedge pclk) begin
+    pclk_side_rst_n <= apb_rst_n && apb_core_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    clk_side_rst_n <= core_rst_n && core_apb_rst_n;
+    core_rst_q     <= core_rst_n;
+  end
 
   // ==========================================================================
   // pclk side
@@ -171,7 +179,7 @@ module cfg_cdc (
   assign error_sum       = 33'(error_count) + 33'(error_increment);
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_q) begin
       error_events_q <= '0;
       record_event_q <= 1'b0;
       error_count    <= '0;

@@ -34,8 +34,10 @@ module combiner (
   output logic          control_grant,
   output logic [63:0]   control_rdata,
 
-  output logic [255:0]  slot_open,
-  output logic [255:0]  slot_failed,
+  output logic          flag_write_open,
+  output logic          flag_write_reject,
+  output logic          flag_write_failed,
+  output logic [7:0]    flag_write_slot,
   output logic          records_open,
   output logic          idle,
 
@@ -72,6 +74,16 @@ module combiner (
   localparam logic [2:0] STATE_WRITE   = 3'd7;
 
   logic [2:0] state;
+
+  // --------------------------------------------------------------------------
+  // Local reset
+  // --------------------------------------------------------------------------
+
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst_n;
+  end
 
   // --------------------------------------------------------------------------
   // Source selection
@@ -124,7 +136,7 @@ module combiner (
   assign source_info = part_info[76*source[1:0] +: 76];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q) begin
       source      <= '0;
       last_source <= '0;
       op_code     <= OP_HASH;
@@ -200,7 +212,7 @@ module combiner (
 
   mbist_march #(.ADDR_WIDTH(8), .DATA_WIDTH(128)) u_accumulator_bist (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_q),
     .start           (bist_start),
     .busy            (accumulator_busy),
     .done            (accumulator_done),
@@ -235,7 +247,7 @@ module combiner (
 
   mbist_march #(.ADDR_WIDTH(8), .DATA_WIDTH(64)) u_control_bist (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_q),
     .start           (bist_start),
     .busy            (control_busy),
     .done            (control_done),
@@ -277,8 +289,14 @@ module combiner (
   logic         flag_failed;
   logic         flag_done;
   logic         flag_pending;
+  logic [255:0] slot_open;
+  logic [255:0] slot_failed;
   logic [255:0] slot_done;
   logic [255:0] slot_pending;
+  logic [15:0]  open_group;
+  logic [15:0]  failed_group;
+  logic [15:0]  done_group;
+  logic [15:0]  pending_group;
 
   always_ff @(posedge clk) begin
     if (state == STATE_CAPTURE) begin
@@ -293,17 +311,29 @@ module combiner (
     end
   end
 
+  // The flags are read in two steps, sixteen by the low slot bits in READ
+  // and one of those by the high bits in CAPTURE. op_slot is loaded in TAKE
+  // and the last flag update of the previous operation lands before READ.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    for (int group = 0; group < 16; group++) begin
+      open_group[group]    <= slot_open[{4'(group), op_slot[3:0]}];
+      failed_group[group]  <= slot_failed[{4'(group), op_slot[3:0]}];
+      done_group[group]    <= slot_done[{4'(group), op_slot[3:0]}];
+      pending_group[group] <= slot_pending[{4'(group), op_slot[3:0]}];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
       flag_open    <= 1'b0;
       flag_failed  <= 1'b0;
       flag_done    <= 1'b0;
       flag_pending <= 1'b0;
     end else if (state == STATE_CAPTURE) begin
-      flag_open    <= slot_open[op_slot];
-      flag_failed  <= slot_failed[op_slot];
-      flag_done    <= slot_done[op_slot];
-      flag_pending <= slot_pending[op_slot];
+      flag_open    <= open_group[op_slot[7:4]];
+      flag_failed  <= failed_group[op_slot[7:4]];
+      flag_done    <= done_group[op_slot[7:4]];
+      flag_pending <= pending_group[op_slot[7:4]];
     end
   end
 
@@ -422,7 +452,7 @@ module combiner (
 
   gf128_digit_mul u_multiply (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_q),
     .start        (launch || launch_next),
     .operand      (multiply_operand),
     .digits       (multiply_digits),
@@ -432,7 +462,7 @@ module combiner (
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q) begin
       chain_mask   <= '0;
       power_index  <= 4'd9;
       chain_first  <= 1'b0;
@@ -486,7 +516,7 @@ module combiner (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q) begin
       completes <= 1'b0;
     end else if (state == STATE_ADD) begin
       completes <= op_code == OP_HASH && bytes_sum >= 16'(record_length);
@@ -498,7 +528,7 @@ module combiner (
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q) begin
       state      <= STATE_IDLE;
       power_hold <= 1'b0;
     end else begin
@@ -578,12 +608,17 @@ module combiner (
   assign write_open     = write_go && op_code == OP_OPEN;
   assign write_tag      = write_go && completes && flag_pending;
 
+  assign flag_write_open   = update_open;
+  assign flag_write_reject = update_reject;
+  assign flag_write_failed = update_failed;
+  assign flag_write_slot   = update_slot;
+
   // A reopened slot may still owe an answer to a parked segment of its old
   // record. That segment is released with the failure rather than left parked.
   assign open_fail      = write_open && flag_pending;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q) begin
       update_slot     <= '0;
       update_pending  <= 1'b0;
       update_reject   <= 1'b0;
@@ -601,7 +636,7 @@ module combiner (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q) begin
       slot_open    <= '0;
       slot_failed  <= '0;
       slot_done    <= '0;
@@ -637,7 +672,7 @@ module combiner (
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q) begin
       tag_valid <= 1'b0;
       tag_slot  <= '0;
       tag_fail  <= 1'b0;
@@ -663,7 +698,7 @@ module combiner (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q) begin
       records_open <= 1'b0;
     end else begin
       records_open <= |slot_open;

@@ -68,6 +68,11 @@ module key_power (
   logic         enable_q;
   logic [127:0] power_value;
   logic         start;
+  logic         rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst_n;
+  end
 
   assign start        = pending && !active && !combiner_hold;
   assign power_busy   = pending || active;
@@ -75,7 +80,7 @@ module key_power (
   assign valid_clear  = start;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q) begin
       pending       <= 1'b0;
       active        <= 1'b0;
       step          <= '0;
@@ -118,6 +123,8 @@ module key_power (
   // --------------------------------------------------------------------------
   // Power tables
   // --------------------------------------------------------------------------
+  // The ten tables span much of the column, so each BIST controller takes
+  // the reset through a flop of its own.
 
   logic [9:0] macro_busy;
   logic [9:0] macro_done;
@@ -128,10 +135,15 @@ module key_power (
     logic [127:0] mem_write_data;
     logic         mem_read;
     logic [7:0]   mem_read_addr;
+    logic         rst_q;
+
+    always_ff @(posedge clk) begin
+      rst_q <= rst_n;
+    end
 
     mbist_march #(.ADDR_WIDTH(8), .DATA_WIDTH(128)) u_bist (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (rst_q),
       .start           (bist_start),
       .busy            (macro_busy[k]),
       .done            (macro_done[k]),

@@ -40,6 +40,16 @@ module rec_open (
   logic [15:0] record_bytes;
 
   // --------------------------------------------------------------------------
+  // Local reset
+  // --------------------------------------------------------------------------
+
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Descriptor intake
   // --------------------------------------------------------------------------
 
@@ -75,7 +85,7 @@ module rec_open (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q) begin
       state       <= STATE_IDLE;
       not_ready   <= 1'b1;
       open_failed <= 1'b0;

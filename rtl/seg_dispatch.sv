@@ -28,8 +28,11 @@ module seg_dispatch (
   output logic [7:0]   control_slot,
   input  logic         control_grant,
   input  logic [63:0]  control_rdata,
-  input  logic [255:0] slot_open,
-  input  logic [255:0] slot_failed,
+  input  logic         flag_write_open,
+  input  logic         flag_write_reject,
+  input  logic         flag_write_failed,
+  input  logic [7:0]   flag_write_slot,
+  input  logic         clear_all,
 
   output logic [3:0]   ctx_valid,
   input  logic [3:0]   ctx_ready,
@@ -44,6 +47,66 @@ module seg_dispatch (
   logic [3:0]  descriptor_full;
   logic [3:0]  in_flight;
   logic [3:0]  bank_full;
+
+  // --------------------------------------------------------------------------
+  // Local reset
+  // --------------------------------------------------------------------------
+
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot flag copy
+  // --------------------------------------------------------------------------
+  // The combiner owns the open and failed flags. This copy follows its
+  // updates one cycle later. That is safe because a segment of a slot with a
+  // pending OPEN is issued no earlier than three cycles after OPEN's write
+  // and reads the copy a cycle after that.
+
+  logic         copy_open;
+  logic         copy_reject;
+  logic         copy_failed;
+  logic [7:0]   copy_slot;
+  logic         copy_clear;
+  logic [255:0] slot_open;
+  logic [255:0] slot_failed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      copy_open   <= 1'b0;
+      copy_reject <= 1'b0;
+      copy_failed <= 1'b0;
+      copy_slot   <= '0;
+      copy_clear  <= 1'b0;
+    end else begin
+      copy_open   <= flag_write_open;
+      copy_reject <= flag_write_reject;
+      copy_failed <= flag_write_failed;
+      copy_slot   <= flag_write_slot;
+      copy_clear  <= clear_all;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      slot_open   <= '0;
+      slot_failed <= '0;
+    end else if (copy_clear) begin
+      slot_open   <= '0;
+      slot_failed <= '0;
+    end else begin
+      if (copy_reject) begin
+        slot_failed[copy_slot] <= 1'b1;
+      end
+      if (copy_open) begin
+        slot_open[copy_slot]   <= 1'b1;
+        slot_failed[copy_slot] <= copy_failed;
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Descriptor registers
@@ -72,7 +135,7 @@ module seg_dispatch (
   // --------------------------------------------------------------------------
   // Stage A: round-robin read issue
   // --------------------------------------------------------------------------
-  // One segment is checked at a time (three cycles), which is far more than
+  // One segment is checked at a time (four cycles), which is far more than
   // four engines need since each takes five context beats a segment.
 
   logic [3:0]  candidate;
@@ -82,6 +145,7 @@ module seg_dispatch (
   logic        any_candidate;
   logic        issue;
   logic        b_valid;
+  logic        f_valid;
   logic        c_valid;
 
   // A segment of a record whose OPEN is still running waits, because the
@@ -91,7 +155,7 @@ module seg_dispatch (
   logic [3:0] blocked;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q) begin
       settled <= '0;
       blocked <= '0;
     end else begin
@@ -115,28 +179,37 @@ module seg_dispatch (
     end
   end
 
-  assign control_request = any_candidate && table_free && !bist_hold && !b_valid && !c_valid;
+  assign control_request = any_candidate && table_free && !bist_hold && !b_valid && !f_valid && !c_valid;
   assign control_slot    = descriptor[pick][7:0];
   assign issue           = control_request && control_grant;
   assign table_read      = issue;
   assign table_session   = descriptor[pick][15:8];
 
   // --------------------------------------------------------------------------
-  // Stage B: table and slot state capture
+  // Stage B: table, record control and flag group capture
   // --------------------------------------------------------------------------
+  // The slot flags are selected in two steps, sixteen by the low slot bits
+  // here and one of those in stage F. The descriptor, the record control
+  // word and the table outputs stay put until stage C, because no new read
+  // is issued while a segment is in the stages.
 
   logic [1:0]  b_engine;
+  logic [1:0]  f_engine;
   logic [95:0] b_descriptor;
   logic [31:0] record_sequence;
   logic [14:0] record_length;
   logic [15:0] segment_end;
+  logic [15:0] open_group;
+  logic [15:0] failed_group;
   logic        open_q;
   logic        failed_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q) begin
       b_valid     <= 1'b0;
       b_engine    <= '0;
+      f_valid     <= 1'b0;
+      f_engine    <= '0;
       c_valid     <= 1'b0;
       c_engine    <= '0;
       last_engine <= '0;
@@ -144,15 +217,19 @@ module seg_dispatch (
       failed_q    <= 1'b0;
     end else begin
       b_valid <= issue;
-      c_valid <= b_valid;
+      f_valid <= b_valid;
+      c_valid <= f_valid;
       if (issue) begin
         b_engine    <= pick;
         last_engine <= pick;
       end
       if (b_valid) begin
-        c_engine <= b_engine;
-        open_q   <= slot_open[b_descriptor[7:0]];
-        failed_q <= slot_failed[b_descriptor[7:0]];
+        f_engine <= b_engine;
+      end
+      if (f_valid) begin
+        c_engine <= f_engine;
+        open_q   <= open_group[b_descriptor[7:4]];
+        failed_q <= failed_group[b_descriptor[7:4]];
       end
     end
   end
@@ -165,24 +242,24 @@ module seg_dispatch (
       record_sequence <= control_rdata[63:32];
       record_length   <= control_rdata[30:16];
       segment_end     <= 16'(b_descriptor[30:16]) + 16'(b_descriptor[45:31]);
+      for (int group = 0; group < 16; group++) begin
+        open_group[group]   <= slot_open[{4'(group), b_descriptor[3:0]}];
+        failed_group[group] <= slot_failed[{4'(group), b_descriptor[3:0]}];
+      end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage C: segment checks
+  // Stage F: checks that do not need the slot flags
   // --------------------------------------------------------------------------
 
-  logic [14:0]  c_offset;
-  logic [14:0]  c_length;
-  logic [47:0]  c_sequence;
-  logic         c_retransmit;
-  logic         c_end_of_record;
-  logic         reject;
-  logic [255:0] c_key;
-  logic [127:0] c_hash_key;
-  logic [95:0]  c_nonce;
-  logic         c_quiet;
-  logic [83:0]  c_info;
+  logic [14:0] c_offset;
+  logic [14:0] c_length;
+  logic [47:0] c_sequence;
+  logic        c_retransmit;
+  logic        c_end_of_record;
+  logic        check_fail;
+  logic        check_fail_q;
 
   assign c_offset        = b_descriptor[30:16];
   assign c_length        = b_descriptor[45:31];
@@ -191,29 +268,45 @@ module seg_dispatch (
   assign c_end_of_record = b_descriptor[95];
 
   always_comb begin
-    reject = 1'b0;
-    if (!open_q) begin
-      reject = 1'b1;
-    end
+    check_fail = 1'b0;
     if (c_sequence[31:0] != record_sequence) begin
-      reject = 1'b1;
+      check_fail = 1'b1;
     end
     if (!table_valid) begin
-      reject = 1'b1;
+      check_fail = 1'b1;
     end
     if (segment_end > 16'(record_length)) begin
-      reject = 1'b1;
+      check_fail = 1'b1;
     end
     if (c_end_of_record != (segment_end == 16'(record_length))) begin
-      reject = 1'b1;
+      check_fail = 1'b1;
     end
     if (c_length == '0) begin
-      reject = 1'b1;
+      check_fail = 1'b1;
     end
     if (c_end_of_record && c_length > PARK_BYTES) begin
-      reject = 1'b1;
+      check_fail = 1'b1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (f_valid) begin
+      check_fail_q <= check_fail;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage C: verdict and context
+  // --------------------------------------------------------------------------
+
+  logic         reject;
+  logic [255:0] c_key;
+  logic [127:0] c_hash_key;
+  logic [95:0]  c_nonce;
+  logic         c_quiet;
+  logic [83:0]  c_info;
+
+  assign reject = !open_q || check_fail_q;
 
   // An invalid session's entry may be stale or never written, so its key,
   // hash key and salt go out as zeros. Key bytes 16..31 are zero for AES-128.
@@ -289,7 +382,7 @@ module seg_dispatch (
     // The ready flop is held inverted so that its QN output drives the port
     // without an inverter, because the port has 340 ps outside.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_q) begin
         full      <= 1'b0;
         flight    <= 1'b0;
         loaded    <= 1'b0;

@@ -36,7 +36,8 @@ module session_table (
   // Macros
   // --------------------------------------------------------------------------
   // Macro 0 holds key bytes 0..15, macro 1 key bytes 16..31, macro 2 the hash
-  // key and macro 3 the salt and key size.
+  // key and macro 3 the salt and key size. Each BIST controller takes the
+  // reset through a flop of its own, placed by its macro.
 
   logic [511:0] write_data;
   logic [511:0] macro_rdata;
@@ -51,10 +52,15 @@ module session_table (
     logic [127:0] mem_write_data;
     logic         mem_read;
     logic [7:0]   mem_read_addr;
+    logic         rst_q;
+
+    always_ff @(posedge clk) begin
+      rst_q <= rst_n;
+    end
 
     mbist_march #(.ADDR_WIDTH(8), .DATA_WIDTH(128)) u_bist (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (rst_q),
       .start           (bist_start),
       .busy            (macro_busy[m]),
       .done            (macro_done[m]),
@@ -91,9 +97,14 @@ module session_table (
 
   logic       read_pending;
   logic [7:0] read_session_q;
+  logic       rst_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    rst_q <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
       read_pending   <= 1'b0;
       read_session_q <= '0;
       read_valid     <= 1'b0;
@@ -122,7 +133,7 @@ module session_table (
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q) begin
       session_valid <= '0;
     end else if (clear_all) begin
       session_valid <= '0;

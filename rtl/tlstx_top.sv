@@ -125,9 +125,13 @@ module tlstx_top (
     .rst_n_sync (apb_core_rst_n)
   );
 
-  // One reset flop per engine, placed beside it
+  // One reset flop per engine, placed beside it. Every top unit registers
+  // core_rst_n once more inside, so no reset net spans the column.
+  logic top_rst_q;
+
   always_ff @(posedge clk) begin
     engine_rst_n <= {4{core_rst_n}};
+    top_rst_q    <= core_rst_n;
   end
 
   // ==========================================================================
@@ -204,16 +208,21 @@ module tlstx_top (
   assign command_done = commit_done || bist_command_done;
 
   // Command capture
-  // The held request fields are copied into core flops in the cycle the
-  // synchronized toggle arrives, and the command starts a cycle later, so
-  // only these flops are timed against pclk registers.
-  logic       command_start;
-  logic       command_bist;
-  logic [7:0] command_session;
-  logic       command_enable;
+  // The held request fields, key, hash key and salt are copied into core
+  // flops in the cycle the synchronized toggle arrives, and the command
+  // starts a cycle later, so only these flops are timed against pclk
+  // registers.
+  logic         command_start;
+  logic         command_bist;
+  logic [7:0]   command_session;
+  logic         command_enable;
+  logic         command_aes256;
+  logic [255:0] command_key;
+  logic [127:0] command_hash_key;
+  logic [95:0]  command_salt;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!top_rst_q) begin
       command_start <= 1'b0;
     end else begin
       command_start <= command_valid;
@@ -222,9 +231,13 @@ module tlstx_top (
 
   always_ff @(posedge clk) begin
     if (command_valid) begin
-      command_bist    <= request_bist;
-      command_session <= request_session;
-      command_enable  <= request_enable;
+      command_bist     <= request_bist;
+      command_session  <= request_session;
+      command_enable   <= request_enable;
+      command_aes256   <= request_aes256;
+      command_key      <= held_key;
+      command_hash_key <= held_hash_key;
+      command_salt     <= held_salt;
     end
   end
 
@@ -290,7 +303,7 @@ module tlstx_top (
     .command_valid      (command_start && !command_bist),
     .command_session    (command_session),
     .command_enable     (command_enable),
-    .command_hash_key   (held_hash_key),
+    .command_hash_key   (command_hash_key),
     .command_done       (commit_done),
     .power_busy         (power_busy),
     .combiner_hold      (power_hold),
@@ -328,10 +341,10 @@ module tlstx_top (
     .read_valid     (table_valid),
     .write_enable   (table_write),
     .write_session  (table_session),
-    .write_key      (held_key),
-    .write_hash_key (held_hash_key),
-    .write_salt     (held_salt),
-    .write_aes256   (request_aes256),
+    .write_key      (command_key),
+    .write_hash_key (command_hash_key),
+    .write_salt     (command_salt),
+    .write_aes256   (command_aes256),
     .valid_clear    (valid_clear),
     .valid_set      (valid_set),
     .clear_all      (clear_all),
@@ -363,41 +376,46 @@ module tlstx_top (
   logic [7:0]   control_slot;
   logic         control_grant;
   logic [63:0]  control_rdata;
-  logic [255:0] slot_open;
-  logic [255:0] slot_failed;
+  logic         flag_write_open;
+  logic         flag_write_reject;
+  logic         flag_write_failed;
+  logic [7:0]   flag_write_slot;
   logic [3:0]   ctx_valid;
   logic [3:0]   ctx_ready;
   logic [511:0] ctx_data;
   logic         dispatch_idle;
 
   seg_dispatch u_seg_dispatch (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
-    .bist_hold       (bist_hold),
-    .opening         (opening),
-    .opening_slot    (open_slot),
-    .sd_valid        ({sd3_valid, sd2_valid, sd1_valid, sd0_valid}),
-    .sd_ready        ({sd3_ready, sd2_ready, sd1_ready, sd0_ready}),
-    .sd_data         ({sd3_data, sd2_data, sd1_data, sd0_data}),
-    .table_free      (!table_write),
-    .table_read      (table_read),
-    .table_session   (table_read_session),
-    .table_key       (table_key),
-    .table_hash_key  (table_hash_key),
-    .table_salt      (table_salt),
-    .table_aes256    (table_aes256),
-    .table_valid     (table_valid),
-    .control_request (control_request),
-    .control_slot    (control_slot),
-    .control_grant   (control_grant),
-    .control_rdata   (control_rdata),
-    .slot_open       (slot_open),
-    .slot_failed     (slot_failed),
-    .ctx_valid       (ctx_valid),
-    .ctx_ready       (ctx_ready),
-    .ctx_data        (ctx_data),
-    .idle            (dispatch_idle)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .bist_hold         (bist_hold),
+    .opening           (opening),
+    .opening_slot      (open_slot),
+    .sd_valid          ({sd3_valid, sd2_valid, sd1_valid, sd0_valid}),
+    .sd_ready          ({sd3_ready, sd2_ready, sd1_ready, sd0_ready}),
+    .sd_data           ({sd3_data, sd2_data, sd1_data, sd0_data}),
+    .table_free        (!table_write),
+    .table_read        (table_read),
+    .table_session     (table_read_session),
+    .table_key         (table_key),
+    .table_hash_key    (table_hash_key),
+    .table_salt        (table_salt),
+    .table_aes256      (table_aes256),
+    .table_valid       (table_valid),
+    .control_request   (control_request),
+    .control_slot      (control_slot),
+    .control_grant     (control_grant),
+    .control_rdata     (control_rdata),
+    .flag_write_open   (flag_write_open),
+    .flag_write_reject (flag_write_reject),
+    .flag_write_failed (flag_write_failed),
+    .flag_write_slot   (flag_write_slot),
+    .clear_all         (clear_all),
+    .ctx_valid         (ctx_valid),
+    .ctx_ready         (ctx_ready),
+    .ctx_data          (ctx_data),
+    .idle              (dispatch_idle)
   );
 
   rec_open u_rec_open (
@@ -462,8 +480,10 @@ module tlstx_top (
     .control_slot       (control_slot),
     .control_grant      (control_grant),
     .control_rdata      (control_rdata),
-    .slot_open          (slot_open),
-    .slot_failed        (slot_failed),
+    .flag_write_open    (flag_write_open),
+    .flag_write_reject  (flag_write_reject),
+    .flag_write_failed  (flag_write_failed),
+    .flag_write_slot    (flag_write_slot),
     .records_open       (records_open),
     .idle               (combiner_idle),
     .tag_valid          (tag_valid),
@@ -485,12 +505,20 @@ module tlstx_top (
   logic [3:0]  engine_bist_done;
   logic [15:0] engine_bist_fail;
   logic [3:0]  engine_idle;
+  logic [3:0]  ctx_pipe_idle;
+  logic [3:0]  part_pipe_idle;
+  logic [3:0]  lane_tag_valid;
+  logic        pipes_idle;
+
+  // A message inside an engine pipe counts as activity, and the pipes stay
+  // busy long enough after a hand-over to cover the engine's registered idle.
+  assign pipes_idle = (&ctx_pipe_idle) && (&part_pipe_idle) && !(|lane_tag_valid);
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!top_rst_q) begin
       quiet <= 1'b0;
     end else begin
-      quiet <= (&engine_idle) && dispatch_idle && rec_open_idle && combiner_idle;
+      quiet <= (&engine_idle) && pipes_idle && dispatch_idle && rec_open_idle && combiner_idle;
     end
   end
 
@@ -523,6 +551,186 @@ module tlstx_top (
   );
 
   // ==========================================================================
+  // Engine pipes
+  // ==========================================================================
+  // Every interface between the top units and an engine passes one register
+  // stage, instantiated per engine so that it can be placed between the
+  // column and its engine. Context and messages keep full throughput through
+  // a skid entry, the tag broadcast, BIST start and engine status are plain
+  // registers.
+
+  logic [3:0]   lane_ctx_valid;
+  logic [3:0]   lane_ctx_ready;
+  logic [511:0] lane_ctx_data;
+  logic [3:0]   lane_part_valid;
+  logic [3:0]   lane_part_ready;
+  logic [511:0] lane_part_data;
+  logic [303:0] lane_part_info;
+  logic [31:0]  lane_tag_slot;
+  logic [3:0]   lane_tag_fail;
+  logic [511:0] lane_tag_data;
+  logic [3:0]   lane_bist_start;
+  logic [3:0]   lane_bist_done;
+  logic [15:0]  lane_bist_fail;
+  logic [3:0]   lane_idle;
+
+  // Engine 0
+  stream_pipe #(.WIDTH(128)) u_ctx_pipe0 (
+    .clk       (clk),
+    .rst_n     (engine_rst_n[0]),
+    .in_valid  (ctx_valid[0]),
+    .in_ready  (ctx_ready[0]),
+    .in_data   (ctx_data[127:0]),
+    .out_valid (lane_ctx_valid[0]),
+    .out_ready (lane_ctx_ready[0]),
+    .out_data  (lane_ctx_data[127:0]),
+    .idle      (ctx_pipe_idle[0])
+  );
+
+  stream_pipe #(.WIDTH(204)) u_part_pipe0 (
+    .clk       (clk),
+    .rst_n     (engine_rst_n[0]),
+    .in_valid  (lane_part_valid[0]),
+    .in_ready  (lane_part_ready[0]),
+    .in_data   ({lane_part_info[75:0], lane_part_data[127:0]}),
+    .out_valid (part_valid[0]),
+    .out_ready (part_ready[0]),
+    .out_data  ({part_info[75:0], part_data[127:0]}),
+    .idle      (part_pipe_idle[0])
+  );
+
+  reg_stage #(.WIDTH(139), .RESET_WIDTH(2)) u_tag_stage0 (
+    .clk   (clk),
+    .rst_n (engine_rst_n[0]),
+    .d     ({tag_data, tag_fail, tag_slot, engine_bist_start, tag_valid}),
+    .q     ({lane_tag_data[127:0], lane_tag_fail[0], lane_tag_slot[7:0], lane_bist_start[0], lane_tag_valid[0]})
+  );
+
+  reg_stage #(.WIDTH(6), .RESET_WIDTH(6)) u_status_stage0 (
+    .clk   (clk),
+    .rst_n (engine_rst_n[0]),
+    .d     ({lane_bist_fail[3:0], lane_bist_done[0], lane_idle[0]}),
+    .q     ({engine_bist_fail[3:0], engine_bist_done[0], engine_idle[0]})
+  );
+
+  // Engine 1
+  stream_pipe #(.WIDTH(128)) u_ctx_pipe1 (
+    .clk       (clk),
+    .rst_n     (engine_rst_n[1]),
+    .in_valid  (ctx_valid[1]),
+    .in_ready  (ctx_ready[1]),
+    .in_data   (ctx_data[255:128]),
+    .out_valid (lane_ctx_valid[1]),
+    .out_ready (lane_ctx_ready[1]),
+    .out_data  (lane_ctx_data[255:128]),
+    .idle      (ctx_pipe_idle[1])
+  );
+
+  stream_pipe #(.WIDTH(204)) u_part_pipe1 (
+    .clk       (clk),
+    .rst_n     (engine_rst_n[1]),
+    .in_valid  (lane_part_valid[1]),
+    .in_ready  (lane_part_ready[1]),
+    .in_data   ({lane_part_info[151:76], lane_part_data[255:128]}),
+    .out_valid (part_valid[1]),
+    .out_ready (part_ready[1]),
+    .out_data  ({part_info[151:76], part_data[255:128]}),
+    .idle      (part_pipe_idle[1])
+  );
+
+  reg_stage #(.WIDTH(139), .RESET_WIDTH(2)) u_tag_stage1 (
+    .clk   (clk),
+    .rst_n (engine_rst_n[1]),
+    .d     ({tag_data, tag_fail, tag_slot, engine_bist_start, tag_valid}),
+    .q     ({lane_tag_data[255:128], lane_tag_fail[1], lane_tag_slot[15:8], lane_bist_start[1], lane_tag_valid[1]})
+  );
+
+  reg_stage #(.WIDTH(6), .RESET_WIDTH(6)) u_status_stage1 (
+    .clk   (clk),
+    .rst_n (engine_rst_n[1]),
+    .d     ({lane_bist_fail[7:4], lane_bist_done[1], lane_idle[1]}),
+    .q     ({engine_bist_fail[7:4], engine_bist_done[1], engine_idle[1]})
+  );
+
+  // Engine 2
+  stream_pipe #(.WIDTH(128)) u_ctx_pipe2 (
+    .clk       (clk),
+    .rst_n     (engine_rst_n[2]),
+    .in_valid  (ctx_valid[2]),
+    .in_ready  (ctx_ready[2]),
+    .in_data   (ctx_data[383:256]),
+    .out_valid (lane_ctx_valid[2]),
+    .out_ready (lane_ctx_ready[2]),
+    .out_data  (lane_ctx_data[383:256]),
+    .idle      (ctx_pipe_idle[2])
+  );
+
+  stream_pipe #(.WIDTH(204)) u_part_pipe2 (
+    .clk       (clk),
+    .rst_n     (engine_rst_n[2]),
+    .in_valid  (lane_part_valid[2]),
+    .in_ready  (lane_part_ready[2]),
+    .in_data   ({lane_part_info[227:152], lane_part_data[383:256]}),
+    .out_valid (part_valid[2]),
+    .out_ready (part_ready[2]),
+    .out_data  ({part_info[227:152], part_data[383:256]}),
+    .idle      (part_pipe_idle[2])
+  );
+
+  reg_stage #(.WIDTH(139), .RESET_WIDTH(2)) u_tag_stage2 (
+    .clk   (clk),
+    .rst_n (engine_rst_n[2]),
+    .d     ({tag_data, tag_fail, tag_slot, engine_bist_start, tag_valid}),
+    .q     ({lane_tag_data[383:256], lane_tag_fail[2], lane_tag_slot[23:16], lane_bist_start[2], lane_tag_valid[2]})
+  );
+
+  reg_stage #(.WIDTH(6), .RESET_WIDTH(6)) u_status_stage2 (
+    .clk   (clk),
+    .rst_n (engine_rst_n[2]),
+    .d     ({lane_bist_fail[11:8], lane_bist_done[2], lane_idle[2]}),
+    .q     ({engine_bist_fail[11:8], engine_bist_done[2], engine_idle[2]})
+  );
+
+  // Engine 3
+  stream_pipe #(.WIDTH(128)) u_ctx_pipe3 (
+    .clk       (clk),
+    .rst_n     (engine_rst_n[3]),
+    .in_valid  (ctx_valid[3]),
+    .in_ready  (ctx_ready[3]),
+    .in_data   (ctx_data[511:384]),
+    .out_valid (lane_ctx_valid[3]),
+    .out_ready (lane_ctx_ready[3]),
+    .out_data  (lane_ctx_data[511:384]),
+    .idle      (ctx_pipe_idle[3])
+  );
+
+  stream_pipe #(.WIDTH(204)) u_part_pipe3 (
+    .clk       (clk),
+    .rst_n     (engine_rst_n[3]),
+    .in_valid  (lane_part_valid[3]),
+    .in_ready  (lane_part_ready[3]),
+    .in_data   ({lane_part_info[303:228], lane_part_data[511:384]}),
+    .out_valid (part_valid[3]),
+    .out_ready (part_ready[3]),
+    .out_data  ({part_info[303:228], part_data[511:384]}),
+    .idle      (part_pipe_idle[3])
+  );
+
+  reg_stage #(.WIDTH(139), .RESET_WIDTH(2)) u_tag_stage3 (
+    .clk   (clk),
+    .rst_n (engine_rst_n[3]),
+    .d     ({tag_data, tag_fail, tag_slot, engine_bist_start, tag_valid}),
+    .q     ({lane_tag_data[511:384], lane_tag_fail[3], lane_tag_slot[31:24], lane_bist_start[3], lane_tag_valid[3]})
+  );
+
+  reg_stage #(.WIDTH(6), .RESET_WIDTH(6)) u_status_stage3 (
+    .clk   (clk),
+    .rst_n (engine_rst_n[3]),
+    .d     ({lane_bist_fail[15:12], lane_bist_done[3], lane_idle[3]}),
+    .q     ({engine_bist_fail[15:12], engine_bist_done[3], engine_idle[3]})
+  );
+
+  // ==========================================================================
   // Engines
   // ==========================================================================
   // Scan chains are stitched after synthesis, so scan_out stays low here.
@@ -530,7 +738,6 @@ module tlstx_top (
   logic [63:0] engine_scan_out;
 
   assign scan_out = '0;
-
 
   tlstx_engine u_engine0 (
     .clk        (clk),
@@ -550,21 +757,21 @@ module tlstx_top (
     .ct_tuser   (ct0_tuser),
     .ct_tvalid  (ct0_tvalid),
     .ct_tready  (ct0_tready),
-    .ctx_valid  (ctx_valid[0]),
-    .ctx_data   (ctx_data[127:0]),
-    .ctx_ready  (ctx_ready[0]),
-    .part_valid (part_valid[0]),
-    .part_data  (part_data[127:0]),
-    .part_info  (part_info[75:0]),
-    .part_ready (part_ready[0]),
-    .tag_valid  (tag_valid),
-    .tag_slot   (tag_slot),
-    .tag_fail   (tag_fail),
-    .tag_data   (tag_data),
-    .bist_start (engine_bist_start),
-    .bist_done  (engine_bist_done[0]),
-    .bist_fail  (engine_bist_fail[3:0]),
-    .idle       (engine_idle[0])
+    .ctx_valid  (lane_ctx_valid[0]),
+    .ctx_data   (lane_ctx_data[127:0]),
+    .ctx_ready  (lane_ctx_ready[0]),
+    .part_valid (lane_part_valid[0]),
+    .part_data  (lane_part_data[127:0]),
+    .part_info  (lane_part_info[75:0]),
+    .part_ready (lane_part_ready[0]),
+    .tag_valid  (lane_tag_valid[0]),
+    .tag_slot   (lane_tag_slot[7:0]),
+    .tag_fail   (lane_tag_fail[0]),
+    .tag_data   (lane_tag_data[127:0]),
+    .bist_start (lane_bist_start[0]),
+    .bist_done  (lane_bist_done[0]),
+    .bist_fail  (lane_bist_fail[3:0]),
+    .idle       (lane_idle[0])
   );
 
   tlstx_engine u_engine1 (
@@ -585,21 +792,21 @@ module tlstx_top (
     .ct_tuser   (ct1_tuser),
     .ct_tvalid  (ct1_tvalid),
     .ct_tready  (ct1_tready),
-    .ctx_valid  (ctx_valid[1]),
-    .ctx_data   (ctx_data[255:128]),
-    .ctx_ready  (ctx_ready[1]),
-    .part_valid (part_valid[1]),
-    .part_data  (part_data[255:128]),
-    .part_info  (part_info[151:76]),
-    .part_ready (part_ready[1]),
-    .tag_valid  (tag_valid),
-    .tag_slot   (tag_slot),
-    .tag_fail   (tag_fail),
-    .tag_data   (tag_data),
-    .bist_start (engine_bist_start),
-    .bist_done  (engine_bist_done[1]),
-    .bist_fail  (engine_bist_fail[7:4]),
-    .idle       (engine_idle[1])
+    .ctx_valid  (lane_ctx_valid[1]),
+    .ctx_data   (lane_ctx_data[255:128]),
+    .ctx_ready  (lane_ctx_ready[1]),
+    .part_valid (lane_part_valid[1]),
+    .part_data  (lane_part_data[255:128]),
+    .part_info  (lane_part_info[151:76]),
+    .part_ready (lane_part_ready[1]),
+    .tag_valid  (lane_tag_valid[1]),
+    .tag_slot   (lane_tag_slot[15:8]),
+    .tag_fail   (lane_tag_fail[1]),
+    .tag_data   (lane_tag_data[255:128]),
+    .bist_start (lane_bist_start[1]),
+    .bist_done  (lane_bist_done[1]),
+    .bist_fail  (lane_bist_fail[7:4]),
+    .idle       (lane_idle[1])
   );
 
   tlstx_engine u_engine2 (
@@ -620,21 +827,21 @@ module tlstx_top (
     .ct_tuser   (ct2_tuser),
     .ct_tvalid  (ct2_tvalid),
     .ct_tready  (ct2_tready),
-    .ctx_valid  (ctx_valid[2]),
-    .ctx_data   (ctx_data[383:256]),
-    .ctx_ready  (ctx_ready[2]),
-    .part_valid (part_valid[2]),
-    .part_data  (part_data[383:256]),
-    .part_info  (part_info[227:152]),
-    .part_ready (part_ready[2]),
-    .tag_valid  (tag_valid),
-    .tag_slot   (tag_slot),
-    .tag_fail   (tag_fail),
-    .tag_data   (tag_data),
-    .bist_start (engine_bist_start),
-    .bist_done  (engine_bist_done[2]),
-    .bist_fail  (engine_bist_fail[11:8]),
-    .idle       (engine_idle[2])
+    .ctx_valid  (lane_ctx_valid[2]),
+    .ctx_data   (lane_ctx_data[383:256]),
+    .ctx_ready  (lane_ctx_ready[2]),
+    .part_valid (lane_part_valid[2]),
+    .part_data  (lane_part_data[383:256]),
+    .part_info  (lane_part_info[227:152]),
+    .part_ready (lane_part_ready[2]),
+    .tag_valid  (lane_tag_valid[2]),
+    .tag_slot   (lane_tag_slot[23:16]),
+    .tag_fail   (lane_tag_fail[2]),
+    .tag_data   (lane_tag_data[383:256]),
+    .bist_start (lane_bist_start[2]),
+    .bist_done  (lane_bist_done[2]),
+    .bist_fail  (lane_bist_fail[11:8]),
+    .idle       (lane_idle[2])
   );
 
   tlstx_engine u_engine3 (
@@ -655,22 +862,21 @@ module tlstx_top (
     .ct_tuser   (ct3_tuser),
     .ct_tvalid  (ct3_tvalid),
     .ct_tready  (ct3_tready),
-    .ctx_valid  (ctx_valid[3]),
-    .ctx_data   (ctx_data[511:384]),
-    .ctx_ready  (ctx_ready[3]),
-    .part_valid (part_valid[3]),
-    .part_data  (part_data[511:384]),
-    .part_info  (part_info[303:228]),
-    .part_ready (part_ready[3]),
-    .tag_valid  (tag_valid),
-    .tag_slot   (tag_slot),
-    .tag_fail   (tag_fail),
-    .tag_data   (tag_data),
-    .bist_start (engine_bist_start),
-    .bist_done  (engine_bist_done[3]),
-    .bist_fail  (engine_bist_fail[15:12]),
-    .idle       (engine_idle[3])
+    .ctx_valid  (lane_ctx_valid[3]),
+    .ctx_data   (lane_ctx_data[511:384]),
+    .ctx_ready  (lane_ctx_ready[3]),
+    .part_valid (lane_part_valid[3]),
+    .part_data  (lane_part_data[511:384]),
+    .part_info  (lane_part_info[303:228]),
+    .part_ready (lane_part_ready[3]),
+    .tag_valid  (lane_tag_valid[3]),
+    .tag_slot   (lane_tag_slot[31:24]),
+    .tag_fail   (lane_tag_fail[3]),
+    .tag_data   (lane_tag_data[511:384]),
+    .bist_start (lane_bist_start[3]),
+    .bist_done  (lane_bist_done[3]),
+    .bist_fail  (lane_bist_fail[15:12]),
+    .idle       (lane_idle[3])
   );
-
 
 endmodule

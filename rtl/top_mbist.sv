@@ -39,12 +39,19 @@ module top_mbist (
   localparam logic [1:0] STATE_RUN    = 2'd2;
 
   logic [1:0] state;
-  logic [1:0] settle_count;
+  logic [2:0] settle_count;
   logic       all_done;
   logic       accept;
+  logic       rst_q;
 
-  // Engine and macro done levels still show the previous run for a cycle or
-  // two after the start pulse, so they are read only after a short settle.
+  always_ff @(posedge clk) begin
+    rst_q <= rst_n;
+  end
+
+  // Engine and macro done levels still show the previous run for a few
+  // cycles after the start pulse, which reaches the engines and returns
+  // through a register stage each way, so they are read only after a settle
+  // of eight cycles.
   assign all_done = session_done && power_done && record_done && (&engine_done)
                  && !session_busy && !power_busy && !record_busy;
   assign accept   = command_valid && state == STATE_IDLE && quiet && !records_open;
@@ -56,7 +63,7 @@ module top_mbist (
   assign bist_fail    = |bist_result;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q) begin
       state        <= STATE_IDLE;
       settle_count <= '0;
       command_done <= 1'b0;
@@ -80,8 +87,8 @@ module top_mbist (
           end
         end
         STATE_SETTLE: begin
-          settle_count <= settle_count + 2'd1;
-          if (settle_count == 2'd3) begin
+          settle_count <= settle_count + 3'd1;
+          if (settle_count == 3'd7) begin
             state <= STATE_RUN;
           end
         end
