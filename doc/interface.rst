@@ -221,7 +221,7 @@ address      name         access  content
 0x060        BIST_CTRL    WO      [0] start
 0x064        BIST_RESULT  RO      fail bit for each macro (section 9)
 0x070        ERR_COUNT    RO      segments emitted with the error flag, saturating
-0x074        REC_COUNT    RO      records completed (tag computed), wrapping
+0x074        REC_COUNT    RO      tag answers sent with a tag, wrapping
 ===========  ===========  ======  =============================================
 
 5.2 STATUS
@@ -298,7 +298,12 @@ hashed and never parked, gets no tag, and leaves in acceptance order with
 ``tuser.error`` = 1 on every beat. It is still encrypted with its session's key
 and salt, or with an all-zero key, H and salt when the session is invalid, so
 the stream timing does not depend on the error. A rejected first-send segment
-(retransmit = 0) marks an open slot failed.
+(retransmit = 0) marks its slot failed, with the exceptions below.
+
+* A segment rejected because its slot is not open marks nothing, because the
+  slot may hold a newer record by the time its message arrives.
+* A rejection is dropped when the slot has completed or has since been opened
+  for another record (section 6.3).
 
 ===  ==========================================================================
 no.  cause
@@ -315,8 +320,9 @@ no.  cause
 6.2 Failed records
 ------------------
 
-A slot is failed when it was opened for an invalid session or with len outside
-1 to 16,385, or when a first-send segment of it was rejected. The segments of a
+A slot is failed when it was opened for an invalid session or when a
+first-send segment of it was rejected. The record descriptor's len is not
+checked (rule 6 of section 7). The segments of a
 failed slot are handled normally, with two exceptions. Their first-send bytes
 are not hashed. A record-ending segment, first-send or retransmitted, is parked
 and then leaves with ``tuser.error`` = 1 on every beat and no tag beat.
@@ -341,8 +347,18 @@ open, neither      held until the record completes (tag) or fails (failure)
 
 A record completes when the first-send bytes added to it reach len or more. Its
 accumulator then holds the tag, which stays until the slot is opened again.
-REC_COUNT counts completions. ERR_COUNT counts segments emitted with the error
-flag, over all four engines.
+Opening a slot whose tag request is still held answers that request with the
+failure first.
+
+Every J0, HASH and REJECT carries the slot's seq_lo as read when its segment
+was checked. The combiner drops one whose seq_lo differs from the slot's
+current seq_lo, because it belongs to a record that has since been replaced.
+It drops J0 and HASH of a slot that is closed, failed or done, and REJECT of
+a slot that is closed or done.
+
+REC_COUNT counts answers that carry a tag, so a record whose tag answers two
+requests (its last segment and a retransmission) counts twice. ERR_COUNT
+counts segments emitted with the error flag, over all four engines.
 
 7 Rules for the DPU
 ===================
@@ -356,10 +372,13 @@ no.  rule                                          outcome when broken
 ===  ============================================  ==================================================
 1    The record descriptor is accepted before any  The segment is rejected (slot not open) or checked
      segment of the record is presented.           against the slot's old record.
-2    A slot is not opened again while a            The slot is opened again and its old state is
-     retransmission of its previous record can     lost. Old partials and segments go to the new
-     still arrive.                                 record, so ciphertext or tags are wrong. A parked
-                                                   old segment leaves with the new record's answer.
+2    A slot is opened again only after every       The slot is opened again and its old state is
+     record-ending segment of its previous         lost. A parked old segment whose tag request is
+     record that was presented, retransmissions    held leaves with the failure. One whose request
+     included, has left ``ct``, and no             arrives later, and old segments checked after the
+     retransmission of that record can still       reopen, go to the new record, so ciphertext or
+     arrive.                                       tags are wrong. Old J0, HASH and REJECT still
+                                                   queued are dropped.
 3    A session is not committed again while its    Retransmissions are encrypted with the new key and
      records can still be retransmitted (a key     take the old tag.
      update takes a new session index).
@@ -368,9 +387,9 @@ no.  rule                                          outcome when broken
 5    The last first-send segment is presented      The park buffers can deadlock.
      only after all other first-send segments of
      the record were accepted.
-6    Descriptor fields are in range and            The segment is rejected (section 6.1) or the
-     consistent, and a segment that ends a record  record opens failed (section 6.2).
-     is at most 8,192 bytes.
+6    Descriptor fields are in range and            The segment is rejected (section 6.1). A record
+     consistent, and a segment that ends a record  descriptor with len outside 1 to 16,385 is not
+     is at most 8,192 bytes.                       checked, and that record's tag is not defined.
 7    A segment names its record's session.         Its ciphertext and the record's tag are wrong.
 ===  ============================================  ==================================================
 
@@ -473,7 +492,11 @@ partials of one record       The combiner runs one read-modify-write at a time, 
                              commutes, so the order is free.
 record open and partials     A segment of a slot whose opening is still in progress waits in the
                              dispatcher until the header and length terms are written, so every
-                             partial is added after them.
+                             partial is added after them. Partials of the slot's previous record
+                             that are still queued carry its seq_lo and are dropped.
+record open and tag request  An OPEN of a slot whose tag request is held answers it with the
+                             failure in the same operation, and the new record starts with no held
+                             request.
 tag request and completion   Either order gives the same answer. A request that arrives first is held
                              and answered at completion, and one that arrives later is answered at
                              once.
@@ -482,12 +505,12 @@ tag request and rejection    A rejection fails an open, incomplete slot and answ
 answer and tag request       An answer releases only segments whose request was transferred in an
                              earlier cycle. A request in the same cycle gets its own answer.
 BIST start and traffic       Decided in the cycle the start reaches the core (section 9).
-full park buffer             The buffer holds 512 beats and at most 8 parked segments. A segment to
+full park buffer             The buffer holds 512 beats and at most 4 parked segments. A segment to
                              be parked waits, before any of its plaintext is taken, until the buffer
                              has room for all its beats and a free entry. Packets behind it on the
                              same engine wait too. Packets already parked keep leaving as they are
                              answered, and rule 5 of section 7 keeps this free of deadlock.
-two ring exits, one write    Both blocks enter a four-entry write buffer in front of the FIFO's
+two ring exits, one write    Both blocks enter a seven-entry write buffer in front of the FIFO's
                              single write port. The buffer cannot overflow (specification section
                              3.4), and the FIFO is read in address order, so keystream order is
                              unaffected.
@@ -518,7 +541,7 @@ ct_tuser                                  out  25
 ct_tready                                 in   1
 ctx_valid, ctx_data                       in   1, 128         context (section 11.2)
 ctx_ready                                 out  1
-part_valid, part_data, part_info          out  1, 128, 44     messages (section 11.3)
+part_valid, part_data, part_info          out  1, 128, 76     messages (section 11.3)
 part_ready                                in   1
 tag_valid, tag_slot, tag_fail, tag_data   in   1, 8, 1, 128   answers (section 11.4), no ready
 bist_start                                in   1              one-cycle pulse
@@ -529,6 +552,11 @@ idle                                      out  1
 
 ``idle`` is 1 when no context is queued or active, the ring and FIFO are empty,
 nothing is parked and no message is waiting.
+
+In ``tlstx_top`` every one of these ports except the stream ports meets a
+register stage placed beside the engine (specification section 4.5). Each
+stage adds one cycle between the engine and the dispatcher or combiner, and
+the engine's port timing is unchanged by it.
 
 11.2 Context
 ------------
@@ -545,20 +573,29 @@ beat  content
 2     H
 3     [127:32] nonce (salt XOR seq), [31:0] zero
 4     [7:0] slot, [15:8] session, [30:16] offset, [45:31] length, [46] aes256,
-      [47] retransmit, [48] eor, [49] reject, [50] failed, [127:51] zero
+      [47] retransmit, [48] eor, [49] reject, [50] failed, [82:51] seq_lo,
+      [83] quiet, [127:84] zero
 ====  =========================================================================
+
+The seq_lo field is the slot's seq_lo as the dispatcher read it from record
+control, not the segment's own sequence number. The quiet bit marks a segment
+rejected because its slot is not open. The failed bit marks a segment of a
+slot that has already failed.
 
 The engine hashes a segment when retransmit, reject and failed are all 0. It
 parks a segment when eor = 1 and reject = 0, and sends a tag request for every
-parked segment.
+parked segment. It sends REJECT for a segment with reject = 1, retransmit = 0
+and quiet = 0.
 
 11.3 Messages to the combiner
 -----------------------------
 
 Each engine sends its messages in order on ``part_*``. ``part_info`` holds
 [1:0] type, [9:2] slot, [17:10] session, [28:18] b (record index of the
-segment's last block, 1 to 1,025) and [43:29] length in bytes. The message
-types are listed below.
+segment's last block, 1 to 1,025), [43:29] length in bytes and [75:44] seq_lo
+from context beat 4. The combiner drops J0, HASH and REJECT whose seq_lo
+differs from the slot's record control seq_lo. The message types are listed
+below.
 
 ====  ======  =========  ======================================================
 type  name    part_data  sent
@@ -567,7 +604,8 @@ type  name    part_data  sent
 1     J0      E_K(J0)    for a hashed segment at offset 0, before its HASH
 2     TAGREQ  0          when a parked segment is wholly in the park buffer,
                          after its HASH if any
-3     REJECT  0          for a first-send segment with reject = 1
+3     REJECT  0          for a first-send segment with reject = 1 and
+                         quiet = 0
 ====  ======  =========  ======================================================
 
 Q is the sum of C'_i H^(b-i+2) over the segment's record blocks a to b, where
@@ -578,6 +616,8 @@ C'_i is ciphertext block i with bytes outside the segment set to 0.
 
 The combiner answers a tag request with a one-cycle broadcast on ``tag_*`` to
 all four engines: ``tag_fail`` = 0 with the tag on ``tag_data`` (byte 0 in
-bits [127:120]), or ``tag_fail`` = 1. Every engine releases every parked segment of ``tag_slot``
-whose tag request was transferred in an earlier cycle. A broadcast that
-matches nothing is ignored.
+bits [127:120]), or ``tag_fail`` = 1. The combiner also broadcasts
+``tag_fail`` = 1 when it opens a slot whose tag request is still held. Every
+engine releases every parked segment of ``tag_slot`` whose tag request was
+transferred on ``part_*`` in an earlier cycle. A broadcast that matches
+nothing is ignored.

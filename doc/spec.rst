@@ -19,8 +19,8 @@ use them.
 item               name                  value
 =================  ====================  ======================================
 top level          ``tlstx_top``         combiner, session and power tables,
-                                         dispatch, APB, MBIST sequencing, port
-                                         buffers
+                                         dispatch, APB, MBIST sequencing,
+                                         engine stages, port buffers
 partition          ``tlstx_engine``      hardened once, placed four times as
                                          ``u_engine0`` to ``u_engine3``
 core clock         ``clk``               678 ps in ``func``, 10 ns in ``shift``
@@ -42,6 +42,9 @@ on ``ct<n>`` and is folded into a GHASH partial with the bytes outside the
 segment masked to zero. The combiner multiplies the partial by a power of H
 and adds it to the record's accumulator. A record's last segment is parked in
 the engine's 8 KB buffer until the combiner returns the tag.
+
+RTL freeze has not been declared. Every size, outline and cell count in this
+document may still change.
 
 2 Function
 ==========
@@ -93,8 +96,9 @@ The combiner holds, for every session, the ten powers H^(2^k), k = 0 to 9,
 and multiplies by one of them for each set bit of the exponent. An exponent up
 to 1,023 takes at most ten multiplies. An exponent e from 1,024 to 1,027 is
 taken as 512 + 512 + (e - 1,024), which uses H^512 twice and at most four
-multiplies. OPEN takes one chain for A·H^(n+2) and one multiply for L·H, so at
-most eleven multiplies. HASH takes at most ten.
+multiplies. OPEN computes (A·H^(n+1) + L)·H, a chain to the exponent n + 1
+followed by one multiply by H, so it takes at most eleven multiplies. HASH
+takes at most ten.
 
 3 Segment engine
 ================
@@ -102,130 +106,162 @@ most eleven multiplies. HASH takes at most ten.
 3.1 Engine units
 ----------------
 
-The engine contains the units below. Cell estimates are for R = 4 and two
-sub-stages a round, before scan and repair.
+The engine contains the units below. Their sizes are given in section 10.6.
 
-==============  ========  ================================================================
-unit            estimate  function
-==============  ========  ================================================================
-``seg_ctrl``    3 k       context queue (two segments), counter blocks, E_K(J0) request
-``aes_ring``    24 k      R unrolled round stages (``aes_round``, ``aes_sbox``,
-                          ``aes_key_step``), two sub-stages each, two entry points
-``ks_fifo``     1 k       64 x 128 keystream FIFO on two ``fakeregfile_64x64``, write
-                          buffer, valid bits in flops
-``xor_path``    3 k       intake, keystream rotation to the record offset, XOR, edge masks
-``ghash_fold``  33 k      four interleaved Horner recurrences over one 4-stage
-                          ``gf128_mul``, merge at the segment's end
-``park_buf``    2 k       512 x 128 park buffer on two ``fakeram_256x128``, eight parked
-                          segments with their tags, release on answer
-``ct_out``      2 k       output stream, tag beat, TUSER
-``eng_mbist``   1 k       March C- for the four engine macros
-wrappers                  ``sram_sp_256x128``, ``sram_2p_64x64``, ``clock_gate``
-==============  ========  ================================================================
-
-The engine total is about 69,000 cells, against the planned 72,000.
+==============  ================================================================
+unit            function
+==============  ================================================================
+``seg_ctrl``    two context banks of five beats, each beat behind its own clock
+                gate, counter blocks, E_K(J0) request, hand-off to the data path
+``aes_ring``    R unrolled round stages (``aes_round``, ``aes_sbox``,
+                ``aes_key_step``), three sub-stages each, two entry points
+``ks_fifo``     64 x 128 keystream FIFO on two ``fakeregfile_64x64``, seven-entry
+                write buffer, valid bits in flops, three-entry read queue
+``xor_path``    keystream rotation to the record offset, intake, XOR, edge masks,
+                record-aligned hash blocks
+``ghash_fold``  four interleaved chains over one 4-stage ``gf128_mul``
+``park_buf``    512 x 128 park buffer on two ``fakeram_256x128``, four parked
+                segments, each with its own tag register, release on answer
+``part_out``    message queue of four segments, J0, HASH, TAGREQ and REJECT in
+                order
+``ct_out``      direct queue, merge of released segments, output register and
+                skid, tag beat, TUSER
+``eng_mbist``   March C- for the four engine macros
+wrappers        ``sram_sp_256x128``, ``sram_2p_64x64``, ``clock_gate``
+==============  ================================================================
 
 3.2 Data path
 -------------
 
 The stages from a plaintext beat to its ciphertext beat are listed below. The
-keystream window is filled from the FIFO ahead of the beat, so no memory read
-lies on this path.
+keystream of each beat is rotated to the record offset ahead of time and waits
+in a two-entry beat queue, so no memory read and no rotation lies on this path.
 
 =====  =======  ===============================================================
 cycle  stage    work
 =====  =======  ===============================================================
-1      intake   ``pt`` beat registered, byte order reversed (wiring)
-2      align    two keystream blocks rotated by offset mod 16
-3      xor      XOR, bytes beyond the segment's length cleared
+1      intake   ``pt`` beat registered with its byte order reversed (wiring),
+                beside its keystream from the beat queue
+2      xor      XOR, bytes beyond the segment's length cleared
+3      queue    direct queue of ``ct_out``
 4      out      ``ct`` register with skid buffer, TUSER
 =====  =======  ===============================================================
 
-The latency is therefore within the 8-cycle bound with margin for repair.
-After the xor stage, ciphertext also goes to a realign register that rebuilds
-record-aligned blocks C'_a to C'_b for ``ghash_fold``, one more block than
-beats when the segment starts inside a block. A segment to be parked writes the
-park buffer from the xor stage instead of ``ct``.
+The bench measures 4 cycles on every run (commit 03f8b21), inside the 8-cycle
+bound. After the xor stage, ciphertext also goes to a realign register that
+rebuilds record-aligned blocks C'_a to C'_b for ``ghash_fold``, one more block
+than beats when the segment starts inside a block. A segment to be parked
+writes the park buffer from the xor stage instead of ``ct``.
 
 3.3 AES ring
 ------------
 
-The ring holds R = 4 round stages of two register sub-stages each, so 8 slots
-of about 400 bits (state 128, key state 256, round count, key size, FIFO
+The ring holds R = 4 round stages of three register sub-stages each, so 12
+slots of about 400 bits (state 128, key state 256, round count, key size, FIFO
 address, valid). A slot moves one sub-stage a cycle and goes round the ring in
-8 cycles. The S-box is computed in the composite field GF((2^4)^2) and each
+12 cycles. The S-box is computed in the composite field GF((2^4)^2), and each
 round is cut inside it, as in "High throughput rate AES algorithm structure
 based on the pipelining and subpipelining", sections 1.2 and 2.2, here into
-two sub-stages rather than the paper's six. The stages are unrolled rounds as
-in its section 2.1, closed into a ring so that four stages serve all rounds.
-The key step makes one round key a stage on the fly, with RotWord, SubWord and
-Rcon, or SubWord alone on alternate AES-256 steps (FIPS-197 section 5.2).
+three sub-stages rather than the paper's six. The sub-stages are listed below.
+
+=========  ====================================================================
+sub-stage  work
+=========  ====================================================================
+1          input basis change into GF((2^4)^2) and the norm (12 bits a byte
+           registered)
+2          GF(2^4) inverse of the norm and the GF(2^4) products, giving the
+           inverse still in the composite basis (8 bits a byte registered)
+3          output basis change with the affine map, ShiftRows, MixColumns
+           (skipped in the last round) and AddRoundKey
+=========  ====================================================================
+
+The stages are unrolled rounds as in the paper's section 2.1, closed into a
+ring so that four stages serve all rounds. The key step makes one round key a
+stage on the fly, with RotWord, SubWord and Rcon, or SubWord alone on
+alternate AES-256 steps (FIPS-197 section 5.2), and is cut alongside the
+round.
+
+The first placement, with two sub-stages a round, missed the period by 85 ps.
+Of 507 failing endpoints, 503 ended in the second sub-stage, which held the
+second half of the inversion, the output basis change, ShiftRows, MixColumns
+and AddRoundKey, about 550 ps of logic against the 515 ps a stage holds
+(runs/engine_place_01.rst). With three sub-stages each takes about 337 ps at
+synthesis, and the same placement closed at +9.3 ps.
 
 Blocks enter at two points, the head (input of stage 1) and the input of stage
-R/2 + 1 = 3. Both apply the initial AddRoundKey, and the last round skips
-MixColumns. A block leaves after Nr stages. Nr = 10 and Nr = 14 are both 2
-modulo 4, so a block that enters at one point leaves exactly at the other, and
-no stage runs in bypass. A block may enter at a point in the cycle the slot
-arriving there is free or is leaving. ``seg_ctrl`` issues at most one request a
-cycle.
+R/2 + 1 = 3. Both apply the initial AddRoundKey. A block leaves after Nr
+stages. Nr = 10 and Nr = 14 are both 2 modulo 4, so a block that enters at one
+point leaves exactly at the other, and no stage runs in bypass. A block may
+enter at a point in the cycle the slot arriving there is free or is leaving.
+``seg_ctrl`` issues at most one request a cycle.
 
-At most R·2 = 8 blocks are in the ring. An AES-256 block holds its slot 28
-cycles and an AES-128 block 20, so the ring gives one block every 3.5 cycles at
-AES-256 and every 2.5 cycles at AES-128. With R = 2 a block leaves at the point
-where it entered, and R = 3 needs each key size on its own entry point, and
-neither meets the rate (section 10.2).
+A block takes 30 cycles from entry to exit at AES-128 and 42 at AES-256. At
+most 12 blocks are in the ring, so the ring gives one block every 3.5 cycles
+at AES-256 and every 2.5 cycles at AES-128, R/Nr blocks a cycle as with two
+sub-stages. With R = 2 a block leaves at the point where it entered, and R = 3
+needs each key size on its own entry point, and neither meets the rate
+(section 10.2).
 
 3.4 Keystream FIFO and write buffer
 -----------------------------------
 
 Blocks of different key sizes leave the ring out of order (an AES-128 block
-overtakes an AES-256 block that entered up to 7 cycles earlier). Every block
+overtakes an AES-256 block that entered up to 11 cycles earlier). Every block
 therefore gets its FIFO address when it enters, is written there when it
 leaves, and is read in address order once its entry is valid. A valid bit is
-set in the cycle after the write, so a read never meets the macro's old data
-on a same-address collision. The E_K(J0) block takes a FIFO entry like any
-other and is read out ahead of its segment's first keystream block.
+set at the edge that writes the entry, so the earliest read comes a cycle later
+and never meets the macro's old data on a same-address collision. The E_K(J0)
+block takes a FIFO entry like any other and is read out ahead of its segment's
+first keystream block.
 
-The FIFO has one write port and two blocks can leave in one cycle. The write
-buffer in front of it is sized from the following bound. Each of the 8 slots
-leaves at most once in 20 cycles and at most two slots leave in a cycle. In any
-window of W cycles, W at most 20, at most min(2W, 8) blocks leave while W are
-written, so the excess peaks at 4 blocks for W = 4. Longer windows hold at most
-8·ceil(W/20) exits, which is less than W for W above 20. The write buffer has
-four entries, and the bench asserts that it never overflows.
+The FIFO has one write port, and two blocks can leave in one cycle. The write
+buffer in front of it is sized from the following bound. Each of the 12 slots
+leaves at most once in 30 cycles, and at most two slots leave in a cycle. In a
+window of L cycles, at most min(2L, 12·ceil(L/30)) blocks leave while L are
+written, so the excess min(2L, 12·ceil(L/30)) - L peaks at 6 blocks for L = 6
+and is negative from L = 30 on. An exit is captured into the buffer before it
+is written, which takes one more entry. The write buffer therefore has seven
+entries, and an assertion in ``ks_fifo`` checks on every bench run that it
+never overflows.
 
 3.5 GHASH fold
 --------------
 
-``gf128_mul`` is a 4-stage pipelined 128 x 128 carry-less multiplier with the
-reduction by 1 + x + x^2 + x^7 + x^128. A Horner recurrence Y = Y·H^4 + X
-waits 4 cycles for each product and takes a block only every fourth cycle, so ``ghash_fold`` runs four recurrences
-interleaved, block j going to recurrence j mod 4, and takes one block a cycle.
-When a segment's context is loaded, H^2, H^3 and H^4 are computed in the same
-multiplier. At the segment's end, with Y_0 the recurrence that took the last
-block and Y_1 to Y_3 the ones before it,
+``gf128_mul`` is a 4-stage pipelined 128 x 128 carry-less multiplier built
+from nine 32 x 32 carry-less products by two levels of Karatsuba, with the
+reduction by 1 + x + x^2 + x^7 + x^128. A chain that waits for its own product
+takes a block only every fourth cycle, so ``ghash_fold`` runs four chains
+interleaved and weights each block ahead by the distance to the segment's end.
+For a segment of m blocks X_0 to X_(m-1), block j goes into chain j mod 4 as
 
 .. code-block:: text
 
-   Q = (Y_3·H^3 + Y_2·H^2 + Y_1·H + Y_0)·H^2
+   chain = (chain + X_j)·H^e,   e = min(4, m - j)
+   Q     = (chain_0 + chain_1 + chain_2 + chain_3)·H
 
-which takes three independent multiplies and one more. A 1 KB segment folds in
-about 64 cycles plus the merge, against 224 cycles of keystream, so the fold
-never limits the rate.
+Each chain then holds the terms X_j·H^(m-j), so Q is the sum of X_j·H^(m-j+1),
+the partial of section 2.2. The exponent needs the distance to the last block,
+so up to three blocks wait in a buffer until a fourth arrives or the last one
+is seen. When a segment's hash key is loaded, H^2, H^3 and H^4 are computed in
+the same multiplier, and the first three blocks may arrive meanwhile. The fold
+takes one block a cycle, and once H^4 is ready Q follows at most 13 cycles
+after the last block. A 1 KB segment folds in about 77 cycles against 224
+cycles of AES-256 keystream, so the fold never limits the rate.
 
 3.6 Park buffer and output
 --------------------------
 
-The park buffer holds 512 beats in two ``fakeram_256x128`` and up to eight
+The park buffer holds 512 beats in two ``fakeram_256x128`` and up to four
 parked segments. A segment to be parked waits, before any of its plaintext is
 taken, until the buffer has room for all its beats and a free entry, and until
 the engine's message queue has room for its messages. Space is allocated as a
 ring of beats, and space that a release frees is reused once every older
-parked segment has left too. Each
-parked segment keeps its slot, beat range, TUSER fields, a request-sent flag
-and, after its answer, the tag or the failure. ``ct_out`` sends a released
-segment at the next packet boundary, oldest first, ahead of the next segment in
-order, and appends the tag beat or sets the error flag.
+parked segment has left too. Each parked segment keeps its slot, beat range,
+TUSER fields, a request-sent flag and, after its answer, the tag or the
+failure in its own register. ``ct_out`` sends a released segment at the next
+packet boundary, once every direct beat already taken in has left, oldest
+first, ahead of the next segment in order, and appends the tag beat or sets
+the error flag.
 
 The park buffers cannot deadlock while the DPU presents a record's last
 first-send segment only after all its other first-send segments were accepted.
@@ -242,45 +278,66 @@ P's record is hashed, the record completes or fails, and P is answered.
 4.1 Top units
 -------------
 
-The top level contains the units below.
+The top level contains the units below. Their sizes are given in section 10.6.
 
-=================  ========  ========================================================
-unit               estimate  function
-=================  ========  ========================================================
-``apb_regs``       2 k       APB3 slave, session staging, BIST and status registers
-``cfg_cdc``        0.5 k     request and acknowledge toggles through ``sync_2ff``,
-                             held data (qualified crossing), status copies
-``session_table``  1 k       four ``fakeram_256x128`` read in one cycle (key 256,
-                             H 128, salt 96, key size), valid flops
-``key_power``      2 k       squares H nine times after a commit, writes H^(2^k)
-                             into ten ``fakeram_256x128``
-``seg_dispatch``   3 k       four ``sd<n>`` ports, round-robin session reads, checks,
-                             context beats to each engine
-``rec_open``       1 k       ``rd`` port, slot open, OPEN request
-``combiner``       14 k      message intake from four engines, 1,280-bit power read,
-                             128 x 32 digit-serial multiplier, accumulator
-                             read-modify-write, completion, answers
-``top_mbist``      2 k       March C- for the sixteen top macros, engine sequencing
-port buffers       1 k       a buffer at each top-level port, added by the flow
-=================  ========  ========================================================
+=================  ============================================================
+unit               function
+=================  ============================================================
+``apb_regs``       APB3 slave, session staging, held bank, BIST and status
+                   registers
+``cfg_cdc``        request and acknowledge toggles through ``sync_2ff``, held
+                   data (qualified crossing), status mirror, event counters
+``session_table``  four ``fakeram_256x128`` read in one cycle (key 256, H 128,
+                   salt 96, key size), valid flops
+``key_power``      commit sequencer, squares H nine times after a commit and
+                   writes H^(2^k) into ten ``fakeram_256x128``
+``seg_dispatch``   four ``sd<n>`` ports, round-robin checks, its own copy of
+                   the slot flags, context beats to each engine
+``rec_open``       ``rd`` port, session check, OPEN request, AAD and length
+                   blocks
+``combiner``       message intake from four engines, 1,280-bit power read,
+                   two-stage 128 x 32 digit-serial multiplier, accumulator
+                   read-modify-write, completion, answers
+``top_mbist``      March C- for the sixteen top macros, engine sequencing
+engine stages      per engine ``u_ctx_pipe<n>``, ``u_part_pipe<n>``,
+                   ``u_tag_stage<n>``, ``u_status_stage<n>`` (section 4.5)
+port buffers       a buffer at each top-level port, added by the flow
+=================  ============================================================
 
-The top total is about 26,500 cells, against the planned 29,000.
+Each top unit registers the synchronized core reset in a flop of its own, and
+each engine's reset comes from a flop of its own (``engine_rst_n``), so no
+reset net spans the die. The BIST controllers of the session and power tables
+take the reset through a flop beside their macro.
 
 4.2 Dispatch and record open
 ----------------------------
 
-``rec_open`` accepts a record descriptor, sets the slot's open flop (failed
-when the session is invalid or len is out of range), writes {seq_lo, len,
-bytes_covered = 0} into the record control macro and queues OPEN for the
-combiner. ``rd_ready`` stays 0 until OPEN has written the accumulator.
+``rec_open`` accepts a record descriptor, reads the session's valid flop
+(the record opens failed when the session is invalid) and queues OPEN for the
+combiner with the AAD and length blocks. OPEN writes {seq_lo, len,
+bytes_covered = 0} into the record control macro and the initial value into
+the accumulator, and the combiner sets the slot's flops one cycle later.
+``rd_ready`` stays 0 until OPEN has written the accumulator. The length field
+is not range-checked.
 
-``seg_dispatch`` takes the four ``sd<n>`` ports round-robin. For each segment
-it reads the session table and the record control macro (in a cycle the
-combiner leaves it free) and checks the rules of section 6.1 of the interface
-specification. It then sends the five context beats with the reject and failed
-flags. A segment whose slot is still being opened waits until OPEN's
-accumulator write, so no partial of a record can reach the combiner before its
-header and length terms.
+``seg_dispatch`` takes the four ``sd<n>`` ports round-robin and checks one
+segment at a time over four cycles. For each segment it reads the session
+table and the record control macro in a cycle the combiner leaves the macro
+free, and checks the rules of section 6.1 of the interface specification. It
+keeps its own copy of the open and failed flags, which follows the combiner's
+updates one cycle later, and selects a slot's flags in two steps, sixteen by
+the low slot bits and then one by the high bits. It then sends the five
+context beats. Beat 4 carries the reject and failed flags, the slot's seq_lo
+as read from record control, and a quiet flag for a segment rejected because
+its slot is not open, which then sends no REJECT. A segment of an invalid
+session gets an all-zero key, H and salt at AES-128.
+
+A segment whose slot equals the slot of the pending OPEN waits in the
+dispatcher until OPEN's write, so no partial of a record can reach the
+combiner before its header and length terms, and no segment is checked
+against the slot's previous record. Such a segment is issued no earlier than
+three cycles after OPEN's write, so the dispatcher's flag copy is current
+when it is read.
 
 4.3 Combiner
 ------------
@@ -288,41 +345,89 @@ header and length terms.
 The combiner runs one operation at a time, with no overlap of
 read-modify-writes. Its operations are OPEN from ``rec_open`` and J0, HASH,
 TAGREQ and REJECT from the engines, taken round-robin and in order per engine.
-The steps of an operation are listed below.
+The source is chosen one cycle before the message is taken, because
+``part_valid`` arrives late. The steps of an operation are listed below.
 
-====  =========================================================================
-step  work
-====  =========================================================================
-1     read record control, accumulator and the ten power tables of the
-      session in one cycle, and the slot's state flops
-2     register the 1,280 power bits and the two words
-3     chain the needed powers through the 128 x 32 digit-serial multiplier,
-      4 cycles a multiply, at most ten (eleven for OPEN)
-4     add the product (or E_K(J0)) to the accumulator, add the length to
-      bytes_covered
-5     write accumulator and record control, set done when bytes_covered
-      reaches len or more, broadcast an answer if one is due
-====  =========================================================================
+====  =========  ===============================================================
+step  name       work
+====  =========  ===============================================================
+1     take       register the message and the slot
+2     read       read record control, the accumulator and the ten power tables
+                 of the session in one cycle, and select sixteen of the slot's
+                 flags by the low slot bits
+3     capture    register the 1,280 power bits and the two words, select the
+                 slot's flags by the high slot bits
+4     decide     drop, answer or choose the exponent
+5     chain      chain the needed powers through the 128 x 32 digit-serial
+                 multiplier, 5 cycles a multiply, at most ten (eleven for OPEN)
+6     add        add the product (or E_K(J0)) to the accumulator, add the
+                 length to bytes_covered
+7     write      write accumulator and record control, set done when
+                 bytes_covered reaches len or more, broadcast an answer if one
+                 is due
+====  =========  ===============================================================
 
-The rules are as follows. HASH and J0 of a slot that is closed, failed or done
-are dropped. REJECT of an open slot that is not done sets failed and answers a
-held tag request with the failure. TAGREQ of a done slot is answered with the
-tag at once, of a failed or closed slot with the failure at once, and
-otherwise sets tag_pending. Completion sets done and answers a held request.
-Opening a slot again leaves tag_pending as it was, so a parked segment of a
-replaced record is released by the new record's answer.
+Flag updates are registered and applied one cycle after the write, and the
+next operation reads the flags no earlier than three cycles later.
+
+The rules are as follows. J0 and HASH are dropped when the slot is closed,
+failed or done, or when the seq_lo they carry differs from the slot's (a
+message of a record that has since been replaced). REJECT of an open slot that
+is not done and carries the slot's seq_lo sets failed and answers a held tag
+request with the failure, and is dropped otherwise. TAGREQ of a done slot is
+answered with the tag at once, of a failed or closed slot with the failure at
+once, and otherwise sets tag_pending. Completion is bytes_covered >= len, so
+overlapping first sends cannot hang a record, and it sets done and answers a
+held request. OPEN of a slot whose tag_pending is set broadcasts the failure
+for it and clears the bit, so a parked segment of the replaced record is not
+left waiting.
 
 4.4 Session commit and key powers
 ---------------------------------
 
 A commit crosses from ``pclk`` as a request toggle with held data, and the
-acknowledge toggle returns through ``sync_2ff``. The core clears the session's
-valid flop, writes the session table, squares H nine times in ``key_power``
-and writes the ten power tables, then sets the valid flop and acknowledges.
-Session table writes take cycles without a dispatch read, and power writes
-cycles without a combiner read. The valid flops and the slot flops (open,
-failed, done, tag_pending) are reset flops, so no reset or half-finished commit
-can leave a session valid with stale tables.
+acknowledge toggle returns through ``sync_2ff``. In the cycle the synchronized
+toggle arrives, the command fields and the held key, H and salt are copied into
+core flops, and the command starts a cycle later, so only those flops are timed
+against ``pclk`` registers. Without this capture a top placement missed by
+52 ps on paths from the held command through the decode into
+``seg_dispatch`` (commit 9cfba6a). ``key_power`` takes priority over new
+reads once a combiner operation that already holds power data is finished. It
+clears the session's valid flop, writes the session table and H into the
+first power table, writes one power a cycle after, then sets the valid flop.
+The acknowledge waits for one complete status transfer taken after the
+command, so STATUS shows the result when commit_busy drops. The valid flops
+and the slot flops (open, failed, done, tag_pending) are reset flops, so no
+reset or half-finished commit can leave a session valid with stale tables.
+
+4.5 Engine stages
+-----------------
+
+Every interface between the top units and an engine passes one register stage,
+instantiated per engine so that the floorplan can hold it in the strip between
+the top's macro lanes and that engine. The stages are listed below.
+
+=====================  ===============  ======  ===============================
+instance               kind             bits    adds
+=====================  ===============  ======  ===============================
+``u_ctx_pipe<n>``      ``stream_pipe``  128     1 cycle on ``ctx``, full rate
+                                                through a skid entry
+``u_part_pipe<n>``     ``stream_pipe``  204     1 cycle on ``part`` (data and
+                                                76-bit info)
+``u_tag_stage<n>``     ``reg_stage``    139     1 cycle on the tag broadcast
+                                                and ``bist_start``
+``u_status_stage<n>``  ``reg_stage``    6       1 cycle on ``bist_done``,
+                                                ``bist_fail`` and ``idle``
+=====================  ===============  ======  ===============================
+
+A tag request therefore reaches the combiner one cycle later and its answer
+reaches the engines one cycle later than without stages. Each
+``stream_pipe`` reports busy for three cycles after its last beat leaves, so
+no message falls between two idle reports. The stages were added after the
+top placement of commit 9cfba6a missed by up to 459 ps, together with the local
+resets, the two-stage multiplier and the two-step flag reads (commit 03f8b21). The bench
+passes all runs with them at 214.5 Gb/s and 4 cycles of latency (commit
+03f8b21).
 
 5 Memories
 ==========
@@ -356,29 +461,37 @@ keeps its own model with separate read and write clocks and the write mask.
 The outline is 2:1 with its long side north to south. Over an engine the top
 level has only M7 for signals, and M7 is vertical, so no top-level signal can
 cross an engine west to east. The four engines are therefore stacked north to
-south on the east side, each with its west edge facing the top column and its
-east edge a channel's width from the die's east edge. The top's logic and
-macros fill a column on the west side. Plaintext enters at the west and
-crosses the top column on M6 over the macros. Ciphertext leaves each engine's
-east edge into a column of port buffers.
+south on the east side, abutting one another and the die's north and south
+edges, each with its west edge facing the top column and its east edge 6 um
+from the die's east edge. The top's macros stand in four lanes on the west
+side, each lane with a channel on its pin side. Plaintext enters at the west
+and crosses the top column on M6 over the macros. Ciphertext leaves each
+engine's east edge into a column of port buffers. The placed arrangement is
+sketched below (top placement, commit 03f8b21).
 
 .. code-block:: text
 
                north: rd_*, sd0_* .. sd3_*
-           +-------------+-----------------------------+
-           | session x4  | engine 0                    |
-           | pow x4      |                             |
-           |-------------+-----------------------------|
-    pt0..3 | pow x4      | engine 1                    | ct0..3
-           | [keep-out]  |                             |
-           | combiner    |-----------------------------|
-           | pow x2      | engine 2                    |
-           | acc ctl     |                             |
-           |-------------+-----------------------------|
-           | dispatch    | engine 3                    |
-           | apb mbist   |                             |
-           +-------------+-----------------------------+
+           +--------------------+--------------------------+
+           | pow 0-3            | engine 0                 |
+           |                    |                          |
+           | session 0-3        |--------------------------|
+    pt0..3 |--------------------| engine 1                 | ct0..3
+           | combiner, dispatch |                          |
+           |   [keep-out]       |--------------------------|
+           |--------------------| engine 2                 |
+           | acc, ctl, pow 4-5  |                          |
+           | pow 6-9            |--------------------------|
+           |                    | engine 3                 |
+           +--------------------+--------------------------+
                south: apb_*, pclk, presetn, clk, rst_n, test_mode, scan_*
+
+The session tables sit just north of the band of the combiner and the
+dispatcher, where the dispatcher is about equally far from all four engines'
+context pins, and the accumulator and record control sit just south of it
+beside the combiner. The band spans the keep-out's height in every lane. Each
+engine's stages (section 4.5) and reset flop are held in the strip between the
+lanes and that engine.
 
 6.2 Macros and channels
 -----------------------
@@ -410,9 +523,9 @@ side   top-level ports
 =====  ========================================================================
 west   ``pt<n>_*``, each engine's group at that engine's height
 east   ``ct<n>_*``, each engine's group at that engine's height
-north  ``rd_*``, ``sd<n>_*``
+north  ``rd_*``, ``sd<n>_*``, over the top column
 south  ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``, ``test_mode``,
-       ``scan_en``, ``scan_in``, ``scan_out``
+       ``scan_en``, ``scan_in``, ``scan_out``, over the top column
 =====  ========================================================================
 
 Engines use M1 to M6 and the top M1 to M7. M8 and M9 carry only power.
@@ -436,20 +549,23 @@ pclk   both    10 ns    port      ``apb_regs``, ``pclk`` side of ``cfg_cdc``
 
 Each engine has its own clock tree. The top's tree balances its flops and
 macros to the engines' insertion delay. Clock gates (``clock_gate`` around
-``ICGx1_ASAP7_75t_R``) gate the context, GHASH and descriptor register banks
-and the APB staging bank, with the test enable on ``scan_en``.
+``ICGx1_ASAP7_75t_R``) gate the engine's context beats, the dispatcher's
+descriptor and context banks and the APB staging and held banks, with the test
+enable on ``scan_en``.
 
 7.2 Crossings
 -------------
 
 Every signal entering the other domain goes through ``sync_2ff`` or
-``reset_sync``, as listed below.
+``reset_sync``, as listed below. Each crossing is bounded by one period of the
+capturing clock and has no hold check.
 
 =========================  ==========  ========================================
 signal                     direction   scheme
 =========================  ==========  ========================================
 commit and BIST request    pclk > clk  toggle through ``sync_2ff``, held data
-                                       sampled after the toggle
+                                       copied into core flops when the toggle
+                                       arrives
 acknowledge                clk > pclk  toggle through ``sync_2ff``
 status copies              clk > pclk  toggle handshake, held data
 ``rst_n``                  both        ``reset_sync`` into each domain
@@ -462,11 +578,13 @@ status copies              clk > pclk  toggle handshake, held data
 Each reset is synchronized into its own domain and into the other one, so a
 reset of either domain clears both sides of the crossing. ``reset_sync`` has
 two flops with no asynchronous reset, because ASAP7 scan flops have none, and
-``test_mode`` bypasses it. Each engine's ``rst_n`` comes from a top flop and is
-registered once in the engine. While the core is in reset, APB writes that
-need the core get PSLVERR. The minimum length of 8 ``pclk`` periods covers the
-two-flop synchronizer into ``pclk``, the core's longest pipeline and the
-clearing of a toggle caught in flight.
+``test_mode`` bypasses it. Every top unit registers the synchronized core reset
+once more inside. Each engine's ``rst_n`` comes from a top flop beside it,
+which also resets that engine's stages, and is registered once in the engine,
+so the core reset reaches an engine's logic 4 cycles after ``rst_n``. While
+the core is in reset, APB writes that need the core get PSLVERR. The minimum
+length of 8 ``pclk`` periods covers the two-flop synchronizer into ``pclk``,
+the core's longest pipeline and the clearing of a toggle caught in flight.
 
 8 Test
 ======
@@ -491,7 +609,7 @@ and slot invalid.
 9 Power grid and IR
 ===================
 
-Bumps sit on a 50 um grid centred on the die, about five columns and ten rows,
+Bumps sit on a 50 um grid centred on the die, five columns and eleven rows,
 VDD where the column and row indices sum to an even number and VSS elsewhere.
 Each bump feeds the M9 straps under a 16 um pad. M8 and M9 carry only power.
 The engines' grid ends in M6 pins, and the top's M7 straps join them. The grid
@@ -512,6 +630,12 @@ Macros count 3.2 mW (256x128), 1.8 mW (256x64) and 1.4 mW (64x64) on top of
 their Liberty power. The peak workload is four engines at full rate, AES-256,
 random payload and 1 KB segments.
 
+The first routed engine dropped 2.15% on VDD and 2.32% on VSS at the keystream
+FIFO macros (runs/engine_signoff_01.rst). The FIFO macros have since been given
+M5 straps of their own and the core's M5 pitch halved. The new grid has only
+been estimated on a placement without clock tree, so the engine's share is
+open.
+
 10 Derivations
 ==============
 
@@ -520,11 +644,16 @@ random payload and 1 KB segments.
 
 Of the 678 ps period, 20 ps of setup uncertainty and 15 ps of skew leave
 643 ps for clock-to-output, logic and setup. The 5% derate leaves 643 / 1.05 =
-612 ps of delay before derating, and ``SDFHx1`` clock-to-output plus setup at SS is
-about 97 ps, so about 515 ps of logic remains. An AES round is about 25
-XOR-class levels and is split in two sub-stages. A 128 x 32 digit step and each
-``gf128_mul`` stage fit one cycle. The streams have 270 ps outside the die, the
-descriptors 340 ps and APB 4.5 ns of its 10 ns.
+612 ps of delay before derating, and ``SDFHx1`` clock-to-output plus setup at
+SS is about 97 ps, so about 515 ps of logic remains. An AES round is split into
+three sub-stages of about 337 ps each at synthesis (section 3.3). Each
+``gf128_mul`` stage fits one cycle. The combiner's digit-serial multiplier
+takes five cycles a multiply. In cycles 0 to 3 it forms the partial product of
+one 32-bit digit each, and in cycles 1 to 4 it folds the previous partial into
+the accumulator, so neither step carries the other's logic. The digit is held
+in four copies, each driving a quarter of the partial-product array. The
+streams have 270 ps outside the die, the descriptors 340 ps and APB 4.5 ns of
+its 10 ns.
 
 10.2 Throughput
 ---------------
@@ -539,17 +668,21 @@ The two-entry ring gives a block every 3.5 cycles, 4 x 128 / 3.5 x 1.475 =
 215.77 Gb/s raw. A 1 KB record sent as one unaligned segment takes 66 ring
 blocks, and 4 x 8,192 bits / (66 x 3.5 cycles) x 1.475 GHz = 209.2 Gb/s, which
 is 11% over the requirement. The data path takes one beat a cycle, 188.8 Gb/s
-an engine, so the ring sets the rate. R = 3 has six slots, one AES-256 block
-every 4.67 cycles at best (161.8 Gb/s), so R = 4 is the only accepted value
-that meets the rate. The sign-off goal is ``bench_throughput_gbps`` of at least
-188.5.
+an engine, so the ring sets the rate. Three sub-stages a round leave the rate
+unchanged, because 12 slots each held 42 cycles still give a block every 3.5
+cycles. R = 3 has nine slots, one AES-256 block every 4.67 cycles at best
+(161.8 Gb/s), so R = 4 is the only accepted value that meets the rate. The
+sign-off goal is ``bench_throughput_gbps`` of at least 188.5, and the bench's
+workload measures 214.5 Gb/s (``test=workload``, commit 03f8b21).
 
 10.3 Keystream FIFO depth
 -------------------------
 
 A 1 KB segment is 64 blocks, or 224 cycles of AES-256 keystream. The 64-entry
 FIFO holds a whole segment ahead, so the ring keeps running while a segment's
-plaintext waits, and a segment's beats find their keystream ready.
+plaintext waits, and a segment's beats find their keystream ready. Addresses
+are taken at ring entry, so up to 12 of the 64 belong to blocks still in the
+ring.
 
 10.4 Park buffer
 ----------------
@@ -562,30 +695,75 @@ dispatch, so it cannot hold the engine.
 ------------------
 
 At 1 KB segments each engine finishes a segment every 224 cycles, so the
-combiner receives one partial every 56 cycles on average. A HASH needs at most
-ten multiplies, 40 cycles, plus its read and write. An OPEN needs at most 44
-cycles of multiplies but comes once a record, and with one-segment records
-d = 0 and n + 2 = 66 need no multiply for the HASH and three for the OPEN.
+combiner receives one partial every 56 cycles on average. An operation takes
+about eight cycles of steps plus five a multiply. With 1 KB segments, d is a
+multiple of 64 below 1,024 and needs at most four multiplies, so a HASH takes
+about 28 cycles. A one-segment 1 KB record needs OPEN (n + 1 = 65, two
+multiplies and the one by H), J0, HASH (d = 0) and TAGREQ, about 42 cycles in
+all. Both estimates stay below the 56-cycle interval.
 
-10.6 Area and outline
----------------------
+10.6 Sizes and outline
+----------------------
 
-The sizes below are first estimates and are fixed at RTL freeze from the scan
-netlist's area. Utilization is cell and macro area over the area open to them,
-so the engines' footprints and the keep-out are excluded at the top.
+The cell counts below were measured at synthesis as the design grew. Each
+names the commit or run that gave it.
 
-======  =========  ==========  ===========  =========  =========================
-level   cells um2  macros um2  utilization  area um2   outline
-======  =========  ==========  ===========  =========  =========================
-engine  11,200     3,276       63%          22,900     176 x 130 um
-top     4,000      21,762      62%          41,600     column about 85 um wide,
-                                                       plus the keep-out
-die                                         135,000    265 x 530 um
-======  =========  ==========  ===========  =========  =========================
+==============================================  =======  =======================
+design                                          cells    source
+==============================================  =======  =======================
+engine without ``ghash_fold``, two sub-stages   46,810   commit 63a2d42
+``ghash_fold`` alone                            24,875   commit b99bf4f
+whole engine, two sub-stages a round            77,490   engine_place_01
+whole engine, three sub-stages a round          80,582   engine_place_01
+same, sign-off netlist                          80,578   engine sign-off,
+                                                         commit 8769e76
+top units, engines as black boxes               37,577   commit 0d68617
+with APB commands captured into core flops      38,809   top placement, commit
+                                                         9cfba6a
+with the timing fixes of section 4.5            51,715   commit 03f8b21
+==============================================  =======  =======================
 
-Four engines take 520 um of height, which sets the die's long side. The die of
-about 135,000 um2 is four engines, the top column, the 1,600 um2 keep-out and
-channels.
+The first plan gave the engine 72,000 cells and the top 29,000. The corrected
+planned sizes are the measured ones, with no margin added and no function
+removed, for R = 4, the only value that meets the rate.
+
+======  ========  ========  =================================================
+level   plan      now       reason
+======  ========  ========  =================================================
+engine  72,000    80,600    the ring and control units came to 46,810 and the
+                            fold to 24,875, 77,490 when synthesized whole, and
+                            the ring's third sub-stage added 3,092
+top     29,000    51,700    37,577 at first synthesis, 1,232 for the command
+                            capture, and 12,906 for the timing fixes: 3,236
+                            stage flops (809 per engine), the dispatcher's
+                            512 flag flops and both units' flag groups, the
+                            multiplier's second stage and digit copies, and
+                            the local reset flops
+======  ========  ========  =================================================
+
+The sign-off limits stay at twice the first plan, 144,000 and 58,000 cells,
+so the top now uses 89% of its limit.
+
+The outline figures are listed below. Utilization is cell and macro area over
+the area open to them, so the engines' footprints and the keep-out are excluded
+at the top.
+
+======  =========  ==========  ============  =========  ========================
+level   cells um2  macros um2  utilization   area um2   outline
+======  =========  ==========  ============  =========  ========================
+engine  14,338     3,276       63% target,   27,905     193.5 x 144.2 um
+                               65.3% placed             (engine sign-off run)
+top     not yet    21,762      62% target               column about 89 um
+        recorded                                        wide, plus the keep-out
+die                                          166,490    288.4 x 577.3 um (top
+                                                        placement)
+======  =========  ==========  ============  =========  ========================
+
+The engine's cell area is that of the routed engine after repair
+(engine_route_01 in ``runs/runs.csv``), and its placed utilization is from
+engine_place_01. Four engines take 576.7 um of height, which sets the die's
+long side. The top column is the die's width less an engine and the 6 um east
+channel. None of these figures is frozen.
 
 11 Engine port budgets
 ======================
@@ -596,9 +774,10 @@ about 90 um of M6 across the top column, and ciphertext reaches the port
 buffers a channel away from the engine's east edge. The interfaces to top
 units (``ctx``, ``part``, ``tag``, ``bist``, ``idle``, ``rst_n``) run between
 an engine flop and a top flop over up to 250 um of buffered wire, so each side
-gets half the period. The budgets below are estimates until the top's
-floorplan run gives the wire lengths, and the top's flat timing run confirms
-them. They are set in ``constraints/tlstx_engine.func.sdc``.
+gets half the period. The top flop is now the engine's stage (section 4.5),
+held beside the engine, so the wire is shorter than this allowance. The
+budgets below are estimates until the top's flat timing run confirms them. They
+are set in ``constraints/tlstx_engine.func.sdc``.
 
 =================================  ========  ==================================
 engine ports                       budget    derivation
@@ -658,6 +837,100 @@ Measured figures are recorded in ``runs/``.
 13 Protocol model findings
 ==========================
 
-The Murphi models in ``model/`` check the message protocol between
-descriptors, engines and the combiner for slot ownership, the data added to
-each accumulator, the order of messages and answers, and deadlock.
+13.1 Models
+-----------
+
+Two Murphi models in ``model/`` check the record protocol (``make model``,
+commit 368bfc0, described in ``model/README.rst``). ``messages.m`` follows
+every message between the DPU, the dispatcher, the engines and the combiner,
+with each combiner operation taken as one atomic step, which the
+one-operation-at-a-time rule makes exact. It checks slot ownership, the data
+added to each accumulator, the order of messages and answers, and deadlock, at
+two slots, two engines, up to three records and one injected fault a run.
+``combiner.m`` follows the combiner cycle by cycle with its tables and the
+record control port it shares with the dispatcher, over one record that is
+opened and then reopened. It checks that no update is lost, that the tag is
+complete and comes in the completing write, that every tag request is held
+and answered, and that the dispatcher never reads an old record control word.
+
+The models leave out session commits and key updates, BIST, resets, the
+plaintext and ciphertext beats, the session mismatch, an ``rd`` for an open
+slot, and the segment checks on offset, eor and length other than the
+oversized last segment. Arbitration is free rather than round-robin, so
+starvation is not checked, and no size beyond the one above is checked. The
+combiner model takes a multiply chain as one cycle, since longer chains only
+add free cycles for the dispatcher. The results on the project machine are
+listed below.
+
+===========================  ===========  ===========  ========
+model                        states       rules fired  time
+===========================  ===========  ===========  ========
+``messages.m``               2,868,334    9,822,028    67 s
+``messages.m``, queue of 2   7,057,586                 183 s
+``combiner.m``               1,722,163    4,679,086    17 s
+===========================  ===========  ===========  ========
+
+13.2 Counterexamples
+--------------------
+
+Each model is run again once for every rule below with that rule switched off,
+and ``make model`` passes only if it then stops on the error the rule
+prevents. The cases, the design's response and the bench run that repeats each
+case are listed below.
+
++-------------------------+--------------------------------+--------------------------------------+------------------+
+| rule (model)            | case with the rule off         | response in the design               | bench run        |
++=========================+================================+======================================+==================+
+| DISPATCH_WAITS_FOR_OPEN | A segment presented the cycle  | The dispatcher holds a segment whose | ``test=errors``, |
+| (messages, combiner)    | after its ``rd`` is checked    | slot has a pending OPEN until OPEN's | ``test=rekey``,  |
+|                         | before OPEN has run, finds the | write.                               | ``test=park``    |
+|                         | slot closed or the previous    |                                      |                  |
+|                         | seq_lo, and fails a correct    |                                      |                  |
+|                         | record.                        |                                      |                  |
++-------------------------+--------------------------------+--------------------------------------+------------------+
+| LAST_AFTER_OTHERS       | An 8,192-byte last segment     | DPU rule 5 of the interface          | ``test=park``    |
+| (messages)              | presented first fills the park | specification, which the model       |                  |
+|                         | buffer, its retransmission     | confirms is sufficient.              |                  |
+|                         | waits behind it, and the other |                                      |                  |
+|                         | segment on the same engine is  |                                      |                  |
+|                         | never hashed.                  |                                      |                  |
++-------------------------+--------------------------------+--------------------------------------+------------------+
+| REOPEN_AFTER_LAST_OUT   | A retransmission of the last   | DPU rule: a slot is reopened only    | ``test=rekey``   |
+| (messages)              | segment is still parked when   | after every record-ending segment of |                  |
+|                         | the slot is reopened, and      | its previous record that was         |                  |
+|                         | leaves with the new record's   | presented, retransmissions included, |                  |
+|                         | tag.                           | has left ``ct``. Reopening a slot    |                  |
+|                         |                                | with a held request answers it with  |                  |
+|                         |                                | the failure.                         |                  |
++-------------------------+--------------------------------+--------------------------------------+------------------+
+| MESSAGE_SEQUENCE_CHECK  | A queued J0 or REJECT of a     | ``part_info`` carries the slot's     | ``test=rekey``,  |
+| (messages)              | record that failed and was     | seq_lo as read at dispatch, the      | ``test=errors``  |
+|                         | replaced is applied to the new | combiner drops J0, HASH and REJECT   |                  |
+|                         | record in the slot.            | whose seq_lo differs, and a segment  |                  |
+|                         |                                | of a closed slot sends no REJECT.    |                  |
++-------------------------+--------------------------------+--------------------------------------+------------------+
+| COMPLETE_AT_OR_ABOVE    | Overlapping first sends push   | Completion at bytes_covered >= len,  | ``test=errors``  |
+| (messages)              | bytes_covered past len, the    | and J0, HASH and REJECT of a done    |                  |
+|                         | record never completes and its | slot are dropped.                    |                  |
+|                         | parked segments hang.          |                                      |                  |
++-------------------------+--------------------------------+--------------------------------------+------------------+
+| ONE_OPERATION_AT_A_TIME | A J0 of a failed record issued | The combiner runs one operation at a | ``test=park``    |
+| (combiner)              | during the reopening OPEN      | time.                                |                  |
+|                         | writes back over OPEN's        |                                      |                  |
+|                         | initial value.                 |                                      |                  |
++-------------------------+--------------------------------+--------------------------------------+------------------+
+| CAPTURE_IN_READ_CYCLE   | The combiner registers record  | The combiner registers record        | ``test=park``    |
+| (combiner)              | control a cycle late and takes | control and accumulator data in the  |                  |
+|                         | the word the dispatcher read   | cycle after its read.                |                  |
+|                         | for another slot.              |                                      |                  |
++-------------------------+--------------------------------+--------------------------------------+------------------+
+| PENDING_BIT (combiner)  | A tag request that arrives     | tag_pending holds the request until  | ``test=park``,   |
+|                         | before completion is dropped   | the record completes or fails.       | ``test=rekey``   |
+|                         | and its segment stays parked.  |                                      |                  |
++-------------------------+--------------------------------+--------------------------------------+------------------+
+
+The model assumes that an engine marks a parked segment as requested when the
+combiner takes its tag request. With ``u_part_pipe<n>`` the engine marks it
+when the stage takes the request, one or more cycles earlier. An answer for
+the same slot in between carries the same tag or failure under the DPU rules,
+so the model's result holds. This has not been checked in a model.
