@@ -150,8 +150,8 @@ byte 0 in bits [7:0]. ``tlast`` marks the packet's last beat,
 which is the tag beat when there is one. Bytes whose ``tkeep`` bit is 0 are
 driven as 0.
 
-A segment of length 0 is always rejected (section 6.1) and gives a packet of one
-beat with ``tkeep`` = 0, ``tdata`` = 0, ``tlast`` = 1 and ``tuser.error`` = 1.
+A segment of length 0 is always rejected (section 6.1). It has no beat on
+``ct{n}``, and the segments after it are handled as usual.
 
 4.3 TUSER
 ---------

@@ -82,6 +82,20 @@ gds  = "build/tlstx_engine/final.gds"
 lib  = { slow = "build/tlstx_engine/views/tlstx_engine_SS.lib", typical = "build/tlstx_engine/views/tlstx_engine_TT.lib", fast = "build/tlstx_engine/views/tlstx_engine_FF.lib" }
 
 # --------------------------------------------------------------------------
+# Coverage
+# --------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "cfg_cdc"
+text   = ["if (error_sum[32]) begin"]
+reason = "the error counter saturates only after 2^32 rejected segments"
+
+[[coverage.exclude]]
+module = "gf128_digit_mul"
+text   = ["end else if (partial_step) begin"]
+reason = "load_window and partial_step together cover every cycle, so the last arm is never taken"
+
+# --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
 

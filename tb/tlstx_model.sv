@@ -260,6 +260,8 @@ package tlstx_model;
     byte_array    observed;
     bit           observed_set [];
     bit           retransmit_later;
+    bit           overlap;
+    longint       rd_cycle;
 
     // ciphertext of the whole record under the record's keys
     function void encrypt();
@@ -299,6 +301,8 @@ package tlstx_model;
     bit           wait_last;
     bit           probe;
     bit           early;
+    bit           hold;
+    bit           tight;
     int           gap_percent;
     int           pre_delay;
     byte_array    plain;

@@ -191,6 +191,7 @@ module tlstx_tb;
   int        rst_low_cycles;
   int        rst_high_cycles;
   bit        ready_hold;
+  bit        ct_stall;
   int        ct_ready_percent [4];
   bit        bist_window;
   realtime   bist_first_ready;
@@ -204,6 +205,7 @@ module tlstx_tb;
   longint    error_packets;
   longint    failed_records;
   longint    parked_packets;
+  int        exercised [string];
   int        probe_latency_max;
   int        probe_beats;
   int        direct_latency_max;
@@ -235,6 +237,13 @@ module tlstx_tb;
       if (error_prints < 40)
         $display("tb: error at %0.1f ns: %s", $realtime, message);
       error_prints++;
+    endfunction
+
+    function automatic void note_case(string name);
+      if (exercised.exists(name))
+        exercised[name]++;
+      else
+        exercised[name] = 1;
     endfunction
 
     function automatic bit [31:0] rand32();
@@ -680,6 +689,7 @@ module tlstx_tb;
             break;
           if (rd_ready) begin
             rec.rd_accepted = 1;
+            rec.rd_cycle    = cycle;
             void'(rd_queue.pop_front());
             last_progress = cycle;
             break;
@@ -697,6 +707,12 @@ module tlstx_tb;
           @(posedge clk);
         p        = sd_queue[engine][0];
         my_epoch = epoch;
+        if (p.tight) begin
+          // watch the port itself, so the descriptor is valid in the cycle right after the transfer
+          while (epoch == my_epoch && !(rd_valid && rd_ready === 1'b1 && rd_data[7:0] == 8'(p.slot)
+                                        && rd_data[63:32] == p.rec.seq[31:0]))
+            @(posedge clk);
+        end
         while (epoch == my_epoch && p.rec != null
                && (!p.rec.rd_accepted || (p.wait_last && p.rec.first_send_waiting > 0)))
           @(posedge clk);
@@ -711,8 +727,15 @@ module tlstx_tb;
           if (sd_ready[engine]) begin
             p.accepted     = 1;
             p.accept_cycle = cycle;
+            if (p.tight && p.accept_cycle == p.rec.rd_cycle + 1)
+              note_case("DISPATCH_WAITS_FOR_OPEN");
             void'(sd_queue[engine].pop_front());
-            if (p.parked)
+            if (p.length == 0) begin
+              // no beat on pt and none on ct
+              p.emitted = 1;
+              if (p.rec != null)
+                p.rec.packets_left--;
+            end else if (p.parked)
               parked_expect[engine].push_back(p);
             else
               direct_expect[engine].push_back(p);
@@ -737,6 +760,8 @@ module tlstx_tb;
         while (epoch == my_epoch && !(p.early && p.pre_delay == 0) && !p.accepted)
           @(posedge clk);
         while (epoch == my_epoch && p.pre_delay > 0 && cycle < p.accept_cycle + p.pre_delay)
+          @(posedge clk);
+        while (epoch == my_epoch && p.hold)
           @(posedge clk);
         for (int k = 0; k < p.beats() && epoch == my_epoch; k++) begin
           bit [127:0] data;
@@ -861,7 +886,8 @@ module tlstx_tb;
         if (!p.pt_done)
           fail($sformatf("engine %0d: parked segment slot %0d offset %0d left before all its plaintext was taken",
                          e, p.slot, p.offset));
-        if (!p.rec.failed && p.rec.first_send_done != p.rec.length)
+        if (!p.rec.failed && (p.rec.overlap ? p.rec.first_send_done < p.rec.length
+                                            : p.rec.first_send_done != p.rec.length))
           fail($sformatf("engine %0d: slot %0d released with a tag after %0d of %0d bytes",
                          e, p.slot, p.rec.first_send_done, p.rec.length));
       end else begin
@@ -901,7 +927,10 @@ module tlstx_tb;
         keep_expected = 16'hffff;
         last_expected = 1;
         user_expected = {1'b1, 1'b0, 15'(p.rec.length), 8'(p.slot)};
-        if (data != tag_stream)
+        // overlapping first sends are hashed twice, so only the beat's framing is checked
+        if (p.rec.overlap)
+          note_case("COMPLETE_AT_OR_ABOVE");
+        else if (data != tag_stream)
           fail($sformatf("%s: tag 0x%032x, expected 0x%032x", where, data, tag_stream));
         tags_checked++;
       end else begin
@@ -1176,6 +1205,451 @@ module tlstx_tb;
     endfunction
 
     // ========================================================================
+    // Protocol model counterexamples
+    // ========================================================================
+
+    task automatic wait_accepted(Packet p);
+      for (int i = 0; i < 100000 && !p.accepted; i++)
+        @(posedge clk);
+      if (!p.accepted)
+        fail($sformatf("segment slot %0d offset %0d never accepted", p.slot, p.offset));
+    endtask
+
+    task automatic wait_plaintext(Packet p);
+      for (int i = 0; i < 100000 && !p.pt_done; i++)
+        @(posedge clk);
+      if (!p.pt_done)
+        fail($sformatf("plaintext of segment slot %0d offset %0d never taken", p.slot, p.offset));
+    endtask
+
+    // A whole record on one engine whose plaintext is held, so that every
+    // message queued behind it on that engine waits too.
+    function automatic Packet blocker(int session, int engine);
+      Record rec;
+      Packet p;
+      rec = make_record(session, 256);
+      open_record(rec);
+      p = make_segment(rec, engine, 0, 256);
+      p.hold = 1;
+      submit(p);
+      return p;
+    endfunction
+
+    // Segments presented in the cycle after the rd transfer of their record,
+    // alternately on a slot closed since reset and on the slot of the record
+    // before, whose old seq_lo must not be seen.
+    task automatic tight_segments(int session);
+      Record previous;
+      previous = null;
+      drain();
+      for (int i = 0; i < 8; i++) begin
+        Record rec;
+        Packet p;
+        int    engine;
+        int    length;
+        engine = i % 4;
+        length = (i % 4 < 2) ? urange(40, 200) : urange(2500, 4000);
+        rec = make_record(session, length, (i % 2 == 1) ? previous.slot : -1);
+        open_record(rec);
+        p = make_segment(rec, engine, 0, (length > 1000) ? length / 2 : length);
+        p.tight = 1;
+        submit(p);
+        if (length > 1000)
+          void'(send(rec, (engine + 1) % 4, length / 2, length - length / 2));
+        drain();
+        previous = rec;
+      end
+      release_done_slots();
+    endtask
+
+    // The J0 and HASH of a record's offset-0 segment wait on engine 0 while
+    // the record fails on an oversized last segment and its slot is opened
+    // again. They carry the old seq_lo and must be dropped.
+    task automatic stale_j0(int session);
+      Record old_record;
+      Record fresh;
+      Packet stop;
+      Packet head;
+      Packet oversized;
+      Packet first;
+      Packet last;
+      int    errors_before;
+      drain();
+      errors_before = errors;
+      stop = blocker(session, 0);
+      old_record = make_record(session, 9000);
+      open_record(old_record);
+      head      = send(old_record, 0, 0, 500);
+      oversized = send(old_record, 1, 500, 8500);
+      wait_emitted(oversized, 100);
+
+      fresh = make_record(session, 600, old_record.slot);
+      open_record(fresh);
+      first = make_segment(fresh, 2, 0, 300);
+      first.hold = 1;
+      submit(first);
+      last = send(fresh, 3, 300, 300);
+      wait_plaintext(last);
+      clk_cycles(200);
+      stop.hold = 0;
+      wait_emitted(head, 300);
+      first.hold = 0;
+      drain();
+      release_done_slots();
+      if (last.emitted && errors == errors_before)
+        note_case("MESSAGE_SEQUENCE_CHECK (stale J0)");
+    endtask
+
+    // The same with a REJECT: a first-send segment beyond len waits behind
+    // another engine-0 record, and its slot is opened again meanwhile.
+    task automatic stale_reject(int session);
+      Record old_record;
+      Record fresh;
+      Packet stop;
+      Packet bad;
+      Packet first;
+      Packet last;
+      int    errors_before;
+      drain();
+      errors_before = errors;
+      stop = blocker(session, 0);
+      old_record = make_record(session, 600);
+      open_record(old_record);
+      bad = send(old_record, 0, 0, 700);
+      wait_accepted(bad);
+      clk_cycles(100);
+
+      fresh = make_record(session, 600, old_record.slot);
+      open_record(fresh);
+      first = make_segment(fresh, 1, 0, 300);
+      first.hold = 1;
+      submit(first);
+      last = send(fresh, 2, 300, 300);
+      wait_plaintext(last);
+      clk_cycles(200);
+      stop.hold = 0;
+      wait_emitted(bad, 300);
+      first.hold = 0;
+      drain();
+      release_done_slots();
+      if (last.emitted && errors == errors_before)
+        note_case("MESSAGE_SEQUENCE_CHECK (stale REJECT)");
+    endtask
+
+    // A segment rejected because its slot is closed sends no REJECT. After a
+    // core reset the record control macro still holds the slot's old seq_lo,
+    // and the slot is opened again with that same seq_lo.
+    task automatic quiet_reject(int session);
+      Record earlier;
+      Record fresh;
+      Packet stop;
+      Packet stray;
+      Packet first;
+      Packet last;
+      int    errors_before;
+      earlier = make_record(session, 400);
+      open_record(earlier);
+      send_record(earlier, 200, 0, 0, 1);
+      drain();
+      pulse_reset(1);
+      forget_sessions();
+      clk_cycles(2 * RESET_GRACE);
+      wait_core_out_of_reset();
+      commit_session(session, random_session(1));
+      errors_before = errors;
+
+      stop  = blocker(session, 0);
+      stray = send(earlier, 0, 0, 200);
+      wait_accepted(stray);
+      clk_cycles(100);
+      fresh = make_record(session, 400, earlier.slot);
+      fresh.seq = earlier.seq;
+      fresh.encrypt();
+      open_record(fresh);
+      first = make_segment(fresh, 1, 0, 200);
+      first.hold = 1;
+      submit(first);
+      last = send(fresh, 2, 200, 200);
+      wait_plaintext(last);
+      clk_cycles(200);
+      stop.hold = 0;
+      wait_emitted(stray, 300);
+      first.hold = 0;
+      drain();
+      release_done_slots();
+      if (stray.reject && last.emitted && errors == errors_before)
+        note_case("MESSAGE_SEQUENCE_CHECK (closed slot)");
+    endtask
+
+    // Overlapping first sends count bytes twice. The record must still
+    // complete (here once at the last HASH, once before it), with no error
+    // flag and a tag beat whose value is not defined.
+    task automatic overlapping_sends(int session);
+      Record rec;
+      Packet copy_a;
+      Packet copy_b;
+      Packet last;
+      rec = make_record(session, 1000);
+      rec.overlap = 1;
+      open_record(rec);
+      void'(send(rec, 0, 0, 600));
+      void'(send(rec, 1, 400, 600));
+
+      rec = make_record(session, 1000);
+      rec.overlap = 1;
+      open_record(rec);
+      copy_a = send(rec, 2, 0, 600);
+      copy_b = send(rec, 3, 0, 600);
+      last   = make_segment(rec, 0, 600, 400);
+      last.hold = 1;
+      submit(last);
+      wait_emitted(copy_a, 0);
+      wait_emitted(copy_b, 200);
+      last.hold = 0;
+      drain();
+      release_done_slots();
+    endtask
+
+    // A first send of length 0 is rejected and fails its record. It has no
+    // beat on pt or ct, and the engine must take the next segment as usual.
+    task automatic empty_segment(int session);
+      Record rec;
+      Packet p;
+      rec = make_record(session, 300);
+      open_record(rec);
+      void'(send(rec, 0, 0, 100));
+      p = send(rec, 1, 100, 0);
+      wait_accepted(p);
+      clk_cycles(300);
+      void'(send(rec, 2, 100, 200));
+      rec = make_record(session, 200);
+      open_record(rec);
+      void'(send(rec, 1, 0, 100));
+      void'(send(rec, 1, 100, 100));
+      drain();
+      release_done_slots();
+    endtask
+
+    // The last segment and a retransmission of it on another engine, then the
+    // slot opened again once both have left, as the DPU rule allows.
+    task automatic reopen_after_last_out(int session);
+      for (int variant = 0; variant < 2; variant++) begin
+        Record rec;
+        Record next;
+        Packet last;
+        Packet again;
+        Packet p;
+        int    errors_before;
+        errors_before = errors;
+        rec = make_record(session, 800);
+        open_record(rec);
+        void'(send(rec, 0, 0, 400));
+        last = send(rec, 1, 400, 400);
+        if (variant == 1)
+          wait_emitted(last, 0);
+        again = send(rec, 0, 400, 400, 1);
+        wait_emitted(last, 0);
+        wait_emitted(again, 0);
+
+        next = make_record(session, 700, rec.slot);
+        open_record(next);
+        p = make_segment(next, 0, 0, 300);
+        p.tight = 1;
+        submit(p);
+        void'(send(next, 1, 300, 400));
+        drain();
+        if (errors == errors_before)
+          note_case("REOPEN_AFTER_LAST_OUT");
+      end
+      release_done_slots();
+    endtask
+
+    // The DPU reopens a slot whose last segment waits for its tag. The
+    // waiting segment is released with the failure, and the old record's
+    // late HASH must not reach the new one.
+    task automatic open_against_pending(int session);
+      Record old_record;
+      Record fresh;
+      Packet first;
+      Packet last;
+      Packet p;
+      drain();
+      old_record = make_record(session, 600);
+      open_record(old_record);
+      first = make_segment(old_record, 0, 0, 300);
+      first.hold = 1;
+      submit(first);
+      last = send(old_record, 1, 300, 300);
+      wait_plaintext(last);
+      clk_cycles(200);
+
+      old_record.failed = 1;
+      fresh = make_record(session, 500, old_record.slot);
+      open_record(fresh);
+      p = make_segment(fresh, 2, 0, 250);
+      p.tight = 1;
+      p.hold  = 1;
+      submit(p);
+      void'(send(fresh, 3, 250, 250));
+      wait_emitted(last, 100);
+      first.hold = 0;
+      wait_emitted(first, 300);
+      p.hold = 0;
+      drain();
+      release_done_slots();
+      if (last.emitted)
+        note_case("PENDING_BIT (reopen answers with the failure)");
+    endtask
+
+    // A last segment of 8,192 bytes fills engine 0's park buffer, and its
+    // retransmission on the same engine waits for the space. The other
+    // first send was accepted before it, as the DPU rule requires.
+    task automatic full_park_retransmit(int session);
+      Record rec;
+      Packet again;
+      drain();
+      rec = make_record(session, 9192);
+      open_record(rec);
+      void'(send(rec, 0, 0, 1000));
+      void'(send(rec, 0, 1000, 8192));
+      again = send(rec, 0, 1000, 8192, 1);
+      drain();
+      release_done_slots();
+      if (again.emitted)
+        note_case("LAST_AFTER_OTHERS");
+    endtask
+
+    // The completing HASH against the last segment's TAGREQ, swept over
+    // about 30 cycles so that either comes first or both come together.
+    task automatic pending_against_completion(int session);
+      for (int delay = -16; delay <= 16; delay++) begin
+        Record rec;
+        Packet head;
+        Packet tail;
+        int    engine;
+        engine = (delay + 16) % 4;
+        rec = make_record(session, 64);
+        open_record(rec);
+        head = make_segment(rec, engine, 0, 32);
+        head.hold = 1;
+        submit(head);
+        tail = make_segment(rec, (engine + 1) % 4, 32, 32);
+        tail.hold = 1;
+        submit(tail);
+        wait_accepted(tail);
+        clk_cycles(40);
+        if (delay < 0) begin
+          tail.hold = 0;
+          clk_cycles(-delay);
+          head.hold = 0;
+        end else begin
+          head.hold = 0;
+          clk_cycles(delay);
+          tail.hold = 0;
+        end
+        drain();
+        release_done_slots();
+        note_case("PENDING_BIT");
+      end
+    endtask
+
+    // Partials of one record reach the combiner back to back, from four
+    // engines released in one cycle or from one engine in a row, while a
+    // segment of another record is checked at dispatch.
+    task automatic partials_back_to_back(int session);
+      for (int i = 0; i < 8; i++) begin
+        Record rec;
+        Record other;
+        Packet parts [$];
+        int    size;
+        size = (i < 4) ? 16 * (i + 1) : urange(17, 300);
+        rec  = make_record(session, 4 * size);
+        open_record(rec);
+        for (int k = 0; k < 4; k++) begin
+          Packet p;
+          p = make_segment(rec, (i % 2 == 1) ? 0 : k, k * size, size);
+          p.hold = (i % 2 == 0) || (k == 0);
+          submit(p);
+          parts.push_back(p);
+        end
+        wait_accepted(parts[(i % 2 == 1) ? 1 : 3]);
+        clk_cycles(60);
+        foreach (parts[k])
+          parts[k].hold = 0;
+        other = make_record(session, 100);
+        open_record(other);
+        void'(send(other, 1 + i % 3, 0, 100));
+        drain();
+        release_done_slots();
+        note_case("ONE_OPERATION_AT_A_TIME (partials back to back)");
+      end
+    endtask
+
+    // An OPEN arriving among the J0, HASH and TAGREQ of four records
+    // released together, with the new record's first segment presented
+    // right after its rd.
+    task automatic open_against_partials(int session);
+      for (int i = 0; i < 6; i++) begin
+        Packet held [$];
+        Record fresh;
+        Packet p;
+        for (int e = 0; e < 4; e++) begin
+          Record rec;
+          rec = make_record(session, urange(16, 200));
+          open_record(rec);
+          p = make_segment(rec, e, 0, rec.length);
+          p.hold = 1;
+          submit(p);
+          held.push_back(p);
+        end
+        foreach (held[k])
+          wait_accepted(held[k]);
+        clk_cycles(60);
+        foreach (held[k])
+          held[k].hold = 0;
+        clk_cycles(2 * i);
+        fresh = make_record(session, urange(1000, 3000));
+        open_record(fresh);
+        p = make_segment(fresh, i % 4, 0, 512);
+        p.tight = 1;
+        submit(p);
+        void'(send(fresh, (i + 1) % 4, 512, fresh.length - 512));
+        drain();
+        release_done_slots();
+        note_case("CAPTURE_IN_READ_CYCLE (open against partials)");
+      end
+    endtask
+
+    // A 2,048-byte segment whose plaintext is held until the keystream FIFO
+    // is full. The limits are the release-to-last-beat times of the current
+    // ring. The ring must resume in the cycle the FIFO has room again,
+    // because a refill that starts one cycle late shifts every later block.
+    task automatic fifo_refill(int session);
+      int limit;
+      limit = sessions[session].aes256 ? 235 : 175;
+      for (int e = 0; e < 4; e++) begin
+        Record  rec;
+        Packet  p;
+        longint start;
+        drain();
+        rec = make_record(session, 4096);
+        open_record(rec);
+        p = make_segment(rec, e, 0, 2048);
+        p.hold = 1;
+        submit(p);
+        wait_accepted(p);
+        clk_cycles(400);
+        start  = cycle;
+        p.hold = 0;
+        wait_emitted(p, 0);
+        if (cycle - start > limit)
+          fail($sformatf("engine %0d: segment took %0d cycles after a full keystream FIFO, limit %0d",
+                         e, cycle - start, limit));
+      end
+      release_done_slots();
+    endtask
+
+    // ========================================================================
     // Test: workload
     // ========================================================================
 
@@ -1284,6 +1758,11 @@ module tlstx_tb;
         end
       end
       drain();
+      release_done_slots();
+
+      // refill after a full keystream FIFO, both key sizes
+      fifo_refill(1);
+      fifo_refill(2);
     endtask
 
     // ========================================================================
@@ -1434,6 +1913,13 @@ module tlstx_tb;
           release_done_slots();
       end
       drain();
+      release_done_slots();
+
+      // tag answers against the combiner's other work
+      full_park_retransmit(1);
+      pending_against_completion(2);
+      partials_back_to_back(1);
+      open_against_partials(2);
     endtask
 
     // ========================================================================
@@ -1520,6 +2006,31 @@ module tlstx_tb;
       // the engine streams on correctly after the refusal
       void'(send(rec, 2, 0, 1000));
       drain();
+
+      // A start that the APB side takes from its copy of STATUS while a
+      // record arrives. The core sees the record and refuses, and neither
+      // bist_done nor bist_fail is set.
+      wait_status((1 << ST_IDLE) | (1 << ST_OPEN), 1 << ST_IDLE, 100, "idle before a start the core refuses");
+      rec = make_record(1, 600);
+      open_record(rec);
+      send_record(rec, 300, 0, 0, 1);
+      begin
+        bit slverr;
+        apb_write(ADDR_BIST_CTRL, 1, slverr);
+        if (!slverr) begin
+          wait_status(1 << ST_BIST_BUSY, 0, 100, "bist_busy after a start the core refused");
+          read_status(status);
+          if (status[ST_BIST_DONE] || status[ST_BIST_FAIL])
+            fail($sformatf("STATUS 0x%02x after a start the core refused", status));
+          note_case("BIST start refused by the core");
+        end
+      end
+      drain();
+      pulse_reset(1);
+      clk_cycles(2 * RESET_GRACE);
+      wait_core_out_of_reset();
+      forget_sessions();
+      commit_session(1, random_session(1));
 
       wait_status((1 << ST_IDLE) | (1 << ST_OPEN), 1 << ST_IDLE, 100, "idle before BIST");
       // a record and a segment descriptor held valid through BIST must wait
@@ -1650,6 +2161,34 @@ module tlstx_tb;
       drain();
       void'(send(e, 0, 1000, 500, 1));
       drain();
+      release_done_slots();
+
+      // model counterexamples on reopened slots
+      reopen_after_last_out(2);
+      stale_j0(1);
+      open_against_pending(3);
+
+      // Key updates on new indexes while records of other sessions are
+      // combined, so that the power table writes meet the combiner's reads.
+      begin
+        int     used [$];
+        Session keys [3];
+        used = '{1, 2};
+        fork
+          background_traffic(cycle + 4000, used, 2000);
+          begin
+            for (int i = 0; i < 3; i++) begin
+              clk_cycles(300);
+              keys[i] = random_session(i % 2);
+              commit_session(4 + i, keys[i]);
+            end
+          end
+        join
+        drain();
+        release_done_slots();
+        for (int i = 0; i < 3; i++)
+          expect_keys(4 + i, keys[i], i);
+      end
 
       // more records on the new key
       for (int i = 0; i < 10; i++) begin
@@ -1813,6 +2352,15 @@ module tlstx_tb;
         wait_core_out_of_reset();
         expect_invalid(7, step % 4);
       end
+
+      // model counterexamples, from slots closed by the last reset
+      commit_session(1, random_session(1));
+      commit_session(2, random_session(0));
+      tight_segments(1);
+      stale_reject(2);
+      overlapping_sends(1);
+      empty_segment(2);
+      quiet_reject(1);
     endtask
 
     // ========================================================================
@@ -1989,7 +2537,13 @@ module tlstx_tb;
         background_traffic(stop_cycle, used, 3000);
         begin
           clk_cycles(urange(600, 2500));
+
+          // ct held so that every engine has a beat waiting when the reset comes
+          ct_stall = 1;
+          for (int i = 0; i < 300 && !(ct_tvalid[0] && ct_tvalid[1] && ct_tvalid[2] && ct_tvalid[3]); i++)
+            @(posedge clk);
           pulse_reset(kind);
+          ct_stall = 0;
           if (kind == 0) begin
             bit [31:0] id;
             bit        aborted;
@@ -1997,10 +2551,11 @@ module tlstx_tb;
             apb_transfer(0, ADDR_ID, 0, id, slverr, aborted, 1);
             if (id != 32'h544C5354)
               fail($sformatf("first access after presetn read 0x%08x", id));
-            read_expect(ADDR_KEY0, 0, "KEY0 after presetn");
           end else begin
             forget_sessions();
           end
+          for (int i = 0; i < 15; i++)
+            read_expect(staging_address(i), staged[i], "staging register after the reset");
         end
       join
       drain();
@@ -2052,6 +2607,25 @@ module tlstx_tb;
       $display("tb: %0d reset points, %0.3f ns apart", points, step_ns);
       for (int i = 0; i < points; i++)
         reset_point(kind, 1 + i % 2, i * step_ns + (urange(0, 99) / 100.0) * step_ns);
+
+      // a core reset with the reset synchronizers bypassed, as in test
+      if (kind == 1) begin
+        test_mode = 1;
+        pulse_reset(1);
+        forget_sessions();
+        clk_cycles(2 * RESET_GRACE);
+        wait_core_out_of_reset();
+        commit_session(1, random_session(1));
+        for (int i = 0; i < 4; i++) begin
+          Record rec;
+          rec = make_record(1, urange(16, 1500));
+          open_record(rec);
+          send_record(rec, 500, i, 0, 1);
+        end
+        drain();
+        release_done_slots();
+        test_mode = 0;
+      end
     endtask
 
     // ========================================================================
@@ -2063,6 +2637,8 @@ module tlstx_tb;
                packets_checked, beats_checked, tags_checked, error_packets, parked_packets, failed_records);
       $display("tb: latency direct beats max %0d, parked beats max %0d, probe beats %0d",
                direct_latency_max, parked_latency_max, probe_beats);
+      foreach (exercised[name])
+        $display("tb: counterexample %s exercised %0d times", name, exercised[name]);
       if (probe_beats == 0)
         fail("no beat was measured for latency");
       else
@@ -2085,7 +2661,8 @@ module tlstx_tb;
 
   always @(posedge clk) begin
     for (int e = 0; e < 4; e++)
-      ct_tready[e] <= (ready_hold || ct_ready_percent[e] >= 100) ? 1'b1 : bench.chance(ct_ready_percent[e]);
+      ct_tready[e] <= ct_stall ? 1'b0
+                    : (ready_hold || ct_ready_percent[e] >= 100) ? 1'b1 : bench.chance(ct_ready_percent[e]);
   end
 
   always @(posedge clk)
@@ -2238,6 +2815,7 @@ module tlstx_tb;
     rst_low_cycles      = 0;
     rst_high_cycles     = 0;
     ready_hold          = 0;
+    ct_stall            = 0;
     bist_window         = 0;
     watchdog_off        = 0;
     last_progress       = 0;
