@@ -7,3 +7,8 @@ engine_cts_03,tlstx_engine,cts,-12.8,-84.7,10.0,,,14181.4,a4ee2ad,clock gates co
 engine_grt_01,tlstx_engine,grt,-32.9,-706.5,0.1,0,,14181.4,a4ee2ad,no repair on global routes; 260 tracks over derated capacity with free tracks
 engine_grt_02,tlstx_engine,grt,-11.4,-11.4,10.1,0,,14337.6,a4ee2ad,repair on global routes; one path (scan_out[10]) left
 engine_route_01,tlstx_engine,final,12.0,0.0,8.1,0,0,14337.6,a4ee2ad,extracted in the flow; sign-off SS +17.2 setup and FF +3.9 hold
+engine_cts_02,tlstx_engine,cts,-71.9,-785.0,9.6,,,14194.9,a4ee2ad,hold at FF read again from the run's log; it was 9.6 and not 10.0 as in the row above
+engine_cts_04,tlstx_engine,cts,-0.5,-0.5,13.1,,,14166.6,9cfba6a,M5 straps at 2.7 um and FIFO macro straps; macro clocks on own buffers; hold margin 15 ps
+engine_grt_03,tlstx_engine,grt,2.0,0.0,14.5,0,,14331.1,9cfba6a,14 tracks over derated capacity with free tracks
+engine_route_02,tlstx_engine,final,12.4,0.0,9.9,0,0,14331.1,9cfba6a,sign-off PASS; SS setup +17.6 ps; FF hold +12.0 ps; IR 0.396%
+engine_signoff_03,tlstx_engine,final,17.6,0.0,12.0,0,0,14336.8,6e3a85c,sign-off PASS on the GDS with cleared dates; IR 0.396% VDD and 0.392% VSS

@@ -63,6 +63,25 @@ model = ["tb/models/fakeram_256x128.v"]
 name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
+# Used by the top level around the engine in its bench
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# --------------------------------------------------------------------------
+# Unread inputs
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["pt_tkeep", "pt_tlast"]
+reason = "the engine counts beats from the descriptor's length, so tkeep and tlast on the plaintext stream are not checked (doc/interface.rst, section 4.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "rst_n comes from a top flop and is registered once, so the engine has no reset synchronizer for test_mode to bypass. The port is kept with the other test pins."
+
 # --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------

@@ -1,17 +1,9 @@
 # ==========================================================================
-# abstract.tcl  LEF abstract of the placed engine
+# abstract.tcl  LEF abstract of the routed engine
 # ==========================================================================
 
-read_db $::env(ENGINE_RESULTS)/3_6_place_repair_timing.odb
+read_db $::env(ENGINE_RESULTS)/6_final.odb
 
-# Signal routing will fill M1 to M6 over the whole core, so each of them is
-# blocked in this session before the abstract is written.
-set block [ord::get_db_block]
-set tech  [[ord::get_db] getTech]
-set core  [$block getCoreArea]
-foreach layer {M1 M2 M3 M4 M5 M6} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] \
-    [$core xMin] [$core yMin] [$core xMax] [$core yMax]
-}
-
+# Every layer up to M6 carries wiring over the whole core, so each is
+# written as one obstruction, with the pins and M6 supply straps cut out.
 write_abstract_lef -bloat_occupied_layers $::env(ENGINE_VIEWS)/tlstx_engine.lef

@@ -84,16 +84,37 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(ENGINE_FLOW)/repair_setup.tcl
 # Clock tree
 # --------------------------------------------------------------------------
 
+# A tree of BUFx12f on M5 with a bound on skew. Without the bound the tree
+# builder trades skew for slack, which the port budgets do not allow. The
+# context clock gates take their enable from ctx_valid, so they are copied
+# until each sits one level above its registers and its clock comes late
+# enough for the enable's setup.
+export PRE_CTS_TCL = $(ENGINE_FLOW)/cts_setup.tcl
+export CTS_ARGS    = -buf_list BUFx12f_ASAP7_75t_R -root_buf BUFx16f_ASAP7_75t_R \
+                     -sink_clustering_enable -repair_clock_nets -max_skew 15 -clone_clock_gates
+
 # Port budgets follow the built tree, so the constraints are read again
-# before timing repair.
+# before timing repair. Hold keeps 15 ps in hand, since sign-off read the
+# fast corner's hold 4 ps under the flow's, and flat timing at the top
+# reads a block's hold some 5 ps lower again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ENGINE_FLOW)/cts_repair.tcl
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 
 # --------------------------------------------------------------------------
-# Routing and abstract
+# Routing
 # --------------------------------------------------------------------------
 
-export SKIP_INCREMENTAL_REPAIR = 1
-export ABSTRACT_SOURCE         = 6_final
+# Setup and hold are repaired again on global routes, which read up to
+# 30 ps slower than the placement estimate at SS.
+export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL   = $(ENGINE_FLOW)/grt_ports.tcl
+
+# --------------------------------------------------------------------------
+# Finish and abstract
+# --------------------------------------------------------------------------
+
+# The macros have no layout, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fake.*
+export ABSTRACT_SOURCE = 6_final
