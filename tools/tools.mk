@@ -96,14 +96,24 @@ ENGINE_MACROS  = fakeram_256x128 fakeregfile_64x64
 ENGINE_RTL    ?= $(RTL_FILES)
 ENGINE_LIBS_SS = $(LIBS_SS) $(call macro_libs,$(ENGINE_MACROS))
 
-ENGINE_NETLIST = $(ENGINE_BUILD)/synth.v
-ENGINE_DEF     = $(ENGINE_BUILD)/placed.def
+ENGINE_NETLIST  = $(ENGINE_BUILD)/synth.v
+ENGINE_DEF      = $(ENGINE_BUILD)/placed.def
+ENGINE_CTS_DB   = $(ENGINE_RESULTS)/4_cts.odb
+ENGINE_GRT_DB   = $(ENGINE_RESULTS)/5_1_grt.odb
+ENGINE_ROUTE_DB = $(ENGINE_RESULTS)/5_route.odb
+ENGINE_FINAL    = $(ENGINE_BUILD)/final.def $(ENGINE_BUILD)/final.gds $(ENGINE_BUILD)/final.v
+ENGINE_IMAGE    = $(ENGINE_BUILD)/routed.png
 ENGINE_VIEWS   = $(ENGINE_BUILD)/views
 ENGINE_LEF     = $(ENGINE_VIEWS)/tlstx_engine.lef
 ENGINE_CORNERS = SS FF TT
 ENGINE_LIBERTY = $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_VIEWS)/tlstx_engine_$(corner).lib)
 
-ENGINE_ORFS = ENGINE_BUILD=$(ENGINE_BUILD) $(call orfs_make,$(ENGINE_CONFIG),$(ENGINE_WORK))
+# The engine's clock gates take an enable from the ctx_valid port, so the
+# tree builder may copy and size them. The DC gates are barred, since their
+# enable setup is near 110 ps against 60.
+ENGINE_DONT_USE = $(filter-out ICG*,$(LAYOUT_DONT_USE)) ICG*DC*
+ENGINE_ORFS = ENGINE_BUILD=$(ENGINE_BUILD) $(call orfs_make,$(ENGINE_CONFIG),$(ENGINE_WORK)) \
+  DONT_USE_CELLS="$(ENGINE_DONT_USE)"
 
 # Layout steps in order; ENGINE_FROM restarts engine-place at one of them.
 ENGINE_STEPS = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
@@ -113,11 +123,16 @@ ENGINE_STEPS = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floor
 ENGINE_FROM ?= 2_1_floorplan
 ENGINE_RESTART = $(if $(filter command line,$(origin ENGINE_FROM)),FORCE)
 
-.PHONY: engine-synth engine-place engine-views engine-check FORCE
+.PHONY: engine-synth engine-place engine-cts engine-grt engine-route engine-final engine-views engine-image engine-check FORCE
 
 engine-synth: $(ENGINE_NETLIST)
 engine-place: $(ENGINE_DEF)
+engine-cts:   $(ENGINE_CTS_DB)
+engine-grt:   $(ENGINE_GRT_DB)
+engine-route: $(ENGINE_ROUTE_DB)
+engine-final: $(ENGINE_FINAL)
 engine-views: $(ENGINE_LEF) $(ENGINE_LIBERTY)
+engine-image: $(ENGINE_IMAGE)
 
 # --------------------------------------------------------------------------
 # Engine synthesis
@@ -137,8 +152,12 @@ $(ENGINE_NETLIST): $(ENGINE_BUILD)/synth.inputs
 # Engine placement
 # --------------------------------------------------------------------------
 
+# Scripts of the later stages and of the reports are left out.
+ENGINE_PLACE_TCL = $(filter-out $(ENGINE_FLOW)/cts_% $(ENGINE_FLOW)/grt_% $(ENGINE_FLOW)/stage_report.tcl $(ENGINE_FLOW)/abstract.tcl \
+  $(ENGINE_FLOW)/timing_view.tcl $(ENGINE_FLOW)/image.tcl $(PROJECT_ROOT)/flow/common/clock.tcl,$(wildcard $(ENGINE_FLOW)/*.tcl $(PROJECT_ROOT)/flow/common/*.tcl))
+
 $(ENGINE_BUILD)/place.inputs: $(ENGINE_NETLIST) FORCE
-	@$(call content_stamp,$@,$(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_CONFIG) $(wildcard $(ENGINE_FLOW)/*.tcl $(PROJECT_ROOT)/flow/common/*.tcl),$(LAYOUT_DONT_USE) $(ENGINE_CORE_SIZE))
+	@$(call content_stamp,$@,$(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_CONFIG) $(ENGINE_PLACE_TCL),$(ENGINE_DONT_USE) $(ENGINE_CORE_SIZE))
 
 # Each step saves its database under ENGINE_RESULTS, so a run can go on
 # from any step with ENGINE_FROM=step.
@@ -153,23 +172,93 @@ $(ENGINE_DEF): $(ENGINE_BUILD)/place.inputs $(ENGINE_RESTART)
 	@cat $(ENGINE_BUILD)/place_report.txt
 
 # --------------------------------------------------------------------------
+# Engine clock tree, routing and finish
+# --------------------------------------------------------------------------
+
+# Each stage starts from the database of the one before it and is redone
+# when that database, the settings or the stage's scripts change.
+ENGINE_STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_RESULTS=$(ENGINE_RESULTS) ENGINE_SDC=$(ENGINE_SDC) \
+  ENGINE_BUILD=$(ENGINE_BUILD) SDC_SCAN_FREE=1
+
+# $(call engine_stage_report,stage) times a saved stage at SS and FF, one
+# corner a session.
+engine_stage_report = for corner in SS FF; do \
+  $(ENGINE_STAGE_ENV) ENGINE_STAGE=$(1) REPORT_CORNER=$$corner \
+  REPORT_LIBS="$$(if [ $$corner = SS ]; then echo $(LIBS_SS); else echo $(LIBS_FF); fi) $(call macro_libs,$(ENGINE_MACROS))" \
+  $(LAYPNR_CMD) $(ENGINE_FLOW)/stage_report.tcl > $(ENGINE_BUILD)/$(1)_$$corner.log 2>&1 || exit 1; \
+  cat $(ENGINE_BUILD)/$(1)_$$corner.txt; done
+
+$(ENGINE_BUILD)/cts.inputs: $(ENGINE_DEF) FORCE
+	@$(call content_stamp,$@,$(ENGINE_RESULTS)/3_6_place_repair_timing.odb $(ENGINE_SDC) $(ENGINE_CONFIG) \
+	  $(ENGINE_FLOW)/cts_setup.tcl $(ENGINE_FLOW)/cts_repair.tcl $(PROJECT_ROOT)/flow/common/clock.tcl,$(ENGINE_DONT_USE))
+
+# The tree starts from the repaired placement. The flow's own 3_place.odb
+# is a copy of the placement before repair.
+$(ENGINE_CTS_DB): $(ENGINE_BUILD)/cts.inputs
+	@echo "clock tree: tlstx_engine, log in $(ENGINE_WORK)/logs"
+	cp $(ENGINE_RESULTS)/3_6_place_repair_timing.odb $(ENGINE_RESULTS)/3_place.odb
+	$(ENGINE_ORFS) do-4_1_cts do-4_cts
+	@$(call engine_stage_report,4_cts)
+
+$(ENGINE_BUILD)/grt.inputs: $(ENGINE_CTS_DB) FORCE
+	@$(call content_stamp,$@,$(ENGINE_CTS_DB) $(ENGINE_CONFIG) $(wildcard $(ENGINE_FLOW)/grt_*.tcl),)
+
+$(ENGINE_GRT_DB): $(ENGINE_BUILD)/grt.inputs
+	@echo "global route: tlstx_engine, log in $(ENGINE_WORK)/logs"
+	$(ENGINE_ORFS) do-5_1_grt
+	@$(call engine_stage_report,5_1_grt)
+
+$(ENGINE_BUILD)/route.inputs: $(ENGINE_GRT_DB) FORCE
+	@$(call content_stamp,$@,$(ENGINE_GRT_DB) $(ENGINE_CONFIG) $(wildcard $(ENGINE_FLOW)/route_*.tcl),)
+
+$(ENGINE_ROUTE_DB): $(ENGINE_BUILD)/route.inputs
+	@echo "detailed route: tlstx_engine, log in $(ENGINE_WORK)/logs"
+	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(ENGINE_BUILD)/final.inputs: $(ENGINE_ROUTE_DB) FORCE
+	@$(call content_stamp,$@,$(ENGINE_ROUTE_DB) $(ENGINE_CONFIG),)
+
+# The GDS is written with its dates cleared, so that a layout that did not
+# change keeps the GDS that sign-off passed.
+$(ENGINE_BUILD)/final.def: $(ENGINE_BUILD)/final.inputs
+	@echo "finish: tlstx_engine, log in $(ENGINE_WORK)/logs"
+	$(ENGINE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(ENGINE_RESULTS)/6_final.v $(ENGINE_BUILD)/final.v
+	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_BUILD)/final.gds
+	python3 $(PROJECT_ROOT)/flow/common/gds_clear_dates.py $(ENGINE_BUILD)/final.gds
+	cp $(ENGINE_RESULTS)/6_final.def $@
+	@$(call engine_stage_report,6_final)
+
+$(ENGINE_BUILD)/final.gds $(ENGINE_BUILD)/final.v: $(ENGINE_BUILD)/final.def
+
+# --------------------------------------------------------------------------
 # Engine views
 # --------------------------------------------------------------------------
 
 ENGINE_VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SDC_SCAN_FREE=1 ENGINE_RESULTS=$(ENGINE_RESULTS) \
   ENGINE_SDC=$(ENGINE_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS)
 
-$(ENGINE_LEF): $(ENGINE_DEF)
+$(ENGINE_LEF): $(ENGINE_BUILD)/final.def
 	@mkdir -p $(ENGINE_VIEWS)
 	@echo "abstract: $@"
 	@$(ENGINE_VIEW_ENV) $(LAYPNR_CMD) $(ENGINE_FLOW)/abstract.tcl > $(ENGINE_VIEWS)/abstract.log 2>&1
 
 # One session for each corner, with only that corner's libraries loaded.
-$(ENGINE_VIEWS)/tlstx_engine_%.lib: $(ENGINE_DEF)
+$(ENGINE_VIEWS)/tlstx_engine_%.lib: $(ENGINE_BUILD)/final.def
 	@mkdir -p $(ENGINE_VIEWS)
 	@echo "timing view: $@"
 	@$(ENGINE_VIEW_ENV) VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$*) $(call macro_libs,$(ENGINE_MACROS))" \
 	  $(LAYPNR_CMD) $(ENGINE_FLOW)/timing_view.tcl > $(ENGINE_VIEWS)/timing_view_$*.log 2>&1
+
+# --------------------------------------------------------------------------
+# Engine picture
+# --------------------------------------------------------------------------
+
+$(ENGINE_IMAGE): $(ENGINE_BUILD)/final.def $(ENGINE_FLOW)/image.tcl
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=0.4 \
+	  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(call macro_lefs,$(ENGINE_MACROS))" \
+	  $(PINNED) openroad -no_splash -exit $(ENGINE_FLOW)/image.tcl > $(ENGINE_BUILD)/image.log 2>&1
 
 # --------------------------------------------------------------------------
 # Engine floorplan check
