@@ -16,12 +16,14 @@ help:
 	@echo "engine-place    engine from synthesis to placement"
 	@echo "top-place       top level from synthesis to placement"
 	@echo "floorplan-check floorplan and scan targets of both placed levels"
+	@echo "xcheck          four-state reset check of the top level"
 	@echo "model           Murphi models of the protocol and the combiner (outside CI)"
 
 # Tool command lines and flow recipes of both levels
 include tools/tools.mk
 include tools/top.mk
 include model/model.mk
+include tools/xcheck.mk
 
 # --------------------------------------------------------------------------
 # Landing checks

@@ -4,63 +4,94 @@
 # ==========================================================================
 set -u
 cd "$(dirname "$0")/.."
+mkdir -p build/ci
 
-passed=0
-failed=0
-failures=()
-
-# Each step runs to the end, so one failure does not hide the next
+# Each step runs to the end and leaves its verdict in build/ci, so one
+# failure does not hide the next
 step() {
   local name=$1
   shift
-  echo "=== step $name: $*"
   local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== step $name passed in $((SECONDS - start)) s"
+  echo "=== step $name: $*"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    echo pass > "build/ci/$name.verdict"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== step $name FAILED in $((SECONDS - start)) s"
+    echo fail > "build/ci/$name.verdict"
   fi
+  tail -n 25 "build/ci/$name.log"
+  echo "=== step $name $(cat "build/ci/$name.verdict") in $((SECONDS - start)) s"
 }
 
 verdict() {
-  local report=$1
   local line
-  line=$(tail -n 1 "$report" 2>/dev/null)
-  echo "$line"
+  line=$(tail -n 1 "$1")
   [[ $line == "SIGNOFF PASS"* || $line == "SIGNOFF OPEN"* || $line == "SIGNOFF PARTIAL"* ]]
 }
 
 signoff_only() {
   local level=$1
   local groups=$2
-  local out=build/signoff/$level.ci
-  signoff run signoff/$level.toml --only "$groups" --out "$out" > "build/ci/$level.only.log" 2>&1
-  tail -n 30 "build/ci/$level.only.log"
-  verdict "build/ci/$level.only.log"
+  local log=build/ci/$level.only.out
+  signoff run "signoff/$level.toml" --only "$groups" --out "build/signoff/$level.ci" > "$log" 2>&1
+  cat "$log"
+  verdict "$log"
+}
+
+# Router violations and negative slack of a routed level, unless pending
+signoff_only_route() {
+  local level=$1
+  local log=build/ci/$level.route.out
+  signoff run "signoff/$level.toml" --only slack,routing --out "build/signoff/$level.ci_route" > "$log" 2>&1
+  cat "$log"
+  verdict "$log"
 }
 
 signoff_early() {
   local level=$1
-  local out=build/signoff/$level.early
-  signoff run signoff/$level.toml --early "build/$level/placed.def" --out "$out" > "build/ci/$level.early.log" 2>&1
-  tail -n 30 "build/ci/$level.early.log"
-  verdict "build/ci/$level.early.log"
+  local log=build/ci/$level.early.out
+  signoff run "signoff/$level.toml" --early "build/$level/placed.def" --out "build/signoff/$level.early" > "$log" 2>&1
+  cat "$log"
+  verdict "$log"
 }
 
-mkdir -p build/ci
+# Function checks, one level after the other
+function_chain() {
+  step engine_bench signoff_only tlstx_engine lock,design,bench,mutants
+  step top_bench    signoff_only tlstx_top lock,design,bench,mutants
+}
 
-step lock           signoff lock
-step model          python3 model/test_model.py
-step engine_bench   signoff_only tlstx_engine lock,design,bench
-step top_bench      signoff_only tlstx_top lock,design,bench
-step engine_flow    make engine-place
-step top_flow       make top-place
-step engine_early   signoff_early tlstx_engine
-step top_early      signoff_early tlstx_top
-step floorplan      make floorplan-check
+# Layout of both levels, then the checks that read it
+layout_chain() {
+  step engine_flow  make engine-final
+  step engine_route signoff_only_route tlstx_engine
+  step top_flow     make top-place
+  step engine_early signoff_early tlstx_engine
+  step top_early    signoff_early tlstx_top
+  step floorplan    make floorplan-check
+}
+
+step lock   signoff lock
+step model  python3 model/test_model.py
+step xcheck make xcheck
+
+function_chain &
+function_pid=$!
+layout_chain &
+layout_pid=$!
+wait $function_pid $layout_pid
+
+passed=0
+failed=0
+failures=()
+for file in build/ci/*.verdict; do
+  name=$(basename "$file" .verdict)
+  if [[ $(cat "$file") == pass ]]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+done
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
