@@ -47,8 +47,10 @@ TOP_RESTART = $(if $(filter command line,$(origin TOP_FROM)),FORCE)
 
 .PHONY: top-synth top-place top-image top-sources top-check FORCE
 
-top-synth: $(TOP_NETLIST)
-top-place: $(TOP_DEF)
+# The engine's views come first and on their own, so that they are made
+# with the engine's settings and not with the top's target variables.
+top-synth: engine-views $(TOP_NETLIST)
+top-place: engine-views $(TOP_DEF)
 top-image: $(TOP_IMAGE)
 
 # --------------------------------------------------------------------------
@@ -90,7 +92,7 @@ $(TOP_DEF): $(TOP_BUILD)/place.inputs $(TOP_RESTART)
 $(TOP_IMAGE): $(TOP_DEF)
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	  MACRO_LEFS="$(call macro_lefs,$(TOP_MACROS)) $(TOP_ENGINE_LEF)" \
-	  IMAGE_DEF=$(TOP_DEF) IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  IMAGE_DEF=$(TOP_DEF) IMAGE_PNG=$@ IMAGE_RESOLUTION=0.75 QT_QPA_PLATFORM=offscreen \
 	  $(PINNED) openroad -no_splash -exit $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/image.log 2>&1
 
 # Floorplan and scan targets of the placed top
