@@ -12,3 +12,8 @@ engine_cts_04,tlstx_engine,cts,-0.5,-0.5,13.1,,,14166.6,9cfba6a,M5 straps at 2.7
 engine_grt_03,tlstx_engine,grt,2.0,0.0,14.5,0,,14331.1,9cfba6a,14 tracks over derated capacity with free tracks
 engine_route_02,tlstx_engine,final,12.4,0.0,9.9,0,0,14331.1,9cfba6a,sign-off PASS; SS setup +17.6 ps; FF hold +12.0 ps; IR 0.396%
 engine_signoff_03,tlstx_engine,final,17.6,0.0,12.0,0,0,14336.8,6e3a85c,sign-off PASS on the GDS with cleared dates; IR 0.396% VDD and 0.392% VSS
+top_place_01,tlstx_top,place,-513.2,-102879.1,25.4,,,12021.7,03f8b21,floorplan as committed; stages placed away from their engines and 5535 cells in the east gap
+top_place_02,tlstx_top,place,-7067.1,-6203446.4,26.6,,,18682.8,03f8b21,stage regions with the east gap open; 24378 cells pushed into the gap
+top_place_03,tlstx_top,place,-1618.6,-419369.5,25.2,,,13900.2,03f8b21,stage and gap regions kept through repair; repair buffers held in the strips
+top_place_04,tlstx_top,place,-250.7,-71108.3,23.6,,,12648.7,03f8b21,regions for global placement only; SLVT 22.2%; rd intake and error_events left
+top_place_05,tlstx_top,place,,,,,,,03f8b21,combiner region in the band; routing estimate 6.8 times target; stopped in repair

@@ -75,6 +75,11 @@ export RAM_accumulator   = fakeram_256x128 *accumulator*
 export RAM_control       = fakeram_256x64 *control*
 export MACRO_ROW_HALO    = 1.0
 
+# Each engine's interface stages, found by these instance names and the
+# engine's index, are held in the strip between the RAM lanes and that
+# engine.
+export ENGINE_STAGES     = u_ctx_pipe u_part_pipe u_tag_stage u_status_stage engine_rst_n
+
 # The band of the combiner and the dispatcher spans the keep-out's height
 # in every lane
 export MIDDLE_BAND       = 100.0
@@ -123,7 +128,10 @@ export IO_PLACER_H          = M6
 export IO_PLACER_V          = M5
 export PLACE_PINS_ARGS      = -min_distance 2 -min_distance_in_tracks
 
-export BUFFER_PORTS_ARGS      = -buffer_cell BUFx4_ASAP7_75t_R
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/release_regions.tcl
+
+export PORT_BUFFER            = BUFx4_ASAP7_75t_R
+export BUFFER_PORTS_ARGS      = -buffer_cell $(PORT_BUFFER)
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.62

@@ -1,5 +1,5 @@
 # ==========================================================================
-# image.tcl  Picture of the placed top
+# image.tcl  Placement density picture of the top
 # ==========================================================================
 
 read_lef $::env(TECH_LEF)
@@ -8,10 +8,12 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-# Cells, blocks and the upper grid; rails and signal wires would hide them
+# Cells are too small to draw at this scale, so the picture shows their
+# density over the blocks. The grid and the signal wires are left out.
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Nets/Signal false}
-save_image -resolution 0.25 {*}$options $::env(IMAGE_PNG)
+lappend options -display_option [list {Heat Maps/Placement Density} true]
+save_image -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_PNG)

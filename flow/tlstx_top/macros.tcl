@@ -74,18 +74,24 @@ foreach inst $engines {
 # its west side. R0 and MX only, because pins and straps are on M4.
 set ram_w [expr {double([[[ord::get_db] findMaster fakeram_256x128] getWidth]) / $dbu}]
 set lanes $::env(RAM_LANES)
-set channel [expr {($engine_x - $lanes * $ram_w) / ($lanes + 1)}]
-set channel [expr {min($channel, $::env(CHANNEL_MAX))}]
-if {$channel < $::env(RAM_CHANNEL_MIN)} {
-  utl::error FLW 944 "$lanes RAM lanes leave channels of $channel um."
+
+# The lanes keep the least channel, and the rest of the width is the strip
+# between the last lane and the engines, which holds the engines' interface
+# stages (regions.tcl). Channels widen only where the strip would
+# pass the channel limit.
+set channel [expr {max($::env(RAM_CHANNEL_MIN), ($engine_x - $lanes * $ram_w - $::env(CHANNEL_MAX)) / $lanes)}]
+set strip [expr {$engine_x - $lanes * ($ram_w + $channel)}]
+if {$strip < $::env(RAM_CHANNEL_MIN)} {
+  utl::error FLW 944 "$lanes RAM lanes leave a strip of $strip um beside the engines."
 }
 
-# Lanes from the west edge. Width beyond the channel limit stays between
-# the last lane and the engines.
+# Lanes from the west edge
 set lane_x {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  lappend lane_x [snap [expr {$channel + $lane * ($ram_w + $channel)}] 0.054]
+  lappend lane_x [snap [expr {$channel + $lane * ($ram_w + $channel)}] 0.054 up]
 }
+utl::info FLW 954 [format "RAM channels %.3f um, strip beside the engines %.3f um." $channel \
+  [expr {$engine_x - [lindex $lane_x end] - $ram_w}]]
 
 # RAMs by group, in name order within a group. An entry group:count takes
 # only the next count RAMs of its group.
@@ -151,3 +157,5 @@ foreach name $rams {
   utl::info FLW 948 [format "RAM %s in lane %d at %.3f %.3f %s." $name $lane $x $y $orient]
   incr index
 }
+
+source $::env(TOP_FLOW)/regions.tcl
