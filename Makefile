@@ -8,10 +8,11 @@ BUILD := $(ROOT)/build
 
 LEVELS := tlstx_engine tlstx_top
 
-.PHONY: help ci lock check-design early floorplan-check model-test
+.PHONY: help ci lock check-design early floorplan-check model-test signoff
 
 help:
 	@echo "ci              checks that run on every landing"
+	@echo "signoff         every level rebuilt and the whole sign-off, then the own checks"
 	@echo "check-design    lock, design and bench sign-off checks of both levels"
 	@echo "engine-place    engine from synthesis to placement"
 	@echo "top-place       top level from synthesis to placement"
@@ -48,3 +49,16 @@ floorplan-check: engine-check top-check
 early: engine-place top-place
 	signoff run signoff/tlstx_engine.toml --early $(BUILD)/tlstx_engine/placed.def --out $(BUILD)/signoff/tlstx_engine.early
 	signoff run signoff/tlstx_top.toml --early $(BUILD)/tlstx_top/placed.def --out $(BUILD)/signoff/tlstx_top.early
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+
+# The top is not routed yet, so its run reads the placed top and its
+# layout checks stand open in signoff/pending.
+signoff:
+	$(MAKE) engine-final engine-views
+	signoff run signoff/tlstx_engine.toml --out $(BUILD)/signoff/tlstx_engine
+	$(MAKE) top-place
+	signoff run signoff/tlstx_top.toml --out $(BUILD)/signoff/tlstx_top
+	$(MAKE) xcheck floorplan-check

@@ -9,7 +9,11 @@ SS, 0.63 V, 100 C) as two levels: `tlstx_engine`, hardened once and placed four
 times, and `tlstx_top`, which holds the combiner, the session and key-power
 tables, dispatch, APB and MBIST.
 
-![Placed top level](runs/top_placed.png)
+![Placed top level, cell density](runs/top_placed.png)
+
+The four engines stand stacked on the east; the west column holds the
+sixteen SRAMs, the top logic and the keep-out. The routed engine is shown in
+[runs/engine_routed.png](runs/engine_routed.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings with their
@@ -17,32 +21,39 @@ tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-RTL freeze has not been declared. The design is not signed off. The figures
-below come from the runs named in the table, on the commit given there (runs
-made on a working tree name the commit it started from), and are listed with
-their records in [runs/](runs/).
+RTL freeze has not been declared. The engine is signed off on its own
+(`SIGNOFF PASS tlstx_engine`, 27 checks passed); the top level is placed but
+not routed, so the design as a whole is not signed off. The figures below come
+from the runs named in the table, each recorded in [runs/](runs/) with the
+commit it started from (runs made on a working tree name the commit that then
+took in that tree).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, four engines, AES-256, 1 KB segments | at least 188.5 Gb/s | 214.3 Gb/s | bench `test=workload` | 9cfba6a |
-| Latency, pt beat to ct beat, keystream ready | at most 8 cycles | 4 cycles | bench, every run | 9cfba6a |
-| Engine synthesized cells | at most 144,000 (plan 72,000) | 80,578 | engine sign-off | 8769e76 |
-| Top synthesized cells | at most 58,000 (plan 29,000) | 38,809 | top placement | 9cfba6a |
+| Throughput, four engines, AES-256, 1 KB segments | at least 188.5 Gb/s | 214.5 Gb/s | bench `test=workload` | 03f8b21 |
+| Latency, pt beat to ct beat, keystream ready | at most 8 cycles | 4 cycles | bench, every run | 03f8b21 |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS | `engine_signoff_03` | 287f53b |
+| Engine synthesized cells | at most 144,000 (plan 72,000) | 80,578 | `engine_signoff_03` | 287f53b |
+| Engine setup / hold slack, extracted | at least 0 | +17.6 ps (SS) / +12.0 ps (FF) | `engine_signoff_03` | 287f53b |
+| Engine static IR drop at peak workload | at most 0.5% | 0.396% | `engine_signoff_03` | 287f53b |
+| Engine clock-pin slew at TT | at most 60 ps | 33.4 ps | `engine_signoff_02` | 287f53b |
 | Engine placed WNS at SS | at least -34 ps | +9.3 ps | `engine_place_06` | 8769e76 |
-| Engine routed setup / hold slack | at least 0 | +17.2 ps (SS) / +3.9 ps (FF) | engine sign-off | 8769e76 |
-| Top placed WNS at SS | at least -34 ps | -459 ps (open) | `top_place` | 9cfba6a |
-| Engine static IR drop at peak workload | at most 0.5% | 2.32% (open) | engine sign-off | 8769e76 |
-| Top static IR drop | at most 1.9% | not run | | |
-| SLVT share of cells | at most 32% | engine 3.2%, top 26.8% | placements | 8769e76 |
-| Engine line and branch coverage | at least 90% | 100% / 99.8% | engine sign-off | 8769e76 |
-| Engine mutants caught (all / control) | 26 of 30 / 14 of 20 | 90% / 75% | engine sign-off | 8769e76 |
+| Top synthesized cells | at most 58,000 (plan 29,000) | 51,715 | top synthesis | 03f8b21 |
+| Top placed WNS at SS | at least -34 ps | -250.7 ps (open) | `top_place_04` | f988495 |
+| Top static IR drop | at most 1.9% | not run (open) | | |
+| SLVT share of cells | at most 32% | engine 3.2%, top 22.2% | `engine_place_06`, `top_place_04` | f988495 |
+| Line / branch coverage | at least 90% | engine 100% / 99.8%, top 99.9% / 99.8% | sign-off coverage | e89de66 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 27 / 16, top 27 / 19 | sign-off mutants | e89de66 |
 
-Closed so far: the bench passes at both levels, the engine routes with no
-router violation and passes DRC, LVS, equivalence, gate-level simulation and
-slack at every corner. Open: the engine's IR drop, clock-pin slew and two
-structural items, the top's placed timing, and everything of the top past
-placement. Each open item stands in [signoff/pending](signoff/pending) or
-[tb/pending](tb/pending) with its figure.
+Closed: both levels' bench, coverage and mutants, and the engine's whole
+sign-off (timing in both modes at every corner, DRC, LVS, routing,
+equivalence, gate-level simulation, IR drop and clocks). Open: the top's
+placed timing (-250.7 ps, with the causes listed in
+[runs/top_place_01.rst](runs/top_place_01.rst)), and everything of the top
+after placement: clock tree, routing, GDS, IR drop and its sign-off. The
+project's own flat timing and scan shift simulation are not written yet, and
+the equivalence tool does not yet run in CI. Each open item stands in
+[signoff/pending](signoff/pending) with its figure.
 
 ## Building and testing
 
@@ -50,11 +61,13 @@ The test command is
 
     make ci
 
-which runs the sign-off command's lock, design and bench checks at both
-levels, the reference model's vectors, the layout flow of both levels at full
-size as far as it goes, the early sign-off of each placed level and the
-floorplan and scan check, and prints a pass count. `.ci/run` calls it.
-`make model` runs the Murphi models (outside CI), `make help` lists the rest.
+which runs the sign-off command's lock, design, bench and mutant checks at
+both levels, the reference model's vectors, the four-state reset check, the
+engine from synthesis to its routed layout with the slack and routing checks
+on it, the top level to placement, the early sign-off of each placed level and
+the floorplan and scan check, and prints a pass count. `.ci/run` calls it.
+`make signoff` rebuilds every level and runs the whole sign-off and the own
+checks (outside CI). `make model` runs the Murphi models (outside CI), `make help` lists the rest.
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off, and the tools listed in [tools/README.rst](tools/README.rst), which
