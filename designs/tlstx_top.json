@@ -27,8 +27,10 @@
     "rtl/apb_regs.sv",
     "rtl/cfg_cdc.sv",
     "rtl/session_table.sv",
+    "rtl/mbist_march_staged.sv",
     "rtl/key_power.sv",
     "rtl/seg_dispatch.sv",
+    "rtl/descriptor_stage.sv",
     "rtl/rec_open.sv",
     "rtl/combiner.sv",
     "rtl/top_mbist.sv",

@@ -293,8 +293,8 @@ unit               function
                    writes H^(2^k) into ten ``fakeram_256x128``
 ``seg_dispatch``   four ``sd<n>`` ports, round-robin checks, its own copy of
                    the slot flags, context beats to each engine
-``rec_open``       ``rd`` port, session check, OPEN request, AAD and length
-                   blocks
+``rec_open``       ``rd`` port behind a one-entry port stage (``u_rd_pipe``),
+                   session check, OPEN request, AAD and length blocks
 ``combiner``       message intake from four engines, 1,280-bit power read,
                    two-stage 128 x 32 digit-serial multiplier, accumulator
                    read-modify-write, completion, answers
@@ -411,13 +411,15 @@ the top's macro lanes and that engine. The stages are listed below.
 instance               kind             bits    adds
 =====================  ===============  ======  ===============================
 ``u_ctx_pipe<n>``      ``stream_pipe``  128     1 cycle on ``ctx``, full rate
-                                                through a skid entry
+                                                through a two-entry FIFO
 ``u_part_pipe<n>``     ``stream_pipe``  204     1 cycle on ``part`` (data and
                                                 76-bit info)
 ``u_tag_stage<n>``     ``reg_stage``    139     1 cycle on the tag broadcast
                                                 and ``bist_start``
 ``u_status_stage<n>``  ``reg_stage``    6       1 cycle on ``bist_done``,
                                                 ``bist_fail`` and ``idle``
+``u_error_stage<n>``   ``reg_stage``    1       1 cycle on the error event
+                                                tapped at ``ct<n>``
 =====================  ===============  ======  ===============================
 
 A tag request therefore reaches the combiner one cycle later and its answer
@@ -601,7 +603,9 @@ top, ``pclk``   2       ``scan_in[71:70]``, ``scan_out[71:70]``
 ==============  ======  ========================================================
 
 MBIST runs March C- on all 32 macros through ``mbist_march`` sequencers, one a
-macro, all in parallel. ``top_mbist`` tests the sixteen top macros and starts
+macro, all in parallel. The ten power tables use ``mbist_march_staged``, which
+registers per-byte mismatch flags before the 128-bit reduction, because the
+read data carries the macros' 10% derate. ``top_mbist`` tests the sixteen top macros and starts
 each engine's ``eng_mbist`` with a one-cycle ``bist_start``. It is started and
 read through APB, refused unless the design is idle, and leaves every session
 and slot invalid.

@@ -383,6 +383,7 @@ module combiner (
 
   logic [10:0]  chain_mask;
   logic [10:0]  chain_mask_next;
+  logic [3:0]   chain_select;
   logic [3:0]   power_index;
   logic         chain_first;
   logic         chain_tail;
@@ -437,16 +438,20 @@ module combiner (
     end
   end
 
+  // The chain select is held in four copies of chain_more, one for each
+  // quarter of the operand and digits, to split its fanout of 256.
   always_comb begin
-    if (launch) begin
-      multiply_operand = op_data;
-      multiply_digits  = power_value;
-    end else if (chain_more) begin
-      multiply_operand = product_next;
-      multiply_digits  = power_value;
-    end else begin
-      multiply_operand = product_next ^ open_length_block;
-      multiply_digits  = power_rdata[127:0];
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      if (launch) begin
+        multiply_operand[32*quarter +: 32] = op_data[32*quarter +: 32];
+        multiply_digits[32*quarter +: 32]  = power_value[32*quarter +: 32];
+      end else if (chain_select[quarter]) begin
+        multiply_operand[32*quarter +: 32] = product_next[32*quarter +: 32];
+        multiply_digits[32*quarter +: 32]  = power_value[32*quarter +: 32];
+      end else begin
+        multiply_operand[32*quarter +: 32] = product_next[32*quarter +: 32] ^ open_length_block[32*quarter +: 32];
+        multiply_digits[32*quarter +: 32]  = power_rdata[32*quarter +: 32];
+      end
     end
   end
 
@@ -464,13 +469,15 @@ module combiner (
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       chain_mask   <= '0;
+      chain_select <= '0;
       power_index  <= 4'd9;
       chain_first  <= 1'b0;
       chain_tail   <= 1'b0;
       chain_result <= 1'b0;
     end else begin
-      chain_mask  <= chain_mask_next;
-      power_index <= lowest_power(chain_mask_next);
+      chain_mask   <= chain_mask_next;
+      chain_select <= {4{|chain_mask_next}};
+      power_index  <= lowest_power(chain_mask_next);
       if (state == STATE_DECIDE) begin
         chain_first  <= 1'b1;
         chain_tail   <= 1'b0;

@@ -141,7 +141,7 @@ module key_power (
       rst_q <= rst_n;
     end
 
-    mbist_march #(.ADDR_WIDTH(8), .DATA_WIDTH(128)) u_bist (
+    mbist_march_staged #(.ADDR_WIDTH(8), .DATA_WIDTH(128)) u_bist (
       .clk             (clk),
       .rst_n           (rst_q),
       .start           (bist_start),

@@ -1,5 +1,5 @@
 // ==========================================================================
-// stream_pipe.sv  Registered valid/ready stage with skid entry
+// stream_pipe.sv  Two-entry valid/ready stage for long wires
 // ==========================================================================
 
 module stream_pipe #(
@@ -23,61 +23,61 @@ module stream_pipe #(
   // --------------------------------------------------------------------------
   // Entries
   // --------------------------------------------------------------------------
-  // The main entry drives the output. A beat that arrives while the output
-  // is stalled waits in the skid entry, and in_ready is a flop, so neither
-  // ready crosses the stage in one cycle.
+  // Either side may be far away, so neither in_valid nor out_ready reaches a
+  // data enable. The entry at the write pointer loads in every ready cycle,
+  // whether or not a beat arrives, and the output is selected by the read
+  // pointer. The two handshakes only move the pointers and the count.
 
-  logic             main_valid;
-  logic             skid_valid;
-  logic [WIDTH-1:0] main_data;
-  logic [WIDTH-1:0] skid_data;
   logic             take;
   logic             give;
-  logic             main_free;
-  logic             skid_valid_next;
+  logic             write_pointer;
+  logic             read_pointer;
+  logic [1:0]       count;
+  logic [1:0]       count_next;
+  logic [WIDTH-1:0] entry_data [2];
 
-  assign take      = in_valid && in_ready;
-  assign give      = main_valid && out_ready;
-  assign main_free = !main_valid || out_ready;
+  assign take = in_valid && in_ready;
+  assign give = out_valid && out_ready;
 
   always_comb begin
-    skid_valid_next = skid_valid;
-    if (main_free) begin
-      skid_valid_next = 1'b0;
-    end else if (take) begin
-      skid_valid_next = 1'b1;
+    count_next = count;
+    if (take && !give) begin
+      count_next = count + 2'd1;
+    end else if (give && !take) begin
+      count_next = count - 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      main_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      in_ready   <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      count         <= '0;
+      out_valid     <= 1'b0;
+      in_ready      <= 1'b0;
     end else begin
-      skid_valid <= skid_valid_next;
-      in_ready   <= !skid_valid_next;
-      if (main_free) begin
-        main_valid <= skid_valid || take;
+      count     <= count_next;
+      out_valid <= count_next != 2'd0;
+      in_ready  <= count_next != 2'd2;
+      if (take) begin
+        write_pointer <= !write_pointer;
+      end
+      if (give) begin
+        read_pointer <= !read_pointer;
       end
     end
   end
 
+  // in_ready is 1 only while the entry at the write pointer is free
   always_ff @(posedge clk) begin
-    if (main_free) begin
-      if (skid_valid) begin
-        main_data <= skid_data;
-      end else begin
-        main_data <= in_data;
+    for (int i = 0; i < 2; i++) begin
+      if (in_ready && write_pointer == 1'(i)) begin
+        entry_data[i] <= in_data;
       end
-    end
-    if (!main_free && take) begin
-      skid_data <= in_data;
     end
   end
 
-  assign out_valid = main_valid;
-  assign out_data  = main_data;
+  assign out_data = read_pointer ? entry_data[1] : entry_data[0];
 
   // --------------------------------------------------------------------------
   // Idle
@@ -98,6 +98,6 @@ module stream_pipe #(
     end
   end
 
-  assign idle = !main_valid && !skid_valid && linger_count == '0;
+  assign idle = count == 2'd0 && linger_count == '0;
 
 endmodule

@@ -241,10 +241,43 @@ module tlstx_top (
     end
   end
 
-  assign error_events = {ct3_tvalid && ct3_tready && ct3_tlast && ct3_tuser[23],
-                         ct2_tvalid && ct2_tready && ct2_tlast && ct2_tuser[23],
-                         ct1_tvalid && ct1_tready && ct1_tlast && ct1_tuser[23],
-                         ct0_tvalid && ct0_tready && ct0_tlast && ct0_tuser[23]};
+  // Error events
+  // Each event is registered at its engine's ciphertext port, east of the
+  // stack, because the wire to the counter runs round the engines.
+  logic [3:0] error_taps;
+
+  assign error_taps = {ct3_tvalid && ct3_tready && ct3_tlast && ct3_tuser[23],
+                       ct2_tvalid && ct2_tready && ct2_tlast && ct2_tuser[23],
+                       ct1_tvalid && ct1_tready && ct1_tlast && ct1_tuser[23],
+                       ct0_tvalid && ct0_tready && ct0_tlast && ct0_tuser[23]};
+
+  reg_stage #(.WIDTH(1), .RESET_WIDTH(1)) u_error_stage0 (
+    .clk   (clk),
+    .rst_n (engine_rst_n[0]),
+    .d     (error_taps[0]),
+    .q     (error_events[0])
+  );
+
+  reg_stage #(.WIDTH(1), .RESET_WIDTH(1)) u_error_stage1 (
+    .clk   (clk),
+    .rst_n (engine_rst_n[1]),
+    .d     (error_taps[1]),
+    .q     (error_events[1])
+  );
+
+  reg_stage #(.WIDTH(1), .RESET_WIDTH(1)) u_error_stage2 (
+    .clk   (clk),
+    .rst_n (engine_rst_n[2]),
+    .d     (error_taps[2]),
+    .q     (error_events[2])
+  );
+
+  reg_stage #(.WIDTH(1), .RESET_WIDTH(1)) u_error_stage3 (
+    .clk   (clk),
+    .rst_n (engine_rst_n[3]),
+    .d     (error_taps[3]),
+    .q     (error_events[3])
+  );
 
   cfg_cdc u_cfg_cdc (
     .pclk                (pclk),
@@ -371,6 +404,8 @@ module tlstx_top (
   logic         open_done;
   logic         rec_open_idle;
   logic         opening;
+  logic         record_opening;
+  logic [7:0]   record_opening_slot;
 
   logic         control_request;
   logic [7:0]   control_slot;
@@ -390,8 +425,8 @@ module tlstx_top (
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .bist_hold         (bist_hold),
-    .opening           (opening),
-    .opening_slot      (open_slot),
+    .opening           (record_opening),
+    .opening_slot      (record_opening_slot),
     .sd_valid          ({sd3_valid, sd2_valid, sd1_valid, sd0_valid}),
     .sd_ready          ({sd3_ready, sd2_ready, sd1_ready, sd0_ready}),
     .sd_data           ({sd3_data, sd2_data, sd1_data, sd0_data}),
@@ -418,13 +453,36 @@ module tlstx_top (
     .idle              (dispatch_idle)
   );
 
+  // Record descriptor port stage
+  // The stage is placed at the north edge, and rec_open sits beside the
+  // combiner. A descriptor held in the stage counts as an OPEN already, so
+  // that a segment of its slot waits in the dispatcher.
+  logic         rd_held;
+  logic         rd_held_ready;
+  logic [63:0]  rd_held_data;
+
+  descriptor_stage #(.WIDTH(64)) u_rd_pipe (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .hold      (bist_hold),
+    .in_valid  (rd_valid),
+    .in_ready  (rd_ready),
+    .in_data   (rd_data),
+    .out_valid (rd_held),
+    .out_ready (rd_held_ready),
+    .out_data  (rd_held_data)
+  );
+
+  assign record_opening      = rd_held || opening;
+  assign record_opening_slot = rd_held ? rd_held_data[7:0] : open_slot;
+
   rec_open u_rec_open (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .bist_hold         (bist_hold),
-    .rd_valid          (rd_valid),
-    .rd_ready          (rd_ready),
-    .rd_data           (rd_data),
+    .rd_valid          (rd_held),
+    .rd_ready          (rd_held_ready),
+    .rd_data           (rd_held_data),
     .session_valid     (session_valid),
     .open_valid        (open_valid),
     .open_ready        (open_ready),
@@ -518,7 +576,7 @@ module tlstx_top (
     if (!top_rst_q) begin
       quiet <= 1'b0;
     end else begin
-      quiet <= (&engine_idle) && pipes_idle && dispatch_idle && rec_open_idle && combiner_idle;
+      quiet <= (&engine_idle) && pipes_idle && dispatch_idle && !rd_held && rec_open_idle && combiner_idle;
     end
   end
 
