@@ -17,3 +17,5 @@ top_place_02,tlstx_top,place,-7067.1,-6203446.4,26.6,,,18682.8,03f8b21,stage reg
 top_place_03,tlstx_top,place,-1618.6,-419369.5,25.2,,,13900.2,03f8b21,stage and gap regions kept through repair; repair buffers held in the strips
 top_place_04,tlstx_top,place,-250.7,-71108.3,23.6,,,12648.7,03f8b21,regions for global placement only; SLVT 22.2%; rd intake and error_events left
 top_place_05,tlstx_top,place,,,,,,,03f8b21,combiner region in the band; routing estimate 6.8 times target; stopped in repair
+top_place_06,tlstx_top,place,-193.4,-55138.8,25.1,,,12888.0,ebff530,rd port stage; error stages; FIFO pipes; staged BIST compare; 94448 cells; SLVT 22.8%
+top_place_07,tlstx_top,place,-144.7,-35847.6,21.9,,,13097.5,ebff530,rd stage held at the strip's north end during global placement; 97395 cells; SLVT 24.2%

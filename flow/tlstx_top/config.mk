@@ -78,6 +78,8 @@ export MACRO_ROW_HALO    = 1.0
 # Each engine's interface stages, found by these instance names and the
 # engine's index, are held in the strip between the RAM lanes and that
 # engine.
+# Height of the strip's north end that holds the record descriptor stage
+export DESCRIPTOR_STAGE_HEIGHT = 30
 export ENGINE_STAGES     = u_ctx_pipe u_part_pipe u_tag_stage u_status_stage engine_rst_n
 
 # The band of the combiner and the dispatcher spans the keep-out's height

@@ -47,6 +47,27 @@ foreach inst [$block getInsts] {
 set strip_x1 [expr {$strip_x1 + round($::env(MACRO_ROW_HALO) * $dbu)}]
 
 # --------------------------------------------------------------------------
+# Record descriptor stage at the north end of the strip
+# --------------------------------------------------------------------------
+
+# The rd ports sit on the north edge, above the SRAM lanes, so the nearest
+# free rows are the strip's north end. The stage's flops go there, and the
+# wire to the record intake gets a cycle of its own.
+set north_y [lindex [lsort -integer [lmap engine $engines {[$engine getBBox] yMax}]] end]
+set north_engine_x [lindex [lsort -integer [lmap engine $engines {[$engine getBBox] xMin}]] 0]
+set descriptor_y [expr {$north_y - round($::env(DESCRIPTOR_STAGE_HEIGHT) * $dbu)}]
+set members {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_rd_pipe[./]} [$inst getName]]} {
+    lappend members $inst
+  }
+}
+if {[llength $members] == 0} {
+  utl::error FLW 957 "No instance of the record descriptor stage u_rd_pipe."
+}
+make_region $block descriptor_stage [list $strip_x1 $descriptor_y $north_engine_x $north_y] $members
+
+# --------------------------------------------------------------------------
 # Interface stages in the strip
 # --------------------------------------------------------------------------
 
@@ -66,7 +87,8 @@ foreach engine $engines {
     utl::error FLW 955 "No interface stage of engine $index matches $pattern."
   }
   set box [$engine getBBox]
-  make_region $block engine${index}_stages [list $strip_x1 [$box yMin] [$box xMin] [$box yMax]] $members
+  set top_y [expr {min([$box yMax], $descriptor_y)}]
+  make_region $block engine${index}_stages [list $strip_x1 [$box yMin] [$box xMin] $top_y] $members
 }
 
 # --------------------------------------------------------------------------

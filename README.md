@@ -38,18 +38,18 @@ took in that tree).
 | Engine static IR drop at peak workload | at most 0.5% | 0.396% | `engine_signoff_03` | 287f53b |
 | Engine clock-pin slew at TT | at most 60 ps | 33.4 ps | `engine_signoff_02` | 287f53b |
 | Engine placed WNS at SS | at least -34 ps | +9.3 ps | `engine_place_06` | 8769e76 |
-| Top synthesized cells | at most 58,000 (plan 29,000) | 51,715 | top synthesis | 03f8b21 |
-| Top placed WNS at SS | at least -34 ps | -250.7 ps (open) | `top_place_04` | f988495 |
+| Top synthesized cells | at most 58,000 (plan 29,000) | 49,095 | top synthesis of `top_place_07` | ebff530 |
+| Top placed WNS at SS | at least -34 ps | -144.7 ps (open) | `top_place_07` | ebff530 |
 | Top static IR drop | at most 1.9% | not run (open) | | |
-| SLVT share of cells | at most 32% | engine 3.2%, top 22.2% | `engine_place_06`, `top_place_04` | f988495 |
+| SLVT share of cells | at most 32% | engine 3.2%, top 24.2% | `engine_place_06`, `top_place_07` | ebff530 |
 | Line / branch coverage | at least 90% | engine 100% / 99.8%, top 99.9% / 99.8% | sign-off coverage | e89de66 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 27 / 16, top 27 / 19 | sign-off mutants | e89de66 |
 
 Closed: both levels' bench, coverage and mutants, and the engine's whole
 sign-off (timing in both modes at every corner, DRC, LVS, routing,
 equivalence, gate-level simulation, IR drop and clocks). Open: the top's
-placed timing (-250.7 ps, with the causes listed in
-[runs/top_place_01.rst](runs/top_place_01.rst)), and everything of the top
+placed timing (-144.7 ps, with the causes listed in
+[runs/top_place_01.rst](runs/top_place_01.rst) and [runs/top_place_06.rst](runs/top_place_06.rst)), and everything of the top
 after placement: clock tree, routing, GDS, IR drop and its sign-off. The
 project's own flat timing and scan shift simulation are not written yet, and
 the equivalence tool does not yet run in CI. Each open item stands in
