@@ -101,7 +101,7 @@ var
   token_engine : array [gen_t] of array [token_t] of engine_t;
 
 -- ====================================================================
--- Helpers
+-- Functions
 -- ====================================================================
 
 function busy() : boolean;
