@@ -453,13 +453,18 @@ module tlstx_top (
     .idle              (dispatch_idle)
   );
 
-  // Record descriptor port stage
-  // The stage is placed at the north edge, and rec_open sits beside the
-  // combiner. A descriptor held in the stage counts as an OPEN already, so
+  // Record descriptor port stages
+  // The first stage is placed at the north edge and the second halfway to
+  // rec_open, which sits beside the combiner. Each stage takes a descriptor
+  // only while the one after it is empty, so at most one descriptor is on
+  // its way. A descriptor held in either stage counts as an OPEN already, so
   // that a segment of its slot waits in the dispatcher.
   logic         rd_held;
   logic         rd_held_ready;
   logic [63:0]  rd_held_data;
+  logic         rd_passed;
+  logic         rd_passed_ready;
+  logic [63:0]  rd_passed_data;
 
   descriptor_stage #(.WIDTH(64)) u_rd_pipe (
     .clk       (clk),
@@ -473,16 +478,36 @@ module tlstx_top (
     .out_data  (rd_held_data)
   );
 
-  assign record_opening      = rd_held || opening;
-  assign record_opening_slot = rd_held ? rd_held_data[7:0] : open_slot;
+  descriptor_stage #(.WIDTH(64)) u_rd_stage (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .hold      (bist_hold),
+    .in_valid  (rd_held),
+    .in_ready  (rd_held_ready),
+    .in_data   (rd_held_data),
+    .out_valid (rd_passed),
+    .out_ready (rd_passed_ready),
+    .out_data  (rd_passed_data)
+  );
+
+  always_comb begin
+    record_opening_slot = open_slot;
+    if (rd_held) begin
+      record_opening_slot = rd_held_data[7:0];
+    end else if (rd_passed) begin
+      record_opening_slot = rd_passed_data[7:0];
+    end
+  end
+
+  assign record_opening = rd_held || rd_passed || opening;
 
   rec_open u_rec_open (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .bist_hold         (bist_hold),
-    .rd_valid          (rd_held),
-    .rd_ready          (rd_held_ready),
-    .rd_data           (rd_held_data),
+    .rd_valid          (rd_passed),
+    .rd_ready          (rd_passed_ready),
+    .rd_data           (rd_passed_data),
     .session_valid     (session_valid),
     .open_valid        (open_valid),
     .open_ready        (open_ready),
@@ -563,6 +588,7 @@ module tlstx_top (
   logic [3:0]  engine_bist_done;
   logic [15:0] engine_bist_fail;
   logic [3:0]  engine_idle;
+  logic [3:0]  ctx_feed_idle;
   logic [3:0]  ctx_pipe_idle;
   logic [3:0]  part_pipe_idle;
   logic [3:0]  lane_tag_valid;
@@ -570,13 +596,13 @@ module tlstx_top (
 
   // A message inside an engine pipe counts as activity, and the pipes stay
   // busy long enough after a hand-over to cover the engine's registered idle.
-  assign pipes_idle = (&ctx_pipe_idle) && (&part_pipe_idle) && !(|lane_tag_valid);
+  assign pipes_idle = (&ctx_feed_idle) && (&ctx_pipe_idle) && (&part_pipe_idle) && !(|lane_tag_valid);
 
   always_ff @(posedge clk) begin
     if (!top_rst_q) begin
       quiet <= 1'b0;
     end else begin
-      quiet <= (&engine_idle) && pipes_idle && dispatch_idle && !rd_held && rec_open_idle && combiner_idle;
+      quiet <= (&engine_idle) && pipes_idle && dispatch_idle && !rd_held && !rd_passed && rec_open_idle && combiner_idle;
     end
   end
 
@@ -615,8 +641,12 @@ module tlstx_top (
   // stage, instantiated per engine so that it can be placed between the
   // column and its engine. Context and messages keep full throughput through
   // a skid entry, the tag broadcast, BIST start and engine status are plain
-  // registers.
+  // registers. The context passes a second stage (u_ctx_feed) beside the
+  // dispatcher, because the southern engines lie too far for one cycle.
 
+  logic [3:0]   feed_ctx_valid;
+  logic [3:0]   feed_ctx_ready;
+  logic [511:0] feed_ctx_data;
   logic [3:0]   lane_ctx_valid;
   logic [3:0]   lane_ctx_ready;
   logic [511:0] lane_ctx_data;
@@ -633,12 +663,24 @@ module tlstx_top (
   logic [3:0]   lane_idle;
 
   // Engine 0
-  stream_pipe #(.WIDTH(128)) u_ctx_pipe0 (
+  stream_pipe #(.WIDTH(128)) u_ctx_feed0 (
     .clk       (clk),
     .rst_n     (engine_rst_n[0]),
     .in_valid  (ctx_valid[0]),
     .in_ready  (ctx_ready[0]),
     .in_data   (ctx_data[127:0]),
+    .out_valid (feed_ctx_valid[0]),
+    .out_ready (feed_ctx_ready[0]),
+    .out_data  (feed_ctx_data[127:0]),
+    .idle      (ctx_feed_idle[0])
+  );
+
+  stream_pipe #(.WIDTH(128)) u_ctx_pipe0 (
+    .clk       (clk),
+    .rst_n     (engine_rst_n[0]),
+    .in_valid  (feed_ctx_valid[0]),
+    .in_ready  (feed_ctx_ready[0]),
+    .in_data   (feed_ctx_data[127:0]),
     .out_valid (lane_ctx_valid[0]),
     .out_ready (lane_ctx_ready[0]),
     .out_data  (lane_ctx_data[127:0]),
@@ -672,12 +714,24 @@ module tlstx_top (
   );
 
   // Engine 1
-  stream_pipe #(.WIDTH(128)) u_ctx_pipe1 (
+  stream_pipe #(.WIDTH(128)) u_ctx_feed1 (
     .clk       (clk),
     .rst_n     (engine_rst_n[1]),
     .in_valid  (ctx_valid[1]),
     .in_ready  (ctx_ready[1]),
     .in_data   (ctx_data[255:128]),
+    .out_valid (feed_ctx_valid[1]),
+    .out_ready (feed_ctx_ready[1]),
+    .out_data  (feed_ctx_data[255:128]),
+    .idle      (ctx_feed_idle[1])
+  );
+
+  stream_pipe #(.WIDTH(128)) u_ctx_pipe1 (
+    .clk       (clk),
+    .rst_n     (engine_rst_n[1]),
+    .in_valid  (feed_ctx_valid[1]),
+    .in_ready  (feed_ctx_ready[1]),
+    .in_data   (feed_ctx_data[255:128]),
     .out_valid (lane_ctx_valid[1]),
     .out_ready (lane_ctx_ready[1]),
     .out_data  (lane_ctx_data[255:128]),
@@ -711,12 +765,24 @@ module tlstx_top (
   );
 
   // Engine 2
-  stream_pipe #(.WIDTH(128)) u_ctx_pipe2 (
+  stream_pipe #(.WIDTH(128)) u_ctx_feed2 (
     .clk       (clk),
     .rst_n     (engine_rst_n[2]),
     .in_valid  (ctx_valid[2]),
     .in_ready  (ctx_ready[2]),
     .in_data   (ctx_data[383:256]),
+    .out_valid (feed_ctx_valid[2]),
+    .out_ready (feed_ctx_ready[2]),
+    .out_data  (feed_ctx_data[383:256]),
+    .idle      (ctx_feed_idle[2])
+  );
+
+  stream_pipe #(.WIDTH(128)) u_ctx_pipe2 (
+    .clk       (clk),
+    .rst_n     (engine_rst_n[2]),
+    .in_valid  (feed_ctx_valid[2]),
+    .in_ready  (feed_ctx_ready[2]),
+    .in_data   (feed_ctx_data[383:256]),
     .out_valid (lane_ctx_valid[2]),
     .out_ready (lane_ctx_ready[2]),
     .out_data  (lane_ctx_data[383:256]),
@@ -750,12 +816,24 @@ module tlstx_top (
   );
 
   // Engine 3
-  stream_pipe #(.WIDTH(128)) u_ctx_pipe3 (
+  stream_pipe #(.WIDTH(128)) u_ctx_feed3 (
     .clk       (clk),
     .rst_n     (engine_rst_n[3]),
     .in_valid  (ctx_valid[3]),
     .in_ready  (ctx_ready[3]),
     .in_data   (ctx_data[511:384]),
+    .out_valid (feed_ctx_valid[3]),
+    .out_ready (feed_ctx_ready[3]),
+    .out_data  (feed_ctx_data[511:384]),
+    .idle      (ctx_feed_idle[3])
+  );
+
+  stream_pipe #(.WIDTH(128)) u_ctx_pipe3 (
+    .clk       (clk),
+    .rst_n     (engine_rst_n[3]),
+    .in_valid  (feed_ctx_valid[3]),
+    .in_ready  (feed_ctx_ready[3]),
+    .in_data   (feed_ctx_data[511:384]),
     .out_valid (lane_ctx_valid[3]),
     .out_ready (lane_ctx_ready[3]),
     .out_data  (lane_ctx_data[511:384]),
