@@ -93,23 +93,33 @@ for {set bit 0} {$bit < 70} {incr bit} {
 set pclk_scan_in  [get_ports {scan_in[70] scan_in[71]}]
 set pclk_scan_out [get_ports {scan_out[70] scan_out[71]}]
 
-set_input_delay  {*}$outside -max 340 [get_ports rst_n]
-set_input_delay  {*}$outside -min 0   [get_ports rst_n]
-set_input_delay  {*}$apb_outside -max 340 [get_ports presetn]
-set_input_delay  {*}$apb_outside -min 0   [get_ports presetn]
+# The resets are bounded by a maximum delay with clock latency ignored
+# (Crossings below), so their budget counts from the clock's edge at the
+# port. A tree reference would add the whole insertion delay to the bound.
+set_input_delay  -clock clk  -max 340 [get_ports rst_n]
+set_input_delay  -clock clk  -min 0   [get_ports rst_n]
+set_input_delay  -clock pclk -max 340 [get_ports presetn]
+set_input_delay  -clock pclk -min 0   [get_ports presetn]
 set_input_delay  {*}$outside -max 100 $clk_scan_in
 set_input_delay  {*}$outside -min 0 $clk_scan_in
 set_input_delay  {*}$apb_outside -max 100 $pclk_scan_in
 set_input_delay  {*}$apb_outside -min 0 $pclk_scan_in
 
 # test_mode and scan_en are held in this mode. Where the flow frees scan_en,
-# it times it from the clock edge, so that repair builds its tree without
-# chasing a budget that only shift has, at a far longer period.
-set test_ps [expr {[info exists ::env(SDC_SCAN_FREE)] ? 0 : 340}]
-set_input_delay  {*}$outside -max $test_ps [get_ports {test_mode scan_en}]
-set_input_delay  {*}$outside -min 0        [get_ports {test_mode scan_en}]
-set_input_delay  {*}$apb_outside -max $test_ps -add_delay [get_ports {test_mode scan_en}]
-set_input_delay  {*}$apb_outside -min 0        -add_delay [get_ports {test_mode scan_en}]
+# it times it from the clk edge alone, so that repair builds its tree without
+# chasing a budget that only shift has, at a far longer period. A pclk
+# reference there would also time scan_en into every clk flop as a crossing.
+# Only hold matters there, so its setup is not repaired.
+if {[info exists ::env(SDC_SCAN_FREE)]} {
+  set_input_delay {*}$outside -max 0 [get_ports {test_mode scan_en}]
+  set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
+  set_false_path -setup -from [get_ports scan_en]
+} else {
+  set_input_delay  {*}$outside -max 340 [get_ports {test_mode scan_en}]
+  set_input_delay  {*}$outside -min 0   [get_ports {test_mode scan_en}]
+  set_input_delay  {*}$apb_outside -max 340 -add_delay [get_ports {test_mode scan_en}]
+  set_input_delay  {*}$apb_outside -min 0   -add_delay [get_ports {test_mode scan_en}]
+}
 set_output_delay {*}$outside -max 100 $clk_scan_out
 set_output_delay {*}$outside -min 0 $clk_scan_out
 set_output_delay {*}$apb_outside -max 100 $pclk_scan_out
