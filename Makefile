@@ -17,7 +17,11 @@ help:
 	@echo "engine-place    engine from synthesis to placement"
 	@echo "top-place       top level from synthesis to placement"
 	@echo "floorplan-check floorplan and scan targets of both placed levels"
+	@echo "top-final       top level to routed layout and GDS"
 	@echo "xcheck          four-state reset check of the top level"
+	@echo "engine-scan-shift, top-scan-shift  shift through every chain of a routed level"
+	@echo "flat-timing     both levels timed flat at SS and FF"
+	@echo "engine-eqcheck, top-eqcheck  last netlist of each level against the RTL"
 	@echo "model           Murphi models of the protocol and the combiner (outside CI)"
 
 # Tool command lines and flow recipes of both levels
@@ -25,6 +29,9 @@ include tools/tools.mk
 include tools/top.mk
 include model/model.mk
 include tools/xcheck.mk
+include tools/scan.mk
+include tools/flat.mk
+include tools/eqcheck.mk
 
 # --------------------------------------------------------------------------
 # Landing checks
@@ -54,11 +61,16 @@ early: engine-place top-place
 # Sign-off
 # --------------------------------------------------------------------------
 
-# The top is not routed yet, so its run reads the placed top and its
-# layout checks stand open in signoff/pending.
+# Each level is rebuilt to GDS and signed off, the engine first, since the
+# top's levels check reads the engine's run. The project's own checks
+# follow. Every step runs, and the target fails if any of them failed.
+SIGNOFF_OWN_CHECKS = xcheck floorplan-check engine-scan-shift top-scan-shift flat-timing engine-eqcheck top-eqcheck
+
 signoff:
-	$(MAKE) engine-final engine-views
-	signoff run signoff/tlstx_engine.toml --out $(BUILD)/signoff/tlstx_engine
-	$(MAKE) top-place
-	signoff run signoff/tlstx_top.toml --out $(BUILD)/signoff/tlstx_top
-	$(MAKE) xcheck floorplan-check
+	status=0; \
+	$(MAKE) engine-final engine-views || exit 1; \
+	signoff run signoff/tlstx_engine.toml --out $(BUILD)/signoff/tlstx_engine || status=1; \
+	$(MAKE) top-final || exit 1; \
+	signoff run signoff/tlstx_top.toml --out $(BUILD)/signoff/tlstx_top || status=1; \
+	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status

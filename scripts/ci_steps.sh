@@ -62,12 +62,17 @@ function_chain() {
 
 # Layout of both levels, then the checks that read it
 layout_chain() {
-  step engine_flow  make engine-final
-  step engine_route signoff_only_route tlstx_engine
-  step top_flow     make top-place
-  step engine_early signoff_early tlstx_engine
-  step top_early    signoff_early tlstx_top
-  step floorplan    make floorplan-check
+  step engine_flow      make engine-final
+  step engine_route     signoff_only_route tlstx_engine
+  step engine_equiv     make engine-eqcheck
+  step engine_scan      make engine-scan-shift
+  step top_flow         make top-place
+  step top_equiv        make top-eqcheck
+  step engine_early     signoff_early tlstx_engine
+  step top_early        signoff_early tlstx_top
+  step floorplan        make floorplan-check
+  step equiv_selftest   make eqcheck-selftest
+  step scan_selftest    make scan-shift-selftest
 }
 
 step lock   signoff lock
