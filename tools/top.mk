@@ -21,15 +21,21 @@ TOP_ENGINE_LIB_SS ?= $(ENGINE_VIEWS)/tlstx_engine_SS.lib
 TOP_ENGINE_LIB_FF ?= $(ENGINE_VIEWS)/tlstx_engine_FF.lib
 TOP_LIBS_SS = $(LIBS_SS) $(call macro_libs,$(TOP_MACROS)) $(TOP_ENGINE_LIB_SS)
 
-TOP_NETLIST = $(TOP_BUILD)/synth.v
-TOP_DEF     = $(TOP_BUILD)/placed.def
-TOP_IMAGE   = $(TOP_BUILD)/placed.png
+TOP_NETLIST  = $(TOP_BUILD)/synth.v
+TOP_DEF      = $(TOP_BUILD)/placed.def
+TOP_IMAGE    = $(TOP_BUILD)/placed.png
+TOP_CTS_DB   = $(TOP_RESULTS)/4_cts.odb
+TOP_GRT_DB   = $(TOP_RESULTS)/5_1_grt.odb
+TOP_ROUTE_DB = $(TOP_RESULTS)/5_route.odb
+TOP_FINAL    = $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v
 
 # The top runs beside the engine, on cores of its own
 TOP_CPU_LIST  ?= 0-3
 TOP_NUM_CORES ?= 4
-$(TOP_NETLIST) $(TOP_DEF) $(TOP_IMAGE) top-check: CPU_LIST  = $(TOP_CPU_LIST)
-$(TOP_NETLIST) $(TOP_DEF) $(TOP_IMAGE) top-check: NUM_CORES = $(TOP_NUM_CORES)
+TOP_TARGETS = $(TOP_NETLIST) $(TOP_DEF) $(TOP_IMAGE) $(TOP_CTS_DB) $(TOP_GRT_DB) $(TOP_ROUTE_DB) \
+  $(TOP_BUILD)/final.def top-check
+$(TOP_TARGETS): CPU_LIST  = $(TOP_CPU_LIST)
+$(TOP_TARGETS): NUM_CORES = $(TOP_NUM_CORES)
 
 TOP_ORFS = TOP_BUILD=$(TOP_BUILD) TOP_ENGINE_LEF=$(TOP_ENGINE_LEF) \
   TOP_ENGINE_LIB_SS=$(TOP_ENGINE_LIB_SS) TOP_ENGINE_LIB_FF=$(TOP_ENGINE_LIB_FF) \
@@ -45,12 +51,16 @@ TOP_STEPS = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorpla
 TOP_FROM ?= 2_1_floorplan
 TOP_RESTART = $(if $(filter command line,$(origin TOP_FROM)),FORCE)
 
-.PHONY: top-synth top-place top-image top-sources top-check FORCE
+.PHONY: top-synth top-place top-cts top-grt top-route top-final top-image top-sources top-check FORCE
 
 # The engine's views come first and on their own, so that they are made
 # with the engine's settings and not with the top's target variables.
 top-synth: engine-views $(TOP_NETLIST)
 top-place: engine-views $(TOP_DEF)
+top-cts:   engine-views $(TOP_CTS_DB)
+top-grt:   engine-views $(TOP_GRT_DB)
+top-route: engine-views $(TOP_ROUTE_DB)
+top-final: engine-views engine-final $(TOP_FINAL)
 top-image: $(TOP_IMAGE)
 
 # --------------------------------------------------------------------------
@@ -75,8 +85,12 @@ $(TOP_NETLIST): $(TOP_BUILD)/synth.inputs
 # Top floorplan and placement
 # --------------------------------------------------------------------------
 
+# Scripts of the later stages, the reports and the picture are left out.
+TOP_PLACE_TCL = $(filter-out $(TOP_FLOW)/cts_% $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/image.tcl \
+  $(PROJECT_ROOT)/flow/common/clock.tcl,$(wildcard $(TOP_FLOW)/*.tcl $(PROJECT_ROOT)/flow/common/*.tcl))
+
 $(TOP_BUILD)/place.inputs: $(TOP_NETLIST) FORCE
-	@$(call content_stamp,$@,$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB_SS) $(TOP_ENGINE_LIB_FF) $(wildcard $(TOP_FLOW)/*.tcl $(PROJECT_ROOT)/flow/common/*.tcl) $(PROJECT_ROOT)/tools/top_repair.tcl,$(LAYOUT_DONT_USE))
+	@$(call content_stamp,$@,$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB_SS) $(TOP_ENGINE_LIB_FF) $(TOP_PLACE_TCL) $(PROJECT_ROOT)/tools/top_repair.tcl,$(LAYOUT_DONT_USE))
 
 # Each step saves its database under TOP_RESULTS, so a run can go on from
 # any step with TOP_FROM=step.
@@ -87,6 +101,63 @@ $(TOP_DEF): $(TOP_BUILD)/place.inputs $(TOP_RESTART)
 	PLATFORM_DIR=$(PLATFORM_DIR) TOP_RESULTS=$(TOP_RESULTS) TOP_SDC=$(TOP_SDC) TOP_BUILD=$(TOP_BUILD) \
 	  LIBS_SS="$(TOP_LIBS_SS)" $(LAYPNR_CMD) $(TOP_FLOW)/place_report.tcl > $(TOP_BUILD)/place_report.log 2>&1
 	cat $(TOP_BUILD)/place_report.txt
+
+# --------------------------------------------------------------------------
+# Top clock tree, routing and finish
+# --------------------------------------------------------------------------
+
+TOP_STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_RESULTS=$(TOP_RESULTS) TOP_SDC=$(TOP_SDC) \
+  TOP_BUILD=$(TOP_BUILD) TOP_FLOW=$(TOP_FLOW) SDC_SCAN_FREE=1
+
+# $(call top_stage_report,stage) times a saved stage at SS and FF, one
+# corner a session.
+top_stage_report = for corner in SS FF; do \
+  $(TOP_STAGE_ENV) TOP_STAGE=$(1) REPORT_CORNER=$$corner \
+  REPORT_LIBS="$$(if [ $$corner = SS ]; then echo $(LIBS_SS) $(TOP_ENGINE_LIB_SS); else echo $(LIBS_FF) $(TOP_ENGINE_LIB_FF); fi) $(call macro_libs,$(TOP_MACROS))" \
+  $(LAYPNR_CMD) $(TOP_FLOW)/stage_report.tcl > $(TOP_BUILD)/$(1)_$$corner.log 2>&1 || exit 1; \
+  cat $(TOP_BUILD)/$(1)_$$corner.txt; done
+
+# The tree and every later repair keep the placement's repair settings.
+TOP_LATER_ORFS = $(TOP_ORFS) PRE_CTS_TCL=$(PROJECT_ROOT)/tools/top_cts.tcl \
+  PRE_GLOBAL_ROUTE_TCL=$(PROJECT_ROOT)/tools/top_repair.tcl
+
+$(TOP_BUILD)/cts.inputs: $(TOP_DEF) FORCE
+	@$(call content_stamp,$@,$(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_SDC) $(TOP_CONFIG) \
+	  $(TOP_FLOW)/cts_setup.tcl $(TOP_FLOW)/cts_repair.tcl $(PROJECT_ROOT)/flow/common/clock.tcl \
+	  $(PROJECT_ROOT)/tools/top_cts.tcl $(PROJECT_ROOT)/tools/top_repair.tcl,$(LAYOUT_DONT_USE))
+
+# The tree starts from the repaired placement.
+$(TOP_CTS_DB): $(TOP_BUILD)/cts.inputs
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_LATER_ORFS) do-4_1_cts do-4_cts
+	$(call top_stage_report,4_cts)
+
+$(TOP_BUILD)/grt.inputs: $(TOP_CTS_DB) FORCE
+	@$(call content_stamp,$@,$(TOP_CTS_DB) $(TOP_CONFIG) $(PROJECT_ROOT)/tools/top_repair.tcl,)
+
+$(TOP_GRT_DB): $(TOP_BUILD)/grt.inputs
+	$(TOP_LATER_ORFS) do-5_1_grt
+	$(call top_stage_report,5_1_grt)
+
+$(TOP_BUILD)/route.inputs: $(TOP_GRT_DB) FORCE
+	@$(call content_stamp,$@,$(TOP_GRT_DB) $(TOP_CONFIG),)
+
+$(TOP_ROUTE_DB): $(TOP_BUILD)/route.inputs
+	$(TOP_LATER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_BUILD)/final.inputs: $(TOP_ROUTE_DB) FORCE
+	@$(call content_stamp,$@,$(TOP_ROUTE_DB) $(TOP_CONFIG) $(ENGINE_BUILD)/final.gds,)
+
+# The GDS is written with its dates cleared, as the engine's is.
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.inputs
+	$(TOP_LATER_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	python3 $(PROJECT_ROOT)/flow/common/gds_clear_dates.py $(TOP_BUILD)/final.gds
+	cp $(TOP_RESULTS)/6_final.def $@
+	$(call top_stage_report,6_final)
+
+$(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.def
 
 # The router draws no pictures, so OpenROAD's viewer makes it
 $(TOP_IMAGE): $(TOP_DEF)
