@@ -293,14 +293,16 @@ unit               function
                    writes H^(2^k) into ten ``fakeram_256x128``
 ``seg_dispatch``   four ``sd<n>`` ports, round-robin checks, its own copy of
                    the slot flags, context beats to each engine
-``rec_open``       ``rd`` port behind a one-entry port stage (``u_rd_pipe``),
-                   session check, OPEN request, AAD and length blocks
+``rec_open``       ``rd`` port behind two one-entry stages (``u_rd_pipe``,
+                   ``u_rd_stage``), session check, OPEN request, AAD and
+                   length blocks
 ``combiner``       message intake from four engines, 1,280-bit power read,
                    two-stage 128 x 32 digit-serial multiplier, accumulator
                    read-modify-write, completion, answers
 ``top_mbist``      March C- for the sixteen top macros, engine sequencing
-engine stages      per engine ``u_ctx_pipe<n>``, ``u_part_pipe<n>``,
-                   ``u_tag_stage<n>``, ``u_status_stage<n>`` (section 4.5)
+engine stages      per engine ``u_ctx_feed<n>``, ``u_ctx_pipe<n>``,
+                   ``u_part_pipe<n>``, ``u_tag_stage<n>``,
+                   ``u_status_stage<n>`` (section 4.5)
 port buffers       a buffer at each top-level port, added by the flow
 =================  ============================================================
 
@@ -410,6 +412,8 @@ the top's macro lanes and that engine. The stages are listed below.
 =====================  ===============  ======  ===============================
 instance               kind             bits    adds
 =====================  ===============  ======  ===============================
+``u_ctx_feed<n>``      ``stream_pipe``  128     1 cycle on ``ctx``, beside the
+                                                dispatcher
 ``u_ctx_pipe<n>``      ``stream_pipe``  128     1 cycle on ``ctx``, full rate
                                                 through a two-entry FIFO
 ``u_part_pipe<n>``     ``stream_pipe``  204     1 cycle on ``part`` (data and
@@ -430,6 +434,16 @@ top placement of commit 9cfba6a missed by up to 459 ps, together with the local
 resets, the two-stage multiplier and the two-step flag reads (commit 03f8b21). The bench
 passes all runs with them at 214.5 Gb/s and 4 cycles of latency (commit
 03f8b21).
+
+The context crosses up to 300 um between the dispatcher and the southern
+engines, which placement 07 missed by 120 ps with one stage, so the context
+passes two stages (``u_ctx_feed<n>`` beside the dispatcher). The record
+descriptor likewise passes two one-entry stages on its way from the north edge
+to ``rec_open`` (107 ps short with one). Each of the two takes a descriptor
+only while the next one is empty, so at most one descriptor is on its way, and
+a descriptor held in either stage counts as a pending OPEN for the
+dispatcher's slot check. The bench passes all runs with both at 214.2 Gb/s
+and 4 cycles of latency.
 
 5 Memories
 ==========
@@ -469,31 +483,38 @@ from the die's east edge. The top's macros stand in four lanes on the west
 side, each lane with a channel on its pin side. Plaintext enters at the west
 and crosses the top column on M6 over the macros. Ciphertext leaves each
 engine's east edge into a column of port buffers. The placed arrangement is
-sketched below (top placement, commit 03f8b21).
+sketched below (top placement 11).
 
 .. code-block:: text
 
                north: rd_*, sd0_* .. sd3_*
            +--------------------+--------------------------+
-           | pow 0-3            | engine 0                 |
-           |                    |                          |
-           | session 0-3        |--------------------------|
-    pt0..3 |--------------------| engine 1                 | ct0..3
-           | combiner, dispatch |                          |
-           |   [keep-out]       |--------------------------|
-           |--------------------| engine 2                 |
-           | acc, ctl, pow 4-5  |                          |
-           | pow 6-9            |--------------------------|
+           | session 0-3        | engine 0                 |
+           | pow 0-1, acc, ctl  |                          |
+           |                    |--------------------------|
+    pt0..3 | dispatch           | engine 1                 | ct0..3
+           | combiner [keep-out]|                          |
+           |   multiplier       |--------------------------|
+           |                    | engine 2                 |
+           | pow 6-9            |                          |
+           | pow 2-5            |--------------------------|
            |                    | engine 3                 |
            +--------------------+--------------------------+
                south: apb_*, pclk, presetn, clk, rst_n, test_mode, scan_*
 
-The session tables sit just north of the band of the combiner and the
-dispatcher, where the dispatcher is about equally far from all four engines'
-context pins, and the accumulator and record control sit just south of it
-beside the combiner. The band spans the keep-out's height in every lane. Each
-engine's stages (section 4.5) and reset flop are held in the strip between the
-lanes and that engine.
+The RAMs stand in two rows against the north edge and two against the south
+edge, so that all top logic lies in one block between them. The session
+tables take the north row, the first two power tables, the accumulator and
+the record control the row under it, and the other eight power tables the
+two southern rows, mirrored so that their read data faces the middle. The
+combiner reads all ten power tables in one cycle and takes messages from
+all four engines, so its multiplier is held in the band at the keep-out's
+height during global placement, and each power table's BIST is held in its
+table's channel. The RAMs block M1 to M4, and with the southern rows south
+of the band (top placement 09) the logic between the lowest row and the
+south edge reached the middle only over the RAMs and overflowed global
+routing. Each engine's stages (section 4.5) and reset flop are held in the
+strip between the lanes and that engine.
 
 6.2 Macros and channels
 -----------------------
@@ -601,6 +622,12 @@ each engine     16      ``scan_in[16e+15:16e]``, ``scan_out[16e+15:16e]``
 top, ``clk``    6       ``scan_in[69:64]``, ``scan_out[69:64]``
 top, ``pclk``   2       ``scan_in[71:70]``, ``scan_out[71:70]``
 ==============  ======  ========================================================
+
+The engine's chains snake over bands of four rows. Every top scan port lies
+on the south edge, so each top chain runs north through the west half of a
+vertical strip of the column and back south through its east half, and both
+of its ends lie at the ports. The chain lengths are 1,074 or 1,075 flops in
+the engine, 2,076 or 2,077 on the top's ``clk`` and 559 on ``pclk``.
 
 MBIST runs March C- on all 32 macros through ``mbist_march`` sequencers, one a
 macro, all in parallel. The ten power tables use ``mbist_march_staged``, which

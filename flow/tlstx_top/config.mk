@@ -62,13 +62,18 @@ export ENGINE_EAST_GAP   = 6.0
 export CHANNEL_MAX       = 12.0
 
 # Every RAM has its pins on its west edge, so each lane of RAMs keeps a
-# channel on that side. Groups fill the lanes north to south in this order:
-# the session tables sit just north of the band, where the dispatcher is
-# about equally far from all four engines' context pins, and the
-# accumulator and control sit just south of it beside the combiner.
+# channel on that side. Groups fill the lanes north to south in this order.
+# The combiner reads all ten power tables in one cycle and takes messages
+# from all four engines, so it belongs in the band at half the height, with
+# the power tables in the rows on either side of it: two with the
+# accumulator and control in the second row from the north, eight in the
+# two rows at the south edge. The session tables take the north row, which
+# the dispatcher reads once a segment. The rows stand against the edges,
+# because logic left between a row and the edge reached the band only
+# over the RAMs and overflowed global routing (top_route_09).
 export RAM_LANES         = 4
 export RAM_CHANNEL_MIN   = 4.0
-export RAM_GROUPS        = power:4 session accumulator control power
+export RAM_GROUPS        = session power:2 accumulator control south power
 export RAM_session       = fakeram_256x128 *session*
 export RAM_power         = fakeram_256x128 *power*
 export RAM_accumulator   = fakeram_256x128 *accumulator*
@@ -138,3 +143,47 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.62
 export TNS_END_PERCENT        = 100
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+# A tree of BUFx12f on M5 with a bound on skew. The RAMs leave the tree for
+# the build and join the register tree after it.
+export TOP_SDC     = $(SDC_FILE)
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_setup.tcl
+export CTS_ARGS    = -buf_list BUFx12f_ASAP7_75t_R -root_buf BUFx16f_ASAP7_75t_R \
+                     -sink_clustering_enable -repair_clock_nets -max_skew 20
+
+# Port budgets follow the built tree, so the constraints are read again
+# before timing repair. Hold keeps 5 ps in hand; the engine keeps its own
+# 15 ps inside, and 15 ps here left thousands of hold buffers with no room
+# near the descriptor ports (top placement 11).
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
+export HOLD_SLACK_MARGIN      = 5
+export SETUP_SLACK_MARGIN     = 0
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# Global routing overflows at the keep-out's south edge, where all traffic
+# between the column's halves passes the 25 um gaps beside the keep-out
+# (top_route_12). Until the floorplan relieves it, the top is routed with
+# that congestion, without repair on global routes, and with detailed
+# routing cut at eight passes, so that the layout is complete and its
+# violations are counted by sign-off.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR      = 1
+export DETAILED_ROUTE_END_ITERATION = 8
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# --------------------------------------------------------------------------
+# Finish
+# --------------------------------------------------------------------------
+
+# The engines' layout is merged from their GDS. The RAMs have no layout,
+# so their cells stay empty.
+export ADDITIONAL_GDS  = $(PROJECT_ROOT)/build/tlstx_engine/final.gds
+export GDS_ALLOW_EMPTY = fake.*

@@ -68,6 +68,56 @@ if {[llength $members] == 0} {
 make_region $block descriptor_stage [list $strip_x1 $descriptor_y $north_engine_x $north_y] $members
 
 # --------------------------------------------------------------------------
+# Power multiplier below the keep-out
+# --------------------------------------------------------------------------
+
+# The multiplier registers read data from all ten power tables. Without a
+# region it followed the eight southern tables into the rows between them
+# (top placement 09). It is held between the southern rows and the
+# keep-out, over the full width of the lanes, because a box round the
+# keep-out left it two narrow slivers whose wires overflowed global routing
+# (top placement 11).
+set members {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_combiner\.u_multiply[./]} [$inst getName]]} {
+    lappend members $inst
+  }
+}
+if {[llength $members] == 0} {
+  utl::error FLW 958 "No instance of the power multiplier u_combiner.u_multiply."
+}
+set south_top [tcl::mathfunc::max {*}$lane_bottom]
+make_region $block power_multiplier [list 0 [expr {round($south_top * $dbu)}] \
+  $strip_x1 [expr {round($ky1 * $dbu)}]] $members
+
+# --------------------------------------------------------------------------
+# Table BIST beside its RAM
+# --------------------------------------------------------------------------
+
+# Each power table's BIST drives its RAM's enables from the channel on the
+# RAM's pin side, not from the key power logic, which sits with the
+# southern tables.
+set bist_cells [dict create]
+set tables [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_key_power\.g_power\\\[(\d+)\\\]\.u_bist[./]} $name -> table]} {
+    dict lappend bist_cells $table $inst
+  } elseif {[regexp {^u_key_power\.g_power\\\[(\d+)\\\]\.u_sram\.u_macro$} $name -> table]} {
+    dict set tables $table $inst
+  }
+}
+set channel_dbu [expr {round($channel * $dbu)}]
+dict for {table ram} $tables {
+  if {![dict exists $bist_cells $table]} {
+    utl::error FLW 959 "No BIST instance of power table $table."
+  }
+  set box [$ram getBBox]
+  make_region $block power${table}_bist [list [expr {[$box xMin] - $channel_dbu}] [$box yMin] \
+    [$box xMin] [$box yMax]] [dict get $bist_cells $table]
+}
+
+# --------------------------------------------------------------------------
 # Interface stages in the strip
 # --------------------------------------------------------------------------
 

@@ -1,0 +1,89 @@
+# ==========================================================================
+# stage_report.tcl  Slack, clock arrivals and figures of one stage
+# ==========================================================================
+
+set stage  $::env(TOP_STAGE)
+set corner $::env(REPORT_CORNER)
+
+foreach lib $::env(REPORT_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(TOP_RESULTS)/$stage.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TOP_FLOW)/layer_rc.tcl
+
+# --------------------------------------------------------------------------
+# Parasitics
+# --------------------------------------------------------------------------
+
+# Estimates as the flow made them at its stage, extraction once routed.
+switch -glob $stage {
+  4_* {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
+  5_1_* {
+    estimate_parasitics -global_routing
+  }
+  default {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(TOP_BUILD)/${stage}_$corner.spef
+    read_spef $::env(TOP_BUILD)/${stage}_$corner.spef
+  }
+}
+
+# --------------------------------------------------------------------------
+# Figures
+# --------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+set report $::env(TOP_BUILD)/${stage}_$corner.txt
+set out [open $report w]
+puts $out [format "stage           %s at %s" $stage $corner]
+puts $out [format "cells           %d" $cells]
+puts $out [format "cell_area_um2   %.1f" $cell_area]
+puts $out [format "setup_wns_ps    %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $out [format "setup_tns_ps    %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $out [format "hold_wns_ps     %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $out [format "hold_tns_ps     %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+
+# Clock arrival at the top's registers and at the engines' clock pins, on
+# the rising edge of clk. An engine's own insertion delay comes on top.
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock"] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    continue
+  }
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts $out [format "clk_arrival_ps  %.1f min, %.1f mean, %.1f max over %d register pins" \
+  [lindex $arrivals 0] $mean [lindex $arrivals end] [llength $arrivals]]
+foreach pin [lsort [get_pins -hierarchical u_engine*/clk]] {
+  puts $out [format "engine_clk_ps   %.1f at %s" \
+    [get_property $pin arrival_max_rise] [get_full_name $pin]]
+}
+close $out
+
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > $::env(TOP_BUILD)/${stage}_${corner}_setup.txt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > $::env(TOP_BUILD)/${stage}_${corner}_hold.txt
+report_clock_skew -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -violators > $::env(TOP_BUILD)/${stage}_${corner}_drv.txt
