@@ -194,6 +194,7 @@ module tlstx_tb;
   bit        ct_stall;
   int        ct_ready_percent [4];
   bit        bist_window;
+  bit [31:0] bist_expected;
   realtime   bist_first_ready;
   bit        watchdog_off;
   longint    last_progress;
@@ -1501,6 +1502,58 @@ module tlstx_tb;
         note_case("PENDING_BIT (reopen answers with the failure)");
     endtask
 
+    // The same with the failed segment parked on engine 0 and ct0 held, so
+    // that it is still being released when the new record's tag is broadcast
+    // for the same slot. That answer must not change the failure it leaves
+    // with. Records waiting for their tags hold the park entries below the
+    // one under test, which is taken lowest first.
+    task automatic answer_while_releasing(int session, int entry);
+      Record old_record;
+      Record fresh;
+      Packet first;
+      Packet last;
+      Packet tail;
+      Packet heads [$];
+      drain();
+      for (int k = 0; k < entry; k++) begin
+        Record rec;
+        Packet head;
+        rec = make_record(session, 64);
+        open_record(rec);
+        head = make_segment(rec, 1, 0, 32);
+        head.hold = 1;
+        submit(head);
+        void'(send(rec, 0, 32, 32));
+        heads.push_back(head);
+      end
+
+      old_record = make_record(session, 1300);
+      open_record(old_record);
+      first = make_segment(old_record, 1, 0, 300);
+      first.hold = 1;
+      submit(first);
+      last = send(old_record, 0, 300, 1000);
+      wait_plaintext(last);
+      clk_cycles(200);
+
+      ct_ready_percent[0] = 0;
+      old_record.failed = 1;
+      fresh = make_record(session, 500, old_record.slot);
+      open_record(fresh);
+      void'(send(fresh, 2, 0, 250));
+      tail = send(fresh, 3, 250, 250);
+      wait_emitted(tail, 100);
+      ct_ready_percent[0] = 100;
+      wait_emitted(last, 100);
+      foreach (heads[k])
+        heads[k].hold = 0;
+      first.hold = 0;
+      drain();
+      release_done_slots();
+      if (last.emitted)
+        note_case("PENDING_BIT (answer for the new record during a release)");
+    endtask
+
     // A last segment of 8,192 bytes fills engine 0's park buffer, and its
     // retransmission on the same engine waits for the space. The other
     // first send was accepted before it, as the DPU rule requires.
@@ -1933,12 +1986,44 @@ module tlstx_tb;
         fail($sformatf("BIST start %s: PSLVERR %0d, expected %0d", what, slverr, refused));
     endtask
 
+    // poll STATUS until bist_busy clears, keeping the last word and the last
+    // time busy read 1
+    bit [31:0] bist_status;
+    realtime   bist_last_busy;
+
+    task automatic wait_bist();
+      int polls;
+      polls          = 0;
+      bist_last_busy = 0;
+      read_status(bist_status);
+      while (bist_status[ST_BIST_BUSY] && polls < 20000) begin
+        bist_last_busy = $realtime;
+        read_status(bist_status);
+        polls++;
+      end
+      if (bist_last_busy == 0)
+        fail("bist_busy never read 1 after the start");
+      if (bist_status[ST_BIST_BUSY])
+        fail("BIST never finished");
+    endtask
+
+    // +bist_result gives the macros that +stuck_cell makes faulty
+    task automatic check_bist_result(bit [31:0] status);
+      bit [31:0] data;
+      if (!status[ST_BIST_DONE])
+        fail("bist_done is 0 after BIST");
+      if (status[ST_BIST_FAIL] != (bist_expected != 0))
+        fail($sformatf("bist_fail is %0d, BIST_RESULT expected 0x%08x", status[ST_BIST_FAIL], bist_expected));
+      apb_read(ADDR_BIST_RESULT, data);
+      if (data != bist_expected)
+        fail($sformatf("BIST_RESULT 0x%08x, expected 0x%08x", data, bist_expected));
+    endtask
+
     task automatic test_bist();
       Record     rec;
       Packet     p;
       Packet     held;
       bit [31:0] status;
-      bit [31:0] data;
       int        closed_slot;
       realtime   begin_time;
       realtime   last_busy;
@@ -2046,18 +2131,10 @@ module tlstx_tb;
       rec = make_record(1, 64);
       open_record(rec);
       held = send(rec, 0, 0, 64);
-      last_busy = 0;
-      for (int i = 0; i < 20000; i++) begin
-        read_status(status);
-        if (!status[ST_BIST_BUSY])
-          break;
-        last_busy = $realtime;
-      end
+      wait_bist();
       bist_window = 0;
-      if (last_busy == 0)
-        fail("bist_busy never read 1 after the start");
-      if (status[ST_BIST_BUSY])
-        fail("BIST never finished");
+      status      = bist_status;
+      last_busy   = bist_last_busy;
       $display("tb: BIST ran for about %0.0f ns", last_busy - begin_time);
 
       // STATUS lags the core by the mirror's round trip, up to about 15 pclk cycles
@@ -2066,13 +2143,7 @@ module tlstx_tb;
                        bist_first_ready, last_busy));
       watchdog_off  = 0;
       last_progress = cycle;
-      if (!status[ST_BIST_DONE])
-        fail("bist_done is 0 after BIST");
-      if (status[ST_BIST_FAIL])
-        fail("bist_fail is 1 with good memories");
-      apb_read(ADDR_BIST_RESULT, data);
-      if (data != 0)
-        fail($sformatf("BIST_RESULT 0x%08x with good memories", data));
+      check_bist_result(status);
       drain();
 
       // a new commit brings traffic back
@@ -2083,6 +2154,24 @@ module tlstx_tb;
         send_record(rec, 600, i % 4, 0, 1);
       end
       drain();
+    endtask
+
+    // ========================================================================
+    // Test: bist_faults
+    // ========================================================================
+
+    // BIST straight after reset, with the cells of +stuck_cell faulty. The
+    // traffic after it keeps clear of them: each engine takes fewer than 63
+    // FIFO entries and parks 4 beats, and session 255 and slot 255 are not
+    // used.
+    task automatic test_bist_faults();
+      wait_status((1 << ST_IDLE) | (1 << ST_OPEN), 1 << ST_IDLE, 100, "idle before BIST");
+      start_bist_expect(0, "after reset");
+      wait_bist();
+      check_bist_result(bist_status);
+
+      commit_session(1, random_session(1));
+      latency_probe(1);
     endtask
 
     // ========================================================================
@@ -2167,6 +2256,8 @@ module tlstx_tb;
       reopen_after_last_out(2);
       stale_j0(1);
       open_against_pending(3);
+      for (int entry = 0; entry < 4; entry++)
+        answer_while_releasing(3, entry);
 
       // Key updates on new indexes while records of other sessions are
       // combined, so that the power table writes meet the combiner's reads.
@@ -2843,6 +2934,8 @@ module tlstx_tb;
       test_name = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    bist_expected = 0;
+    void'($value$plusargs("bist_result=%h", bist_expected));
     period_ns = 0.678;
     void'($value$plusargs("period_ns=%f", period_ns));
     rng_state     = 64'h9e3779b97f4a7c15 ^ 64'(seed) * 64'hbf58476d1ce4e5b9;
@@ -2879,6 +2972,7 @@ module tlstx_tb;
       "long_records": bench.test_long_records();
       "park":         bench.test_park();
       "bist":         bench.test_bist();
+      "bist_faults":  bench.test_bist_faults();
       "rekey":        bench.test_rekey();
       "errors":       bench.test_errors();
       "backpressure": bench.test_backpressure();
