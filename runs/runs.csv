@@ -19,3 +19,11 @@ top_place_04,tlstx_top,place,-250.7,-71108.3,23.6,,,12648.7,03f8b21,regions for 
 top_place_05,tlstx_top,place,,,,,,,03f8b21,combiner region in the band; routing estimate 6.8 times target; stopped in repair
 top_place_06,tlstx_top,place,-193.4,-55138.8,25.1,,,12888.0,ebff530,rd port stage; error stages; FIFO pipes; staged BIST compare; 94448 cells; SLVT 22.8%
 top_place_07,tlstx_top,place,-144.7,-35847.6,21.9,,,13097.5,ebff530,rd stage held at the strip's north end during global placement; 97395 cells; SLVT 24.2%
+top_place_08,tlstx_top,place,-298.0,-142582.2,23.1,,,14685.7,26d9716,second ctx and rd stages; RAM rows of placement 07; combiner at the south end
+top_place_09,tlstx_top,place,-113.7,-25991.0,24.3,,,14515.3,26d9716,session north; two power tables north; eight south of the band
+top_route_09,tlstx_top,grt,-193.2,-125255.0,12.3,21% of die over,,14897.3,26d9716,clock tree then global routing failed on the logic between the southern rows and the edge
+top_place_11,tlstx_top,place,-177.4,-22248.9,25.3,,,14033.5,26d9716,southern rows at the south edge; multiplier region round the keep-out
+top_route_11,tlstx_top,grt,-279.3,-76391.5,-61.2,20% of die over,,13965.8,26d9716,global routing failed beside the keep-out
+top_place_12,tlstx_top,place,-97.6,-1816.4,22.0,,,13815.2,927c558,multiplier region between the southern rows and the keep-out
+top_route_12,tlstx_top,route,-414.0,-367533.2,-118.1,15.6% of die over,415904,13709.7,927c558,global route with congestion allowed; detailed route stopped with unrouted nets; slack at global route
+top_place_14,tlstx_top,place,-224.9,-17723.1,25.0,16% of die over,,13722.8,927c558,working tree without the multiplier region; global route checked on the placement only
