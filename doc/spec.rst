@@ -662,10 +662,10 @@ their Liberty power. The peak workload is four engines at full rate, AES-256,
 random payload and 1 KB segments.
 
 The first routed engine dropped 2.15% on VDD and 2.32% on VSS at the keystream
-FIFO macros (runs/engine_signoff_01.rst). The FIFO macros have since been given
-M5 straps of their own and the core's M5 pitch halved. The new grid has only
-been estimated on a placement without clock tree, so the engine's share is
-open.
+FIFO macros (runs/engine_signoff_01.rst). The FIFO macros were then given M5
+straps of their own and the core's M5 pitch halved, and the engine's sign-off
+reads 0.396% on VDD and 0.392% on VSS (runs/engine_signoff_03.rst). The top's
+drop is not measured, because the top is not routed.
 
 10 Derivations
 ==============
@@ -775,26 +775,52 @@ top     29,000    51,700    37,577 at first synthesis, 1,232 for the command
 The sign-off limits stay at twice the first plan, 144,000 and 58,000 cells,
 so the top now uses 89% of its limit.
 
-The outline figures are listed below. Utilization is cell and macro area over
-the area open to them, so the engines' footprints and the keep-out are excluded
-at the top.
+The outline is computed by the floorplan scripts from the scan netlist's
+cell area and the macros, as cells and macros over the area open to them,
+so the engines' footprints and the keep-out are excluded at the top. The
+figures below are those of the current RTL (commit 26d9716 and later).
 
-======  =========  ==========  ============  =========  ========================
-level   cells um2  macros um2  utilization   area um2   outline
-======  =========  ==========  ============  =========  ========================
-engine  14,338     3,276       63% target,   27,905     193.5 x 144.2 um
-                               65.3% placed             (engine sign-off run)
-top     not yet    21,762      62% target               column about 89 um
-        recorded                                        wide, plus the keep-out
-die                                          166,490    288.4 x 577.3 um (top
-                                                        placement)
-======  =========  ==========  ============  =========  ========================
+======  =========  ==========  ===========  ========================================
+level   cells um2  macros um2  utilization  outline
+======  =========  ==========  ===========  ========================================
+engine  13,382     3,277       63.0%        core 189.22 x 139.86 um, block 193.536 x
+                                            144.180 um with its 2.2 um margins
+top     9,191      21,769      58.1%        die 288.414 x 577.260 um
+======  =========  ==========  ===========  ========================================
 
-The engine's cell area is that of the routed engine after repair
-(engine_route_01 in ``runs/runs.csv``), and its placed utilization is from
-engine_place_01. Four engines take 576.7 um of height, which sets the die's
-long side. The top column is the die's width less an engine and the 6 um east
-channel. None of these figures is frozen.
+At the top, 62% would give a width of 285.6 um, but the four abutting
+engines take 576.7 um of height, and a 2:1 die of that height is 288.4 um
+wide, so the engine stack sets the outline and the utilization comes out at
+58.1%. The top column is the die's width less an engine and the 6 um east
+channel, 88.9 um. Timing repair then raised the top's cell area to
+13,815 um2 (66.8% of the open area, top placement 12). RTL freeze is not
+declared, because the top does not route on this outline yet (run record
+``runs/top_place_08.rst``), so these figures are not frozen.
+
+The bumps stand on the 50 um grid of section 9, five columns and eleven
+rows, column c at x = 44.207 + 50c um and row r at y = 38.630 + 50r um. The
+rails alternate as listed below, north row first. The two bumps marked M
+(column 0, rows 5 and 6, at 288.630 and 338.630 um) feed the monitor and
+are left out of the core's sources.
+
+=====  ========  ========  ========  ========  ========
+row    column 0  column 1  column 2  column 3  column 4
+=====  ========  ========  ========  ========  ========
+10     VDD       VSS       VDD       VSS       VDD
+9      VSS       VDD       VSS       VDD       VSS
+8      VDD       VSS       VDD       VSS       VDD
+7      VSS       VDD       VSS       VDD       VSS
+6      VDD (M)   VSS       VDD       VSS       VDD
+5      VSS (M)   VDD       VSS       VDD       VSS
+4      VDD       VSS       VDD       VSS       VDD
+3      VSS       VDD       VSS       VDD       VSS
+2      VDD       VSS       VDD       VSS       VDD
+1      VSS       VDD       VSS       VDD       VSS
+0      VDD       VSS       VDD       VSS       VDD
+=====  ========  ========  ========  ========  ========
+
+The keep-out is centred between the monitor bumps, at (44.207, 313.630) um,
+and spans 24.207 to 64.207 um by 293.630 to 333.630 um.
 
 11 Engine port budgets
 ======================

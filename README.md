@@ -12,7 +12,8 @@ tables, dispatch, APB and MBIST.
 ![Placed top level, cell density](runs/top_placed.png)
 
 The four engines stand stacked on the east; the west column holds the
-sixteen SRAMs, the top logic and the keep-out. The routed engine is shown in
+sixteen SRAMs in two rows at each end, the top logic between them and the
+keep-out (placement 12). The routed engine is shown in
 [runs/engine_routed.png](runs/engine_routed.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
@@ -22,38 +23,46 @@ tests are in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 RTL freeze has not been declared. The engine is signed off on its own
-(`SIGNOFF PASS tlstx_engine`, 27 checks passed); the top level is placed but
-not routed, so the design as a whole is not signed off. The figures below come
-from the runs named in the table, each recorded in [runs/](runs/) with the
-commit it started from (runs made on a working tree name the commit that then
-took in that tree).
+(`SIGNOFF PASS tlstx_engine`). The top level is placed but does not route:
+global routing overflows on about 16% of the die and detailed routing
+stops with violations and unrouted nets, so the top has no GDS, no IR drop
+figure and no sign-off beyond its bench, coverage, mutants and early
+checks, and the design as a whole is not signed off. The cause and the
+changes it needs are in [runs/top_place_08.rst](runs/top_place_08.rst).
+The figures below come from the runs named in the table, each recorded in
+[runs/](runs/) with the commit it started from (runs made on a working tree
+name the commit that then took in that tree).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, four engines, AES-256, 1 KB segments | at least 188.5 Gb/s | 214.5 Gb/s | bench `test=workload` | 03f8b21 |
-| Latency, pt beat to ct beat, keystream ready | at most 8 cycles | 4 cycles | bench, every run | 03f8b21 |
+| Throughput, four engines, AES-256, 1 KB segments | at least 188.5 Gb/s | 214.2 Gb/s | bench `test=workload` | 26d9716 |
+| Latency, pt beat to ct beat, keystream ready | at most 8 cycles | 4 cycles | bench, every run | 26d9716 |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF PASS | `engine_signoff_03` | 287f53b |
 | Engine synthesized cells | at most 144,000 (plan 72,000) | 80,578 | `engine_signoff_03` | 287f53b |
 | Engine setup / hold slack, extracted | at least 0 | +17.6 ps (SS) / +12.0 ps (FF) | `engine_signoff_03` | 287f53b |
-| Engine static IR drop at peak workload | at most 0.5% | 0.396% | `engine_signoff_03` | 287f53b |
+| Engine static IR drop at peak workload | at most 0.5% | 0.396% ([map](runs/engine_ir_vdd.png)) | `engine_signoff_03` | 287f53b |
 | Engine clock-pin slew at TT | at most 60 ps | 33.4 ps | `engine_signoff_02` | 287f53b |
 | Engine placed WNS at SS | at least -34 ps | +9.3 ps | `engine_place_06` | 8769e76 |
-| Top synthesized cells | at most 58,000 (plan 29,000) | 49,095 | top synthesis of `top_place_07` | ebff530 |
-| Top placed WNS at SS | at least -34 ps | -144.7 ps (open) | `top_place_07` | ebff530 |
-| Top static IR drop | at most 1.9% | not run (open) | | |
-| SLVT share of cells | at most 32% | engine 3.2%, top 24.2% | `engine_place_06`, `top_place_07` | ebff530 |
+| Top synthesized cells | at most 58,000 (plan 29,000) | 55,992 | top synthesis of `top_place_12` | 26d9716 |
+| Top placed WNS at SS | at least -34 ps | -97.6 ps (open) | `top_place_12` | 927c558 |
+| Top routing | no overflow, no DRC | 15.6% of the die over, 415,904 router violations (open) | `top_route_12` | 927c558 |
+| Top static IR drop | at most 1.9% | not measured (open) | | |
+| SLVT share of cells | at most 32% | engine 3.2%, top 18.1% | `engine_place_06`, `top_place_12` | 927c558 |
 | Line / branch coverage | at least 90% | engine 100% / 99.8%, top 99.9% / 99.8% | sign-off coverage | e89de66 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 27 / 16, top 27 / 19 | sign-off mutants | e89de66 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 28 / 17, top 29 / 19 | sign-off mutants | see below |
 
 Closed: both levels' bench, coverage and mutants, and the engine's whole
 sign-off (timing in both modes at every corner, DRC, LVS, routing,
-equivalence, gate-level simulation, IR drop and clocks). Open: the top's
-placed timing (-144.7 ps, with the causes listed in
-[runs/top_place_01.rst](runs/top_place_01.rst) and [runs/top_place_06.rst](runs/top_place_06.rst)), and everything of the top
-after placement: clock tree, routing, GDS, IR drop and its sign-off. The
-project's own flat timing and scan shift simulation are not written yet, and
-the equivalence tool does not yet run in CI. Each open item stands in
-[signoff/pending](signoff/pending) with its figure.
+equivalence, gate-level simulation, IR drop and clocks). The project's own
+checks are written and seen to fail on bad inputs: the routed engine and
+the placed top are proven equal to the RTL in CI, and a shift through
+every chain passes on the routed engine (16 chains of 1,074 and 1,075
+flops) and on a netlist of the placed top (72 chains). Open: the top's
+routing, and with it its clock tree, GDS, IR drop, sign-off and flat
+timing; the top's placed timing (-97.6 ps). Each open item stands in
+[signoff/pending](signoff/pending) with its figure. The mutant figures
+come from the sign-off command's mutant check on the bench of this
+landing.
 
 ## Building and testing
 
@@ -64,8 +73,10 @@ The test command is
 which runs the sign-off command's lock, design, bench and mutant checks at
 both levels, the reference model's vectors, the four-state reset check, the
 engine from synthesis to its routed layout with the slack and routing checks
-on it, the top level to placement, the early sign-off of each placed level and
-the floorplan and scan check, and prints a pass count. `.ci/run` calls it.
+on it, the equivalence of the routed engine and the placed top with the RTL,
+a shift through the routed engine's chains, the top level to placement, the
+early sign-off of each placed level, the floorplan and scan check and the
+self-tests of the own checks, and prints a pass count. `.ci/run` calls it.
 `make signoff` rebuilds every level and runs the whole sign-off and the own
 checks (outside CI). `make model` runs the Murphi models (outside CI), `make help` lists the rest.
 
@@ -89,4 +100,4 @@ KLayout and rumur (for `make model`) are the open tools it uses.
 | `designs/` | the design descriptions that the sign-off command reads |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table and records |
-| `scripts/` | floorplan check and the CI step runner |
+| `scripts/` | floorplan check, CI step runner, flat timing, scan shift bench, drop and congestion maps, netlist counts |
