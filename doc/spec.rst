@@ -483,38 +483,42 @@ from the die's east edge. The top's macros stand in four lanes on the west
 side, each lane with a channel on its pin side. Plaintext enters at the west
 and crosses the top column on M6 over the macros. Ciphertext leaves each
 engine's east edge into a column of port buffers. The placed arrangement is
-sketched below (top placement 11).
+sketched below (top placement 15).
 
 .. code-block:: text
 
-               north: rd_*, sd0_* .. sd3_*
-           +--------------------+--------------------------+
-           | session 0-3        | engine 0                 |
-           | pow 0-1, acc, ctl  |                          |
-           |                    |--------------------------|
-    pt0..3 | dispatch           | engine 1                 | ct0..3
-           | combiner [keep-out]|                          |
-           |   multiplier       |--------------------------|
-           |                    | engine 2                 |
-           | pow 6-9            |                          |
-           | pow 2-5            |--------------------------|
-           |                    | engine 3                 |
-           +--------------------+--------------------------+
-               south: apb_*, pclk, presetn, clk, rst_n, test_mode, scan_*
+                 north: rd_*, sd0_* .. sd3_*
+           +-------------------------+------------------------+
+           | ses0 ses2 ses3 |        | engine 0               |
+           | ses1 acc  ctl  |        |                        |
+           | pow0           |corridor|------------------------|
+    pt0..3 |     [keep-out] |        | engine 1               | ct0..3
+           | pow1           |        |------------------------|
+           |      pow6 pow9 |        | engine 2               |
+           | pow3 pow5 pow8 |        |------------------------|
+           | pow2 pow4 pow7 |        | engine 3               |
+           +-------------------------+------------------------+
+                 south: apb_*, pclk, presetn, clk, rst_n, test_mode, scan_*
 
-The RAMs stand in two rows against the north edge and two against the south
-edge, so that all top logic lies in one block between them. The session
-tables take the north row, the first two power tables, the accumulator and
-the record control the row under it, and the other eight power tables the
-two southern rows, mirrored so that their read data faces the middle. The
-combiner reads all ten power tables in one cycle and takes messages from
-all four engines, so its multiplier is held in the band at the keep-out's
-height during global placement, and each power table's BIST is held in its
-table's channel. The RAMs block M1 to M4, and with the southern rows south
-of the band (top placement 09) the logic between the lowest row and the
-south edge reached the middle only over the RAMs and overflowed global
-routing. Each engine's stages (section 4.5) and reset flop are held in the
-strip between the lanes and that engine.
+The RAMs stand in three lanes, each stacked from the north and the south
+edge, so that no logic lies between a RAM and an edge. The fourth lane,
+beside the engines, holds no RAM and forms a corridor of about 27 um over
+the whole height. All four engines' interfaces reach the top logic through
+it, and the logic between the RAM stacks fills the middle. Lane 0 lies west
+of the keep-out, so its RAMs continue past half the height. The session
+tables take the north row, the accumulator and the record control the row
+under it, and the ten power tables the rest, so the combiner lies between
+its RAMs. Each engine's stages (section 4.5) and reset flop are held in a
+6 um strip of the corridor beside that engine during global placement, and
+each power table's BIST in its table's channel.
+
+Three earlier arrangements did not route. With the southern RAM rows short
+of the south edge, the logic below them reached the middle only over the
+RAMs (top placement 09). With four full lanes, engines 0 and 3 reached the
+middle only along a 6 um strip behind two RAM rows at each end, and global
+routing overflowed on 16% of the die (top placement 14). A placement region
+keeps every other cell out of its box, so a region for the power multiplier
+packed the rest of the logic north of the keep-out (top placement 12).
 
 6.2 Macros and channels
 -----------------------
@@ -885,11 +889,43 @@ The project's own scripts cover what the sign-off command does not measure.
 * A check of the placed design and the flow's settings against the floorplan
   and scan targets (utilization, keep-out, pin sides, macro orientation,
   channels, chains, routing layers, SLVT share of at most 32%).
-* The slew at every pin of the clock tree, at each corner and mode, against
-  the SDC's clock-path limit.
+
+Neither SDC sets a clock-path slew limit, so no clock-tree slew script is
+needed, and sign-off's own 60 ps limit at TT covers the clock pins. The
+clock arrivals at every register, and so the skew and insertion delay, are
+reported per level by the flat timing script and after each top stage by
+``flow/tlstx_top/stage_report.tcl``.
 
 Until sign-off passes, each miss stands in ``signoff/pending`` with its figure.
 Measured figures are recorded in ``runs/``.
+
+The mutants that the bench leaves alive are listed below with the reason
+(CI of this landing: engine 28 of 30 and 17 of 20, top 29 of 30 and 19 of
+20). The arguments marked proved were checked with a model checker on the
+unit alone, the others by reasoning only.
+
+=======================================  ==========================================
+mutant                                   reason
+=======================================  ==========================================
+engine, ``aes_ring`` ring valid reset    stage 3's held valid bit clears in the
+                                         first cycle after any reset of the
+                                         specified length, before it is read
+engine, park bank 0 chip enable stuck    adds reads only, and the park buffer
+at 1                                     uses bank data only in the cycle after
+                                         its own read
+engine, park queue entry 3 select        equivalent at the park buffer's ports
+                                         while ``ct_tvalid`` is 1 (proved)
+engine, ``ghash_fold`` result pending    a new segment reaches the result step
+clear                                    long after the four-cycle multiply
+                                         (proved on a narrowed copy)
+engine, ``ctx_ready`` ignores BIST       needs a context beat during engine
+                                         BIST, which the top never sends; an
+                                         engine-level bench would reach it
+top, power table 0 chip enable stuck     adds reads of a word that is constant
+at 1                                     while the combiner uses it
+top, staged BIST read phase              repeats a compare of the same read
+                                         data against the same expected value
+=======================================  ==========================================
 
 13 Protocol model findings
 ==========================

@@ -62,18 +62,21 @@ export ENGINE_EAST_GAP   = 6.0
 export CHANNEL_MAX       = 12.0
 
 # Every RAM has its pins on its west edge, so each lane of RAMs keeps a
-# channel on that side. Groups fill the lanes north to south in this order.
-# The combiner reads all ten power tables in one cycle and takes messages
-# from all four engines, so it belongs in the band at half the height, with
-# the power tables in the rows on either side of it: two with the
-# accumulator and control in the second row from the north, eight in the
-# two rows at the south edge. The session tables take the north row, which
-# the dispatcher reads once a segment. The rows stand against the edges,
-# because logic left between a row and the edge reached the band only
-# over the RAMs and overflowed global routing (top_route_09).
+# channel on that side. Each lane lists its RAMs from the north edge down,
+# then after the entry south from the south edge up, so no logic is left
+# between a RAM and the edge (top_route_09). Lane 3, beside the engines,
+# holds no RAM: with RAMs there, engines 0 and 3 reached the middle only
+# along the 6 um strip and global routing overflowed on 16% of the die
+# (top_place_14); with the lane free it is a corridor for all four
+# engines' interfaces (top_place_15). Lane 0 lies west of the keep-out, so
+# its RAMs reach past half the height. The session tables take the north
+# row, the accumulator and control the row under it, and the ten power
+# tables the rest, so that the combiner lies between them.
 export RAM_LANES         = 4
 export RAM_CHANNEL_MIN   = 4.0
-export RAM_GROUPS        = session power:2 accumulator control south power
+export RAM_LANE_0        = session:2 power:2 south power:2
+export RAM_LANE_1        = session:1 accumulator south power:3
+export RAM_LANE_2        = session:1 control south power:3
 export RAM_session       = fakeram_256x128 *session*
 export RAM_power         = fakeram_256x128 *power*
 export RAM_accumulator   = fakeram_256x128 *accumulator*
@@ -81,15 +84,11 @@ export RAM_control       = fakeram_256x64 *control*
 export MACRO_ROW_HALO    = 1.0
 
 # Each engine's interface stages, found by these instance names and the
-# engine's index, are held in the strip between the RAM lanes and that
-# engine.
-# Height of the strip's north end that holds the record descriptor stage
+# engine's index, are held in a strip of the corridor beside that engine,
+# and the record descriptor stage in the strip's north end.
+export STAGE_STRIP_WIDTH       = 6.0
 export DESCRIPTOR_STAGE_HEIGHT = 30
-export ENGINE_STAGES     = u_ctx_pipe u_part_pipe u_tag_stage u_status_stage engine_rst_n
-
-# The band of the combiner and the dispatcher spans the keep-out's height
-# in every lane
-export MIDDLE_BAND       = 100.0
+export ENGINE_STAGES           = u_ctx_pipe u_part_pipe u_tag_stage u_status_stage engine_rst_n
 
 # The channels hold the logic at the RAM pins, so the placer's halo stays small
 export MACRO_PLACE_HALO  = 1 1
@@ -168,15 +167,13 @@ export SETUP_SLACK_MARGIN     = 0
 # Routing
 # --------------------------------------------------------------------------
 
-# Global routing overflows at the keep-out's south edge, where all traffic
-# between the column's halves passes the 25 um gaps beside the keep-out
-# (top_route_12). Until the floorplan relieves it, the top is routed with
-# that congestion, without repair on global routes, and with detailed
-# routing cut at eight passes, so that the layout is complete and its
-# violations are counted by sign-off.
+# Global routing still leaves some overflow beside engine 0 (top_place_15).
+# The top is routed with it, without repair on global routes, and with
+# detailed routing cut at twenty passes, so that the layout is complete
+# and its remaining violations are counted by sign-off.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR      = 1
-export DETAILED_ROUTE_END_ITERATION = 8
+export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # --------------------------------------------------------------------------

@@ -93,20 +93,13 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 utl::info FLW 954 [format "RAM channels %.3f um, strip beside the engines %.3f um." $channel \
   [expr {$engine_x - [lindex $lane_x end] - $ram_w}]]
 
-# RAMs by group, in name order within a group. An entry group:count takes
-# only the next count RAMs of its group. The groups after the entry south
-# fill the lanes from the south edge up, the others from the north edge
-# down.
-set rams {}
-set south_rams {}
+# RAMs by lane, in name order within a group. Each lane lists the groups
+# it holds from the north edge down, then after the entry south those it
+# holds from the south edge up. An entry group:count takes only the next
+# count RAMs of its group.
 set taken {}
-set side north
-foreach entry $::env(RAM_GROUPS) {
-  if {$entry eq "south"} {
-    set side south
-    continue
-  }
-  lassign [split $entry :] group count
+proc take_rams {block group count} {
+  upvar taken taken
   lassign $::env(RAM_$group) master pattern
   set found {}
   foreach inst [$block getInsts] {
@@ -120,66 +113,55 @@ foreach entry $::env(RAM_GROUPS) {
   if {$count ne ""} {
     set found [lrange $found 0 [expr {$count - 1}]]
   }
-  utl::info FLW 945 "RAM group $group: [llength $found] x $master, $side."
   set taken [concat $taken $found]
-  if {$side eq "north"} {
-    set rams [concat $rams $found]
-  } else {
-    set south_rams [concat $south_rams $found]
+  return $found
+}
+
+# No RAM may reach into the keep-out, or within a channel of it north or south
+proc check_keepout {name x y width height channel} {
+  lassign $::keepout_box kx1 ky1 kx2 ky2
+  if {$x < $kx2 && $x + $width > $kx1 && $y < $ky2 + $channel && $y + $height > $ky1 - $channel} {
+    utl::error FLW 947 "RAM $name reaches into the keep-out."
+  }
+}
+
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set x [lindex $lane_x $lane]
+  set top [expr {$die_h - $channel}]
+  set bottom $channel
+  set side north
+  foreach entry [expr {[info exists ::env(RAM_LANE_$lane)] ? $::env(RAM_LANE_$lane) : ""}] {
+    if {$entry eq "south"} {
+      set side south
+      continue
+    }
+    lassign [split $entry :] group count
+    foreach name [take_rams $block $group $count] {
+      set inst [$block findInst $name]
+      set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+      if {$side eq "north"} {
+        set y [snap [expr {$top - $height}] 0.048]
+        set orient R0
+        set top [expr {$y - $channel}]
+      } else {
+        set y [snap $bottom 0.048 up]
+        set orient MX
+        set bottom [expr {$y + $height + $channel}]
+      }
+      if {$top < $bottom - $channel} {
+        utl::error FLW 947 "RAM $name does not fit in lane $lane."
+      }
+      check_keepout $name $x $y $ram_w $height $channel
+      place_macro -macro_name $name -location [list $x $y] -orientation $orient
+      utl::info FLW 948 [format "RAM %s in lane %d at %.3f %.3f %s." $name $lane $x $y $orient]
+    }
   }
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $::env(ENGINE_MASTER)
       && [lsearch -exact $taken [$inst getName]] < 0} {
-    utl::error FLW 946 "RAM [$inst getName] matches no group."
+    utl::error FLW 946 "RAM [$inst getName] has no lane."
   }
-}
-
-# The band at the keep-out's height holds the combiner and the dispatcher
-# in every lane, and no RAM may reach into it.
-lassign $::keepout_box kx1 ky1 kx2 ky2
-set band_half [expr {max($::env(MIDDLE_BAND), $ky2 - $ky1 + 2 * $channel) / 2.0}]
-set band_y1 [expr {($ky1 + $ky2) / 2.0 - $band_half}]
-set band_y2 [expr {($ky1 + $ky2) / 2.0 + $band_half}]
-
-# North rows from the north edge down, read data (low pins in R0) facing
-# the band. South rows from the south edge up, mirrored so that their read
-# data faces the band too. No logic is left between a row and the edge.
-set lane_top {}
-set lane_bottom {}
-for {set lane 0} {$lane < $lanes} {incr lane} {
-  lappend lane_top [expr {$die_h - $channel}]
-  lappend lane_bottom $channel
-}
-set index 0
-foreach name $rams {
-  set lane [expr {$index % $lanes}]
-  set inst [$block findInst $name]
-  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-  set x [lindex $lane_x $lane]
-  set y [snap [expr {[lindex $lane_top $lane] - $height}] 0.048]
-  if {$y < $band_y2} {
-    utl::error FLW 947 "RAM $name reaches into the band in lane $lane."
-  }
-  place_macro -macro_name $name -location [list $x $y] -orientation R0
-  lset lane_top $lane [expr {$y - $channel}]
-  utl::info FLW 948 [format "RAM %s in lane %d at %.3f %.3f R0." $name $lane $x $y]
-  incr index
-}
-set index 0
-foreach name $south_rams {
-  set lane [expr {$index % $lanes}]
-  set inst [$block findInst $name]
-  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-  set x [lindex $lane_x $lane]
-  set y [snap [lindex $lane_bottom $lane] 0.048 up]
-  if {$y + $height > $band_y1} {
-    utl::error FLW 947 "RAM $name reaches into the band in lane $lane."
-  }
-  place_macro -macro_name $name -location [list $x $y] -orientation MX
-  lset lane_bottom $lane [expr {$y + $height + $channel}]
-  utl::info FLW 948 [format "RAM %s in lane %d at %.3f %.3f MX." $name $lane $x $y]
-  incr index
 }
 
 source $::env(TOP_FLOW)/regions.tcl

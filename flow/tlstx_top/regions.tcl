@@ -46,6 +46,11 @@ foreach inst [$block getInsts] {
 }
 set strip_x1 [expr {$strip_x1 + round($::env(MACRO_ROW_HALO) * $dbu)}]
 
+# The stage regions keep every other cell out of their boxes, so they stay
+# as narrow as the strip was with four lanes, even where a lane is empty.
+set engine_x1 [lindex [lsort -integer [lmap engine $engines {[$engine getBBox] xMin}]] 0]
+set strip_x1 [expr {max($strip_x1, $engine_x1 - round($::env(STAGE_STRIP_WIDTH) * $dbu))}]
+
 # --------------------------------------------------------------------------
 # Record descriptor stage at the north end of the strip
 # --------------------------------------------------------------------------
@@ -66,29 +71,6 @@ if {[llength $members] == 0} {
   utl::error FLW 957 "No instance of the record descriptor stage u_rd_pipe."
 }
 make_region $block descriptor_stage [list $strip_x1 $descriptor_y $north_engine_x $north_y] $members
-
-# --------------------------------------------------------------------------
-# Power multiplier below the keep-out
-# --------------------------------------------------------------------------
-
-# The multiplier registers read data from all ten power tables. Without a
-# region it followed the eight southern tables into the rows between them
-# (top placement 09). It is held between the southern rows and the
-# keep-out, over the full width of the lanes, because a box round the
-# keep-out left it two narrow slivers whose wires overflowed global routing
-# (top placement 11).
-set members {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_combiner\.u_multiply[./]} [$inst getName]]} {
-    lappend members $inst
-  }
-}
-if {[llength $members] == 0} {
-  utl::error FLW 958 "No instance of the power multiplier u_combiner.u_multiply."
-}
-set south_top [tcl::mathfunc::max {*}$lane_bottom]
-make_region $block power_multiplier [list 0 [expr {round($south_top * $dbu)}] \
-  $strip_x1 [expr {round($ky1 * $dbu)}]] $members
 
 # --------------------------------------------------------------------------
 # Table BIST beside its RAM
