@@ -60,6 +60,61 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
 
 # --------------------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------------------
+
+# Toggles between clk and pclk, each through sync_2ff
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cdc.request_toggle", "u_cfg_cdc.acknowledge_toggle", "u_cfg_cdc.mirror_toggle", "u_cfg_cdc.mirror_seen"]
+reason = "command request and acknowledge, and status mirror request and seen flags, each a toggle into a two-flop synchronizer (specification section 7.2)"
+
+# Raw resets into the reset synchronizers of both domains
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset.stage1_q", "u_core_apb_reset.stage1_q"]
+modes  = ["func"]
+reason = "presetn asserts asynchronously and reaches only reset_sync chains (specification section 7.3)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_apb_core_reset.stage1_q", "u_core_reset.stage1_q"]
+modes  = ["func"]
+reason = "rst_n asserts asynchronously and reaches only reset_sync chains (specification section 7.3)"
+
+# Held command words, loaded in clk when the synchronized request toggle changes
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.request_session", "u_apb_regs.request_enable", "u_apb_regs.request_bist",
+          "u_apb_regs.request_aes256", "u_apb_regs.held_key", "u_apb_regs.held_hash_key", "u_apb_regs.held_salt"]
+to     = ["command_session", "command_enable", "command_bist", "command_aes256", "command_key",
+          "command_hash_key", "command_salt"]
+reason = "the APB side holds the command still from the request toggle until the acknowledge returns, and clk loads it only on the synchronized toggle's change (specification section 7.2)"
+
+# Held status word, loaded in pclk when the synchronized mirror toggle changes
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cdc.status_hold"]
+to     = ["u_cfg_cdc.status_mirror"]
+reason = "status_hold stays still from the mirror toggle until the seen flag returns, and pclk loads it only on the synchronized toggle's change (specification section 7.2)"
+
+# --------------------------------------------------------------------------
+# Unread inputs
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB accesses are whole words, so the byte-address bits [1:0] are ignored (doc/interface.rst, section 2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rd_data[31]"]
+reason = "bit 31 of the record descriptor is reserved and ignored (doc/interface.rst, section 3.1)"
+
+# --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
 

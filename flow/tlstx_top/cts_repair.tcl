@@ -19,7 +19,7 @@ foreach iterm $::macro_clock_pins {
   set macro [$iterm getInst]
   lassign [$iterm getAvgXY] found x y
   set leaf [clock_nearest_leaf $leaves $x $y]
-  set name clkbuf_macro_[string map {. _ [ _ ] _} [$macro getName]]
+  set name clkbuf_macro_[string map {\\ {} . _ [ _ ] _} [$macro getName]]
   clock_branch_buffer $leaf BUFx12f_ASAP7_75t_R $name [expr {$x - 2 * $dbu}] $y [list $iterm]
   utl::info FLW 941 "[$macro getName] clocked by $name beside [$leaf getName]."
 }
