@@ -148,14 +148,19 @@ $(TOP_ROUTE_DB): $(TOP_BUILD)/route.inputs
 $(TOP_BUILD)/final.inputs: $(TOP_ROUTE_DB) FORCE
 	@$(call content_stamp,$@,$(TOP_ROUTE_DB) $(TOP_CONFIG) $(ENGINE_BUILD)/final.gds,)
 
-# The GDS is written with its dates cleared, as the engine's is.
+# The GDS is written with its dates cleared, as the engine's is. While the
+# router leaves shorts, extraction refuses the layout (RCX-0577), so the
+# final report and the stage report then end with that message, and
+# sign-off counts the faults. Any other failure stops the recipe.
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.inputs
-	$(TOP_LATER_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(TOP_LATER_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(TOP_LATER_ORFS) do-6_report || grep -h 'RCX-0577' $(TOP_WORK)/logs/asap7/tlstx_top/base/6_report.log
+	$(TOP_LATER_ORFS) do-gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 	python3 $(PROJECT_ROOT)/flow/common/gds_clear_dates.py $(TOP_BUILD)/final.gds
 	cp $(TOP_RESULTS)/6_final.def $@
-	$(call top_stage_report,6_final)
+	( $(call top_stage_report,6_final) ) || grep -h 'RCX-0577' $(TOP_BUILD)/6_final_*.log
 
 $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.def
 
