@@ -103,7 +103,7 @@ and 13,111 at the keep-out's south-east corner::
 4. Placement 14
 ---------------
 
-The density picture of placement 12 (``top_placed.png``) showed the logic
+The density picture of placement 12 (``top_placed_12.png``) showed the logic
 packed north of the keep-out and the multiplier's region nearly empty. A
 region keeps every other cell out of its box during global placement, so
 the multiplier's 237 um2 of registers held 9,531 um2 free of all other
