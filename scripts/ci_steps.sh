@@ -60,14 +60,17 @@ function_chain() {
   step top_bench    signoff_only tlstx_top lock,design,bench,mutants
 }
 
-# Layout of both levels, then the checks that read it
+# Layout of both levels, then the checks that read it. The top follows the
+# engine on the same cores, so it takes eight threads as well.
 layout_chain() {
   step engine_flow      make engine-final
   step engine_route     signoff_only_route tlstx_engine
   step engine_equiv     make engine-eqcheck
   step engine_scan      make engine-scan-shift
-  step top_flow         make top-place
-  step top_equiv        make top-eqcheck
+  step top_flow         make top-final TOP_CPU_LIST=7-14 TOP_NUM_CORES=8
+  step top_route        signoff_only_route tlstx_top
+  step top_equiv        make top-eqcheck TOP_EQ_NETLIST=$PWD/build/tlstx_top/final.v
+  step top_scan         make top-scan-shift
   step engine_early     signoff_early tlstx_engine
   step top_early        signoff_early tlstx_top
   step floorplan        make floorplan-check
