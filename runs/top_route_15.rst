@@ -10,13 +10,14 @@ Top run 15: a corridor beside the engines, first routed top
 
 Placement 14 showed that with RAMs in all four lanes, engines 0 and 3 reach
 the middle of the column only along the 6 um strip behind two RAM rows at
-each end (``top_grt_14_congestion.png``). Run 15 (commit 538c4c0, with the
-clock buffer names of commit after it) leaves lane 3 free of RAMs, so the
+each end (``top_grt_14_congestion.png``). Run 15 (placement on commit 538c4c0,
+later stages on commit 4d3dc72, which only renames the RAM clock buffers)
+leaves lane 3 free of RAMs, so the
 four engines' interfaces reach the logic through a corridor of about
 27 um, and stacks the sixteen RAMs in lanes 0 to 2 from both edges, lane 0
 past the keep-out. The engine stage regions stay 6 um wide and the
-multiplier has no region. The run went from placement through the clock
-tree, global and detailed routing to GDS with 8 threads.
+multiplier has no region. The placement ran with 3 threads and the
+later stages with 8.
 
 2. Results
 ----------
@@ -63,7 +64,35 @@ and 8 of the top (2,076, 2,077 and 559 flops). The equivalence tool proves
 the routed netlist equal to the RTL in 14 s (RTL to ``synth.v`` and
 ``synth.v`` to ``final.v``, engines as black boxes).
 
-4. Next
+4. Sign-off
+-----------
+
+The whole sign-off ran on the routed top (``signoff run
+signoff/tlstx_top.toml``, tree of commit 4d3dc72). Structure, design,
+equivalence, RTL, crossings, grid, placement, macros, power, corners,
+parasitics, gate-level simulation, SDC, constraints and exceptions pass,
+and bench, coverage and mutants pass as in CI. These fail:
+
+=============  ======================================================
+check          figure
+=============  ======================================================
+slack          setup -255.6 ps at SS (1,927 endpoints), hold -51.9 ps
+               at FF (1,309 scan shift endpoints) and -18.3 ps at SS
+clocks         port-register skew 87.3 ps at SS against 33.9 ps
+electrical     17 pins over the slew limit, worst ``u_engine0/test_mode``
+               1.53 ns, on nets under case analysis with no buffer tree
+routing        40 of 44 rule items, 11,722 violations
+lvs            489 shorts
+ir             4.37% on VDD, 3.99% on VSS, against 1.9%
+=============  ======================================================
+
+The setup and hold figures follow the clock tree, whose spread grew from
+62 ps after the tree to nearly 300 ps on routes that go round the
+congestion. The drop map (``top_ir_vdd.png``, ``top_ir_vss.png``) shows
+the whole column over 1.9%, least near the bumps of the corridor, so the
+top grid needs more metal in the column, independent of the routing.
+
+5. Next
 -------
 
 The router's faults sit where the corridor passes engine 0's north end and

@@ -12,8 +12,9 @@ tables, dispatch, APB and MBIST.
 ![Placed top level, cell density](runs/top_placed.png)
 
 The four engines stand stacked on the east; the west column holds the
-sixteen SRAMs in two rows at each end, the top logic between them and the
-keep-out (placement 12). The routed engine is shown in
+sixteen SRAMs in three lanes stacked from both edges, the keep-out, the top
+logic between the RAM stacks and a corridor beside the engines (placement
+15). The routed engine is shown in
 [runs/engine_routed.png](runs/engine_routed.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
@@ -23,15 +24,16 @@ tests are in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 RTL freeze has not been declared. The engine is signed off on its own
-(`SIGNOFF PASS tlstx_engine`). The top level is placed but does not route:
-global routing overflows on about 16% of the die and detailed routing
-stops with violations and unrouted nets, so the top has no GDS, no IR drop
-figure and no sign-off beyond its bench, coverage, mutants and early
-checks, and the design as a whole is not signed off. The cause and the
-changes it needs are in [runs/top_place_08.rst](runs/top_place_08.rst).
-The figures below come from the runs named in the table, each recorded in
-[runs/](runs/) with the commit it started from (runs made on a working tree
-name the commit that then took in that tree).
+(`SIGNOFF PASS tlstx_engine`). The top level is placed within its timing
+target and routed to a GDS, but its layout is not clean: detailed routing
+leaves about 10,000 violations, the clock tree is stretched by routing
+congestion, and timing, clock skew, slew, LVS, routing and IR drop fail at
+sign-off. The design as a whole is therefore not signed off. The top's
+history and causes are in [runs/top_place_08.rst](runs/top_place_08.rst)
+and [runs/top_route_15.rst](runs/top_route_15.rst). The figures below come
+from the runs named in the table, each recorded in [runs/](runs/) with the
+commit it started from (runs made on a working tree name the commit that
+then took in that tree).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -43,26 +45,27 @@ name the commit that then took in that tree).
 | Engine static IR drop at peak workload | at most 0.5% | 0.396% ([map](runs/engine_ir_vdd.png)) | `engine_signoff_03` | 287f53b |
 | Engine clock-pin slew at TT | at most 60 ps | 33.4 ps | `engine_signoff_02` | 287f53b |
 | Engine placed WNS at SS | at least -34 ps | +9.3 ps | `engine_place_06` | 8769e76 |
-| Top synthesized cells | at most 58,000 (plan 29,000) | 55,992 | top synthesis of `top_place_12` | 26d9716 |
-| Top placed WNS at SS | at least -34 ps | -97.6 ps (open) | `top_place_12` | 927c558 |
-| Top routing | no overflow, no DRC | 15.6% of the die over, 415,904 router violations (open) | `top_route_12` | 927c558 |
-| Top static IR drop | at most 1.9% | not measured (open) | | |
-| SLVT share of cells | at most 32% | engine 3.2%, top 18.1% | `engine_place_06`, `top_place_12` | 927c558 |
-| Line / branch coverage | at least 90% | engine 100% / 99.8%, top 99.9% / 99.8% | sign-off coverage | e89de66 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 28 / 17, top 29 / 19 | sign-off mutants | see below |
+| Top synthesized cells | at most 58,000 (plan 29,000) | 55,992 | top synthesis | 26d9716 |
+| Top placed WNS at SS | at least -34 ps | -13.7 ps | `top_place_15` | 538c4c0 |
+| Top setup / hold slack, extracted | at least 0 | -255.6 ps (SS) / -51.9 ps (FF) (open) | `top_signoff_15` | 4d3dc72 |
+| Top routing | no router violations | 10,158 at detailed routing, 11,722 at sign-off (open) | `top_route_15` | 4d3dc72 |
+| Top static IR drop at peak workload | at most 1.9% | 4.37% VDD, 3.99% VSS ([map](runs/top_ir_vdd.png)) (open) | `top_signoff_15` | 4d3dc72 |
+| Top port-register skew at SS | at most 33.9 ps | 87.3 ps (open) | `top_signoff_15` | 4d3dc72 |
+| SLVT share of cells | at most 32% | engine 3.2%, top 12.1% | `engine_place_06`, `top_place_15` | 538c4c0 |
+| Line / branch coverage | at least 90% | engine 100% / 99.8%, top 99.9% / 99.8% | sign-off coverage | 4d3dc72 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 28 / 17, top 29 / 19 | sign-off mutants in CI | 538c4c0 |
 
-Closed: both levels' bench, coverage and mutants, and the engine's whole
-sign-off (timing in both modes at every corner, DRC, LVS, routing,
-equivalence, gate-level simulation, IR drop and clocks). The project's own
-checks are written and seen to fail on bad inputs: the routed engine and
-the placed top are proven equal to the RTL in CI, and a shift through
-every chain passes on the routed engine (16 chains of 1,074 and 1,075
-flops) and on a netlist of the placed top (72 chains). Open: the top's
-routing, and with it its clock tree, GDS, IR drop, sign-off and flat
-timing; the top's placed timing (-97.6 ps). Each open item stands in
-[signoff/pending](signoff/pending) with its figure. The mutant figures
-come from the sign-off command's mutant check on the bench of this
-landing.
+Closed: both levels' bench, coverage and mutants, the engine's whole
+sign-off, and at the top the checks of structure, design, equivalence,
+RTL, crossings, grid, placement, macros, power, gate-level simulation,
+constraints and exceptions on the routed layout. The project's own checks
+are written and seen to fail on bad inputs: both routed netlists are
+proven equal to the RTL, and a shift through every chain passes on both
+routed levels (16 engine chains, 72 at the top). Open: the top's router
+violations, slack, clock skew, slew, LVS and IR drop, the flat timing
+(the flow's extraction refuses the top's shorts, so there is no top SPEF)
+and RTL freeze. Each open item stands in [signoff/pending](signoff/pending)
+with its figure.
 
 ## Building and testing
 
@@ -73,9 +76,10 @@ The test command is
 which runs the sign-off command's lock, design, bench and mutant checks at
 both levels, the reference model's vectors, the four-state reset check, the
 engine from synthesis to its routed layout with the slack and routing checks
-on it, the equivalence of the routed engine and the placed top with the RTL,
-a shift through the routed engine's chains, the top level to placement, the
-early sign-off of each placed level, the floorplan and scan check and the
+on it, the top level from synthesis to its routed layout and GDS with the
+slack and routing checks on it, the equivalence of both routed netlists
+with the RTL, a shift through every chain of both routed levels, the early
+sign-off of each placed level, the floorplan and scan check and the
 self-tests of the own checks, and prints a pass count. `.ci/run` calls it.
 `make signoff` rebuilds every level and runs the whole sign-off and the own
 checks (outside CI). `make model` runs the Murphi models (outside CI), `make help` lists the rest.
