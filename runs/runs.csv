@@ -27,3 +27,6 @@ top_route_11,tlstx_top,grt,-279.3,-76391.5,-61.2,20% of die over,,13965.8,26d971
 top_place_12,tlstx_top,place,-97.6,-1816.4,22.0,,,13815.2,927c558,multiplier region between the southern rows and the keep-out
 top_route_12,tlstx_top,route,-414.0,-367533.2,-118.1,15.6% of die over,415904,13709.7,927c558,global route with congestion allowed; detailed route stopped with unrouted nets; slack at global route
 top_place_14,tlstx_top,place,-224.9,-17723.1,25.0,16% of die over,,13722.8,927c558,working tree without the multiplier region; global route checked on the placement only
+top_place_15,tlstx_top,place,-13.7,-24.8,24.0,7% of die over,,13045.0,538c4c0,three RAM lanes from both edges and a corridor beside the engines; 93533 cells; SLVT 12.1%
+top_route_15,tlstx_top,route,-429.0,-358077.5,-170.0,7% of die over,10158,13198.5,4d3dc72,clock tree -111.3 ps and hold +8.6/-3.6 ps; slack at global route; detailed route rested after five rounds; GDS written
+top_signoff_15,tlstx_top,final,-255.6,,-51.9,,11722,13198.5,4d3dc72,whole sign-off on the routed top; slack clocks electrical routing lvs ir fail; IR 4.37% VDD 3.99% VSS

@@ -86,6 +86,12 @@ lvs            489 shorts
 ir             4.37% on VDD, 3.99% on VSS, against 1.9%
 =============  ======================================================
 
+The DRC deck runs over 337 windows of the GDS and had finished 93 after
+45 minutes, so the run was stopped there to leave the machine to CI, and
+DRC, levels and record have no verdict from it. A separate run of levels
+found the engine's sign-off run older than this session's top RTL, which
+the engine's bench reads.
+
 The setup and hold figures follow the clock tree, whose spread grew from
 62 ps after the tree to nearly 300 ps on routes that go round the
 congestion. The drop map (``top_ir_vdd.png``, ``top_ir_vss.png``) shows
