@@ -668,8 +668,9 @@ random payload and 1 KB segments.
 The first routed engine dropped 2.15% on VDD and 2.32% on VSS at the keystream
 FIFO macros (runs/engine_signoff_01.rst). The FIFO macros were then given M5
 straps of their own and the core's M5 pitch halved, and the engine's sign-off
-reads 0.396% on VDD and 0.392% on VSS (runs/engine_signoff_03.rst). The top's
-drop is not measured, because the top is not routed.
+reads 0.396% on VDD and 0.392% on VSS (runs/engine_signoff_03.rst). The
+routed top drops 4.37% on VDD and 3.99% on VSS over its whole column
+(runs/top_route_15.rst), so the top's grid needs more metal there.
 
 10 Derivations
 ==============
@@ -797,9 +798,10 @@ engines take 576.7 um of height, and a 2:1 die of that height is 288.4 um
 wide, so the engine stack sets the outline and the utilization comes out at
 58.1%. The top column is the die's width less an engine and the 6 um east
 channel, 88.9 um. Timing repair then raised the top's cell area to
-13,815 um2 (66.8% of the open area, top placement 12). RTL freeze is not
-declared, because the top does not route on this outline yet (run record
-``runs/top_place_08.rst``), so these figures are not frozen.
+13,045 um2 (65.3% of the open area, top placement 15). RTL freeze is not
+declared, because the top's routing, clock tree and grid are not closed on
+this outline yet (run records ``runs/top_place_08.rst`` and
+``runs/top_route_15.rst``), so these figures are not frozen.
 
 The bumps stand on the 50 um grid of section 9, five columns and eleven
 rows, column c at x = 44.207 + 50c um and row r at y = 38.630 + 50r um. The
