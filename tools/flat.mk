@@ -9,8 +9,13 @@ endif
 FLAT_BUILD        = $(PROJECT_ROOT)/build/verif/flat
 FLAT_SCRIPT       = $(PROJECT_ROOT)/scripts/flat_timing.tcl
 FLAT_SDC          = $(PROJECT_ROOT)/constraints/tlstx_top.func.sdc
-FLAT_ENGINE_BUILD = $(PROJECT_ROOT)/build/tlstx_engine
 FLAT_TOP_BUILD    = $(PROJECT_ROOT)/build/tlstx_top
+
+# Each level's netlist and parasitics are those that its sign-off run wrote
+# (layout/final.v, parasitics/CORNER.spef), so the flat run times exactly
+# what sign-off timed at each level.
+FLAT_ENGINE_RUN ?= $(PROJECT_ROOT)/build/signoff/tlstx_engine
+FLAT_TOP_RUN    ?= $(PROJECT_ROOT)/build/signoff/tlstx_top
 FLAT_MACROS       = fakeram_256x128 fakeram_256x64 fakeregfile_64x64
 FLAT_ENGINES      = u_engine0 u_engine1 u_engine2 u_engine3
 FLAT_CORNERS      = SS FF
@@ -28,7 +33,7 @@ ifeq ($(FLAT_PLACED_TOP),1)
 FLAT_TOP_NETLIST = $(FLAT_PLACED_NETLIST)
 FLAT_INPUTS      = $(FLAT_PLACED_NETLIST)
 else
-FLAT_TOP_NETLIST = $(FLAT_TOP_BUILD)/final.v
+FLAT_TOP_NETLIST = $(FLAT_TOP_RUN)/layout/final.v
 FLAT_INPUTS      =
 endif
 
@@ -43,8 +48,8 @@ flat-timing flat-timing-selftest $(FLAT_PLACED_NETLIST): NUM_CORES = $(FLAT_NUM_
 # $(call flat_session,corner,log,settings) times one corner in a session of
 # its own; the settings replace those given before them.
 flat_session = FLAT_CORNER=$(1) FLAT_LIBS="$(LIBS_$(1)) $(call macro_libs,$(FLAT_MACROS))" \
-  FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_BUILD)/final.v FLAT_ENGINE_SPEF=$(FLAT_ENGINE_BUILD)/6_final_$(1).spef \
-  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_BUILD)/6_final_$(1).spef \
+  FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_RUN)/layout/final.v FLAT_ENGINE_SPEF=$(FLAT_ENGINE_RUN)/parasitics/$(1).spef \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(1).spef \
   FLAT_SDC=$(FLAT_SDC) FLAT_ENGINES="$(FLAT_ENGINES)" FLAT_PLACED_TOP=$(FLAT_PLACED_TOP) \
   FLAT_REPORTS=$(FLAT_BUILD)/reports $(3) \
   /usr/bin/time -f 'flat_timing.tcl: %e s, peak %M kB' $(LAYPNR_CMD) $(FLAT_SCRIPT) > $(2) 2>&1
