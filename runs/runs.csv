@@ -31,3 +31,4 @@ top_place_15,tlstx_top,place,-13.7,-24.8,24.0,7% of die over,,13045.0,538c4c0,th
 top_route_15,tlstx_top,route,-429.0,-358077.5,-170.0,7% of die over,10158,13198.5,4d3dc72,clock tree -111.3 ps and hold +8.6/-3.6 ps; slack at global route; detailed route rested after five rounds; GDS written
 top_signoff_15,tlstx_top,final,-255.6,,-51.9,,11722,13198.5,4d3dc72,whole sign-off on the routed top; slack clocks electrical routing lvs ir fail; IR 4.37% VDD 3.99% VSS
 engine_signoff_04,tlstx_engine,final,,,,,,,20061e0,stopped during DRC for time; lock design size structure placement crossings equiv lvs grid rtl electrical parasitics corners slack power macros routing bench ir coverage passed
+engine_signoff_05,tlstx_engine,final,17.6,0,12.0,,0,14336.8,552187d,whole sign-off passed on the GDS of engine_signoff_03; the top's levels check passes on it
