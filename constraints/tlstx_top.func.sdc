@@ -30,8 +30,14 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 # Test pins
 # --------------------------------------------------------------------------
 
-# Functional mode: test bypasses off
-set_case_analysis 0 [get_ports test_mode]
+# The layout flow sets SDC_TEST_FREE and leaves test_mode free, since
+# repair gives no buffer tree to a net held by case analysis, and the
+# engines' test_mode pins and the reset bypasses missed the slew limit by
+# over 1 ns (top_route_15). Synthesis keeps it held.
+if {![info exists ::env(SDC_TEST_FREE)]} {
+  # Functional mode: test bypasses off
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # The flow sets SDC_SCAN_FREE and times shift paths at this period too, so
 # that hold repair covers the chains.
@@ -109,7 +115,8 @@ set_input_delay  {*}$apb_outside -min 0 $pclk_scan_in
 # it times it from the clk edge alone, so that repair builds its tree without
 # chasing a budget that only shift has, at a far longer period. A pclk
 # reference there would also time scan_en into every clk flop as a crossing.
-# Only hold matters there, so its setup is not repaired.
+# Only hold matters there, so its setup is not repaired. A free test_mode is
+# static in every mode and is only buffered, so it is not timed at all.
 if {[info exists ::env(SDC_SCAN_FREE)]} {
   set_input_delay {*}$outside -max 0 [get_ports {test_mode scan_en}]
   set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
@@ -119,6 +126,9 @@ if {[info exists ::env(SDC_SCAN_FREE)]} {
   set_input_delay  {*}$outside -min 0   [get_ports {test_mode scan_en}]
   set_input_delay  {*}$apb_outside -max 340 -add_delay [get_ports {test_mode scan_en}]
   set_input_delay  {*}$apb_outside -min 0   -add_delay [get_ports {test_mode scan_en}]
+}
+if {[info exists ::env(SDC_TEST_FREE)]} {
+  set_false_path -from [get_ports test_mode]
 }
 set_output_delay {*}$outside -max 100 $clk_scan_out
 set_output_delay {*}$outside -min 0 $clk_scan_out

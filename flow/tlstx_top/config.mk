@@ -19,10 +19,11 @@ export DESIGN_NICKNAME = tlstx_top
 
 export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth.v
 
-# scan_en is left free and timed from the clock edge, so that repair builds
-# its tree and hold repair covers the chains.
+# scan_en and test_mode are left free and timed from the clock edge, so
+# that repair builds their trees and hold repair covers the chains.
 export SDC_FILE      = $(PROJECT_ROOT)/constraints/tlstx_top.func.sdc
 export SDC_SCAN_FREE = 1
+export SDC_TEST_FREE = 1
 
 # --------------------------------------------------------------------------
 # Libraries
@@ -51,13 +52,17 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(TOP_ENGINE_LIB_
 
 # outline.tcl sizes the die from the scan netlist. Utilization counts the
 # top's cells and RAMs over the die less the engines and the keep-out. The
-# engines abut one another and the north and south edges, because the
-# engine stack sets the die's height and the engine keeps its own cells and
-# straps 2 um and more inside its north and south edges.
+# engines abut one another, because the engine stack sets the die's height
+# and the engine keeps its own cells and straps 2 um and more inside its
+# north and south edges. The stack keeps 1.5 um from the north and south
+# edges: every top wire to the ciphertext side east of the engines passes
+# there, and with 0.2 and 0.3 um the router left shorts along both edges
+# (top_route_19).
 export TOP_UTILIZATION   = 62
 export TOP_ASPECT        = 2.0
 export ENGINE_MASTER     = tlstx_engine
 export ENGINE_GAP        = 0.0
+export ENGINE_EDGE_GAP   = 1.5
 export ENGINE_EAST_GAP   = 6.0
 export CHANNEL_MAX       = 12.0
 
@@ -84,11 +89,12 @@ export RAM_control       = fakeram_256x64 *control*
 export MACRO_ROW_HALO    = 1.0
 
 # Each engine's interface stages, found by these instance names and the
-# engine's index, are held in a strip of the corridor beside that engine,
-# and the record descriptor stage in the strip's north end.
+# engine's index, are held in the strip beside the engine pins that they
+# serve, and the record descriptor stage in the corridor's north end.
 export STAGE_STRIP_WIDTH       = 6.0
+export STAGE_DENSITY           = 0.5
 export DESCRIPTOR_STAGE_HEIGHT = 30
-export ENGINE_STAGES           = u_ctx_pipe u_part_pipe u_tag_stage u_status_stage engine_rst_n
+export ENGINE_STAGES           = u_ctx_pipe u_part_pipe u_tag_stage
 
 # The channels hold the logic at the RAM pins, so the placer's halo stays small
 export MACRO_PLACE_HALO  = 1 1
@@ -110,12 +116,17 @@ export TAPCELL_TCL         = $(TOP_FLOW)/tapcell.tcl
 
 export PDN_TCL           = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL      = $(TOP_FLOW)/ring.tcl
+# M8 and M9 carry only power, so their straps take the deck's greatest
+# width, 2 um, at a pitch that divides the bump pitch and keeps the 1 um
+# space beside wide metal. At 1.6 um every 10 um the whole column dropped
+# over 4% (top_route_15).
 export GRID_M7_WIDTH     = 0.544
 export GRID_M7_PITCH     = 10.8
-export GRID_M89_WIDTH    = 1.6
-export GRID_M89_PITCH    = 10.0
-export RING_WIDTH        = 1.6
+export GRID_M89_WIDTH    = 2.0
+export GRID_M89_PITCH    = 6.25
+export RING_WIDTH        = $(GRID_M89_WIDTH)
 export RING_SPACING      = 1.6
+export BUMP_FEED_STEP    = 2.0
 export POWER_SOURCES     = $(TOP_BUILD)/power_sources.toml
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
 

@@ -53,7 +53,8 @@ set engine_count [llength $engines]
 # The stack pitch is a whole number of 0.192 um steps and leaves gaps up
 # to the channel limit. Height beyond that is split north and south.
 set engine_x [snap [expr {$die_w - $::env(ENGINE_EAST_GAP) - $engine_w}] 0.192 up]
-set pitch [snap [expr {min($die_h / $engine_count, $engine_h + $::env(CHANNEL_MAX))}] 0.192]
+set stack_h [expr {$die_h - 2 * $::env(ENGINE_EDGE_GAP)}]
+set pitch [snap [expr {min($stack_h / $engine_count, $engine_h + $::env(CHANNEL_MAX))}] 0.192]
 if {$pitch < $engine_h} {
   utl::error FLW 949 "The die is too short for $engine_count engines."
 }

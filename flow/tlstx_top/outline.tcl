@@ -54,9 +54,11 @@ set die_area [expr {($cell_area + $ram_area) / $utilization \
                     + $engine_count * $engine_w * $engine_h + $keepout * $keepout}]
 set width_by_area  [expr {sqrt($die_area / $aspect)}]
 # Engines stack at a pitch of whole 0.192 um steps, which keeps their pins
-# on the top's tracks.
+# on the top's tracks. The stack keeps a gap from the north and south edges,
+# since every top wire to the ciphertext side east of the engines passes
+# there.
 set engine_pitch [expr {ceil(($engine_h + $::env(ENGINE_GAP)) / 0.192 - 1e-6) * 0.192}]
-set width_by_stack [expr {$engine_count * $engine_pitch / $aspect}]
+set width_by_stack [expr {($engine_count * $engine_pitch + 2 * $::env(ENGINE_EDGE_GAP)) / $aspect}]
 set width_by_lanes [expr {$engine_w + $::env(ENGINE_EAST_GAP) + $lanes * ($ram_w + $channel) + $channel}]
 
 # Whole sites across, an even number of rows up

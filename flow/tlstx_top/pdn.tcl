@@ -21,9 +21,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # --------------------------------------------------------------------------
 
-# Each rail's M9 straps lie 2.5 and 7.5 um from every bump column, so that
-# a 16 um pad covers two straps of its own rail. The grid takes an offset
-# to the centre of the first strap, which is VDD.
+# The bump pitch is a multiple of the strap pitch, so the straps keep the
+# same place against every bump, and a 16 um pad covers two or three
+# straps of its own rail. The grid takes an offset to the centre of the
+# first strap, which is VDD.
 set m89_width $::env(GRID_M89_WIDTH)
 set m89_pitch $::env(GRID_M89_PITCH)
 set bump_x [lindex $::bump_sites 0 2]

@@ -64,7 +64,9 @@ foreach net {VDD VSS} step {0 1} {
 
 # The grid drops strap ends back to their last via, so each strap that
 # points at the hole is carried on to its own ring, across the other
-# rail's ring, and joined there.
+# rail's ring, and joined there. A strap that would run beside the ring's
+# own side, within a spacing of it, is left short, since its via would
+# overlap the corner via (V8 shorts at the ring's corners, top_route_19).
 set joined 0
 foreach net {VDD VSS} {
   lassign [dict get $rings $net] ring_wire x1 y1 x2 y2
@@ -83,7 +85,8 @@ foreach net {VDD VSS} {
     set by1 [$box yMin]
     set bx2 [$box xMax]
     set by2 [$box yMax]
-    if {$layer eq "M9" && $bx1 >= $x1 && $bx2 <= $x2} {
+    set inner [expr {$width + $spacing}]
+    if {$layer eq "M9" && $bx1 >= $x1 + $inner && $bx2 <= $x2 - $inner} {
       set cx [expr {($bx1 + $bx2) / 2}]
       if {$by1 >= $hy2} {
         odb::dbSBox_create $ring_wire $m9 $bx1 [expr {$y2 - $width}] $bx2 $by1 STRIPE
@@ -94,7 +97,7 @@ foreach net {VDD VSS} {
         odb::dbSBox_create $ring_wire $ring_via $cx [expr {$y1 + $half}] STRIPE
         incr joined
       }
-    } elseif {$layer eq "M8" && $by1 >= $y1 && $by2 <= $y2} {
+    } elseif {$layer eq "M8" && $by1 >= $y1 + $inner && $by2 <= $y2 - $inner} {
       set cy [expr {($by1 + $by2) / 2}]
       if {$bx2 <= $hx1} {
         odb::dbSBox_create $ring_wire $m8 $bx2 $by1 [expr {$x1 + $width}] $by2 STRIPE

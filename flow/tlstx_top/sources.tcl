@@ -32,8 +32,9 @@ foreach net {VDD VSS} {
 # Pins and feed points
 # --------------------------------------------------------------------------
 
-# A pad feeds each strap of its rail under it at three points, a quarter
-# pad apart. The monitor's two bumps feed no core rail.
+# A pad feeds each strap of its rail under it at points a feed step apart
+# along the strap, as its via array would. The monitor's two bumps feed no
+# core rail.
 set points {VDD {} VSS {}}
 set listing {}
 foreach site $::bump_sites {
@@ -54,7 +55,8 @@ foreach site $::bump_sites {
     odb::dbBox_create $bpin $m9 [expr {round($sx1 * $dbu)}] [expr {round(max($sy1, $y - $pad_half) * $dbu)}] \
       [expr {round($sx2 * $dbu)}] [expr {round(min($sy2, $y + $pad_half) * $dbu)}]
     $bpin setPlacementStatus FIRM
-    foreach dy [list [expr {-$pad_half / 2.0}] 0.0 [expr {$pad_half / 2.0}]] {
+    for {set dy [expr {$::env(BUMP_FEED_STEP) / 2.0 - $pad_half}]} {$dy < $pad_half} \
+        {set dy [expr {$dy + $::env(BUMP_FEED_STEP)}]} {
       set py [expr {$y + $dy}]
       if {$py >= $sy1 && $py <= $sy2} {
         dict lappend points $net [format {["M9", %.3f, %.3f]} $cx $py]

@@ -1,0 +1,120 @@
+# ==========================================================================
+# eco.tcl  Timing repair on the routed top
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Design and corners
+# --------------------------------------------------------------------------
+
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib $::env(ECO_LIBS_$corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TOP_FLOW)/layer_rc.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# --------------------------------------------------------------------------
+# Extracted parasitics
+# --------------------------------------------------------------------------
+
+# Each corner reads the SPEF on its own, since one read leaves the fast
+# corner's hold several ps off.
+proc extract_both {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(ECO_DIR)/$name.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $::env(ECO_DIR)/$name.spef
+  }
+}
+
+proc slack_line {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  utl::info FLW 970 [format "%s: setup %.1f ps, hold %.1f ps, %d instances." \
+    $label $setup $hold [llength [$::block getInsts]]]
+}
+
+# The router may rest with faults left. One more pass works on them, since
+# extraction refuses a layout with shorts, and without extraction the
+# repair would chase the global router's estimates instead.
+detailed_route -output_drc $::env(ECO_DIR)/clean_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+if {[catch {extract_both before} message]} {
+  utl::warn FLW 972 "No repair, extraction refused the routed top: $message"
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+slack_line "Routed"
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+# Each cell's master and place, and each net's pins, before the repair
+proc snapshot {} {
+  set cells [dict create]
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# The fillers are put back afterwards with the same masters
+set fill_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" && [lsearch -exact $fill_masters [$master getName]] < 0} {
+    lappend fill_masters [$master getName]
+  }
+}
+remove_fillers
+set before [snapshot]
+global_route -start_incremental
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement
+
+# A net loses its wires where one of its cells was added, moved or resized
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 971 "[dict size $touched] nets rerouted after the repair."
+
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+filler_placement $fill_masters
+global_connect
+
+# --------------------------------------------------------------------------
+# Result
+# --------------------------------------------------------------------------
+
+extract_both after
+slack_line "After repair"
+write_db $::env(ECO_OUTPUT)
