@@ -26,14 +26,15 @@ TOP_DEF      = $(TOP_BUILD)/placed.def
 TOP_IMAGE    = $(TOP_BUILD)/placed.png
 TOP_CTS_DB   = $(TOP_RESULTS)/4_cts.odb
 TOP_GRT_DB   = $(TOP_RESULTS)/5_1_grt.odb
-TOP_ROUTE_DB = $(TOP_RESULTS)/5_route.odb
+TOP_ROUTE_DB = $(TOP_RESULTS)/5_route_base.odb
+TOP_ECO_DB   = $(TOP_RESULTS)/5_route.odb
 TOP_FINAL    = $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v
 
 # The top runs beside the engine, on cores of its own
 TOP_CPU_LIST  ?= 0-3
 TOP_NUM_CORES ?= 4
 TOP_TARGETS = $(TOP_NETLIST) $(TOP_DEF) $(TOP_IMAGE) $(TOP_CTS_DB) $(TOP_GRT_DB) $(TOP_ROUTE_DB) \
-  $(TOP_BUILD)/final.def top-check
+  $(TOP_ECO_DB) $(TOP_BUILD)/final.def top-check
 $(TOP_TARGETS): CPU_LIST  = $(TOP_CPU_LIST)
 $(TOP_TARGETS): NUM_CORES = $(TOP_NUM_CORES)
 
@@ -51,7 +52,7 @@ TOP_STEPS = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorpla
 TOP_FROM ?= 2_1_floorplan
 TOP_RESTART = $(if $(filter command line,$(origin TOP_FROM)),FORCE)
 
-.PHONY: top-synth top-place top-cts top-grt top-route top-final top-image top-sources top-check FORCE
+.PHONY: top-synth top-place top-cts top-grt top-route top-eco top-final top-image top-sources top-check FORCE
 
 # The engine's views come first and on their own, so that they are made
 # with the engine's settings and not with the top's target variables.
@@ -60,6 +61,7 @@ top-place: engine-views $(TOP_DEF)
 top-cts:   engine-views $(TOP_CTS_DB)
 top-grt:   engine-views $(TOP_GRT_DB)
 top-route: engine-views $(TOP_ROUTE_DB)
+top-eco:   engine-views $(TOP_ECO_DB)
 top-final: engine-views engine-final $(TOP_FINAL)
 top-image: $(TOP_IMAGE)
 
@@ -144,9 +146,30 @@ $(TOP_BUILD)/route.inputs: $(TOP_GRT_DB) FORCE
 
 $(TOP_ROUTE_DB): $(TOP_BUILD)/route.inputs
 	$(TOP_LATER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $@
 
-$(TOP_BUILD)/final.inputs: $(TOP_ROUTE_DB) FORCE
-	@$(call content_stamp,$@,$(TOP_ROUTE_DB) $(TOP_CONFIG) $(ENGINE_BUILD)/final.gds,)
+# Timing repair on the routed database, from its extracted parasitics at
+# SS and FF, with the changed nets routed again. The finish reads its
+# result under the router's own name.
+TOP_ECO_DIR = $(TOP_BUILD)/eco
+TOP_ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_SDC=$(TOP_SDC) TOP_FLOW=$(TOP_FLOW) \
+  SDC_SCAN_FREE=1 SDC_TEST_FREE=1 HOLD_SLACK_MARGIN=5 SETUP_SLACK_MARGIN=0 \
+  DETAILED_ROUTE_END_ITERATION=20 DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  ECO_LIBS_SS="$(LIBS_SS) $(call macro_libs,$(TOP_MACROS)) $(TOP_ENGINE_LIB_SS)" \
+  ECO_LIBS_FF="$(LIBS_FF) $(call macro_libs,$(TOP_MACROS)) $(TOP_ENGINE_LIB_FF)" \
+  ECO_DIR=$(TOP_ECO_DIR) ECO_INPUT=$(TOP_ROUTE_DB) ECO_OUTPUT=$(TOP_ECO_DB)
+
+$(TOP_BUILD)/eco.inputs: $(TOP_ROUTE_DB) FORCE
+	@$(call content_stamp,$@,$(TOP_ROUTE_DB) $(TOP_SDC) $(TOP_FLOW)/eco.tcl,$(LAYOUT_DONT_USE))
+
+$(TOP_ECO_DB): $(TOP_BUILD)/eco.inputs
+	@mkdir -p $(TOP_ECO_DIR)
+	@echo "timing repair on the routed top, log in $(TOP_ECO_DIR)/eco.log"
+	$(TOP_ECO_ENV) $(LAYPNR_CMD) $(TOP_FLOW)/eco.tcl > $(TOP_ECO_DIR)/eco.log 2>&1
+	grep -h 'FLW-097' $(TOP_ECO_DIR)/eco.log
+
+$(TOP_BUILD)/final.inputs: $(TOP_ECO_DB) FORCE
+	@$(call content_stamp,$@,$(TOP_ECO_DB) $(TOP_CONFIG) $(ENGINE_BUILD)/final.gds,)
 
 # The GDS is written with its dates cleared, as the engine's is. While the
 # router leaves shorts, extraction refuses the layout (RCX-0577), so the
