@@ -406,8 +406,8 @@ reset or half-finished commit can leave a session valid with stale tables.
 -----------------
 
 Every interface between the top units and an engine passes one register stage,
-instantiated per engine so that the floorplan can hold it in the strip between
-the top's macro lanes and that engine. The stages are listed below.
+instantiated per engine so that the floorplan can hold it beside the engine
+pins that it serves. The stages are listed below.
 
 =====================  ===============  ======  ===============================
 instance               kind             bits    adds
@@ -477,9 +477,10 @@ keeps its own model with separate read and write clocks and the write mask.
 The outline is 2:1 with its long side north to south. Over an engine the top
 level has only M7 for signals, and M7 is vertical, so no top-level signal can
 cross an engine west to east. The four engines are therefore stacked north to
-south on the east side, abutting one another and the die's north and south
-edges, each with its west edge facing the top column and its east edge 6 um
-from the die's east edge. The top's macros stand in four lanes on the west
+south on the east side, abutting one another, each with its west edge facing
+the top column and its east edge 6 um from the die's east edge. The stack
+keeps 1.5 um from the die's north and south edges, because every top wire to
+the ciphertext side east of the engines passes there. The top's macros stand in four lanes on the west
 side, each lane with a channel on its pin side. Plaintext enters at the west
 and crosses the top column on M6 over the macros. Ciphertext leaves each
 engine's east edge into a column of port buffers. The placed arrangement is
@@ -508,9 +509,13 @@ it, and the logic between the RAM stacks fills the middle. Lane 0 lies west
 of the keep-out, so its RAMs continue past half the height. The session
 tables take the north row, the accumulator and the record control the row
 under it, and the ten power tables the rest, so the combiner lies between
-its RAMs. Each engine's stages (section 4.5) and reset flop are held in a
-6 um strip of the corridor beside that engine during global placement, and
-each power table's BIST in its table's channel.
+its RAMs. During global placement, each engine's context, partial and tag
+stages (section 4.5) are held in a box of the corridor beside the engine
+pins that they drive or read, 6 um wide or wider where their cells need it,
+the record descriptor stage in the corridor's north end, and each power
+table's BIST in its table's channel. Held anywhere beside their engine, the
+stages strayed from their pins and filled the strip with wires along it
+(top run 17).
 
 Three earlier arrangements did not route. With the southern RAM rows short
 of the south edge, the logic below them reached the middle only over the
@@ -606,7 +611,7 @@ Each reset is synchronized into its own domain and into the other one, so a
 reset of either domain clears both sides of the crossing. ``reset_sync`` has
 two flops with no asynchronous reset, because ASAP7 scan flops have none, and
 ``test_mode`` bypasses it. Every top unit registers the synchronized core reset
-once more inside. Each engine's ``rst_n`` comes from a top flop beside it,
+once more inside. Each engine's ``rst_n`` comes from a top flop of its own,
 which also resets that engine's stages, and is registered once in the engine,
 so the core reset reaches an engine's logic 4 cycles after ``rst_n``. While
 the core is in reset, APB writes that need the core get PSLVERR. The minimum
@@ -646,9 +651,13 @@ and slot invalid.
 
 Bumps sit on a 50 um grid centred on the die, five columns and eleven rows,
 VDD where the column and row indices sum to an even number and VSS elsewhere.
-Each bump feeds the M9 straps under a 16 um pad. M8 and M9 carry only power.
-The engines' grid ends in M6 pins, and the top's M7 straps join them. The grid
-is denser beside the keep-out, where two bumps are missing.
+Each bump feeds the M9 straps of its rail under a 16 um pad, at points 2 um
+apart along each strap. M8 and M9 carry only power, in straps 2 um wide every
+6.25 um, so every bump sees its straps in the same place. The engines' grid
+ends in M6 pins, and the top's M7 straps join them. Below M7 the top's grid
+has M5 straps every 5.4 um and M6 straps every 5.4 um, joined to the M1 and
+M2 rails by single-cut via stacks. Beside the keep-out, where two bumps are
+missing, the grid is to be denser.
 
 The requirement is a static drop within 3% per rail at 1.25 times the peak
 workload's power. Static drop scales with current, so this is 3% / 1.25 = 2.4%
@@ -669,8 +678,16 @@ The first routed engine dropped 2.15% on VDD and 2.32% on VSS at the keystream
 FIFO macros (runs/engine_signoff_01.rst). The FIFO macros were then given M5
 straps of their own and the core's M5 pitch halved, and the engine's sign-off
 reads 0.396% on VDD and 0.392% on VSS (runs/engine_signoff_03.rst). The
-routed top drops 4.37% on VDD and 3.99% on VSS over its whole column
-(runs/top_route_15.rst), so the top's grid needs more metal there.
+routed top dropped 4.37% on VDD and 3.99% on VSS over its whole column with
+M8 and M9 straps 1.6 um wide every 10 um (runs/top_route_15.rst). With the
+straps above it drops 2.45% on VDD and 2.30% on VSS (runs/top_route_22.rst).
+The top's cells over 1.9% lie north and south of the keep-out, and the
+engines' supply pins read 1.95% to 2.25%. The column's current passes
+single-cut via stacks from the rails to M5, so an M5 pitch of 2.7 um within
+80 um of the keep-out is the next step there; a study on run 19's placement
+put it at 2.19% where the straps alone gave 2.97% (runs/top_route_19.rst).
+The engines draw their 96 mW each through the M7 straps over them, which
+need more metal too.
 
 10 Derivations
 ==============
@@ -790,23 +807,25 @@ level   cells um2  macros um2  utilization  outline
 ======  =========  ==========  ===========  ========================================
 engine  13,382     3,277       63.0%        core 189.22 x 139.86 um, block 193.536 x
                                             144.180 um with its 2.2 um margins
-top     9,191      21,769      58.1%        die 288.414 x 577.260 um
+top     9,191      21,769      56.4%        die 289.926 x 579.960 um
 ======  =========  ==========  ===========  ========================================
 
 At the top, 62% would give a width of 285.6 um, but the four abutting
-engines take 576.7 um of height, and a 2:1 die of that height is 288.4 um
-wide, so the engine stack sets the outline and the utilization comes out at
-58.1%. The top column is the die's width less an engine and the 6 um east
-channel, 88.9 um. Timing repair then raised the top's cell area to
-13,045 um2 (65.3% of the open area, top placement 15). RTL freeze is not
-declared, because the top's routing, clock tree and grid are not closed on
-this outline yet (run records ``runs/top_place_08.rst`` and
-``runs/top_route_15.rst``), so these figures are not frozen.
+engines take 576.8 um of height at their pitch, and with 1.5 um to the north
+and south edges a 2:1 die of that height is 289.9 um wide, so the engine
+stack sets the outline and the utilization comes out at 56.4%. The top column
+is the die's width less an engine and the 6 um east channel, 90.4 um.
+Timing repair then raised the top's cell area to 13,015 um2 at placement
+(63.3% of the open area) and, with 16,550 hold buffers on the routed top,
+to 14,171 um2 (top run 22). RTL freeze is not declared, because the top's
+clock tree and grid are not closed on this outline yet (run records
+``runs/top_route_19.rst`` and ``runs/top_route_22.rst``), so these figures
+are not frozen.
 
 The bumps stand on the 50 um grid of section 9, five columns and eleven
-rows, column c at x = 44.207 + 50c um and row r at y = 38.630 + 50r um. The
+rows, column c at x = 44.963 + 50c um and row r at y = 39.980 + 50r um. The
 rails alternate as listed below, north row first. The two bumps marked M
-(column 0, rows 5 and 6, at 288.630 and 338.630 um) feed the monitor and
+(column 0, rows 5 and 6, at 289.980 and 339.980 um) feed the monitor and
 are left out of the core's sources.
 
 =====  ========  ========  ========  ========  ========
@@ -825,8 +844,8 @@ row    column 0  column 1  column 2  column 3  column 4
 0      VDD       VSS       VDD       VSS       VDD
 =====  ========  ========  ========  ========  ========
 
-The keep-out is centred between the monitor bumps, at (44.207, 313.630) um,
-and spans 24.207 to 64.207 um by 293.630 to 333.630 um.
+The keep-out is centred between the monitor bumps, at (44.963, 314.980) um,
+and spans 24.963 to 64.963 um by 294.980 to 334.980 um.
 
 11 Engine port budgets
 ======================

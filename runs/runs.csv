@@ -32,3 +32,13 @@ top_route_15,tlstx_top,route,-429.0,-358077.5,-170.0,7% of die over,10158,13198.
 top_signoff_15,tlstx_top,final,-255.6,,-51.9,,11722,13198.5,4d3dc72,whole sign-off on the routed top; slack clocks electrical routing lvs ir fail; IR 4.37% VDD 3.99% VSS
 engine_signoff_04,tlstx_engine,final,,,,,,,20061e0,stopped during DRC for time; lock design size structure placement crossings equiv lvs grid rtl electrical parasitics corners slack power macros routing bench ir coverage passed
 engine_signoff_05,tlstx_engine,final,17.6,0,12.0,,0,14336.8,552187d,whole sign-off passed on the GDS of engine_signoff_03; the top's levels check passes on it
+top_place_16,tlstx_top,global route,-125.2,-1744.7,24.8,15% of die over,,13359.1,1301e03,lane 0 freed beside the keep-out; test_mode free in synthesis too (53694 cells); M8/M9 1.4 um every 5 um; tree -156.5 ps
+top_place_17,tlstx_top,global route,-126.9,-12999.6,22.9,12% of die over,,13275.3,1301e03,lanes of run 15 and the netlist of run 15; tree -186.5 ps
+top_place_18,tlstx_top,global route,-68.3,,22.7,16% of die over,,,1301e03,run 17 with the lanes of run 16
+top_route_19,tlstx_top,route,-1.6,-1.9,26.9,6% of die over,380,,1301e03,stages boxed beside their engine pins; tree -92.1 ps; extraction refused 99 faults
+top_place_20,tlstx_top,global route,-110.5,-366.2,25.4,9% of die over,,,1301e03,run 19 with M5 every 2.7 um and M7 every 5.4 um; tree -135.0 ps
+top_place_21,tlstx_top,global route,-91.8,-667.4,24.2,9% of die over,,,1301e03,run 19 with M5 every 2.7 um beside the keep-out and M7 every 5.4 um; tree -130.2 ps
+top_route_22,tlstx_top,final,-295.5,-244623.0,-40.9,6% of die over,18,,303fa6f,placement -94.4 ps; tree -154.4 ps; 18 router faults between abutting engine abstracts; 16550 hold buffers on the extracted top; figures at SS after the repair
+top_place_23,tlstx_top,clock tree,-256.6,-110720.1,-27.2,,,14541.1,303fa6f,tree wires capped at 60 um and long clock nets buffered after the tree; engine clock pins 346 to 550 ps; 22357 hold buffers; stopped
+top_signoff_22,tlstx_top,final,-285.5,,4.7,,0,14171.1,7d6c8af,sign-off without DRC on run 22: routing and LVS pass; slack clocks electrical ir open; IR 2.45% VDD 2.30% VSS; port skew 232.4 ps
+top_place_25,tlstx_top,global route,,,,6% of die over,,,7d6c8af,clock tree of run 22's placement with -distance_between_buffers 60; not kept by the tree (CTS-0945); skew 416.8 ps by the tree's own count

@@ -13,9 +13,9 @@ tables, dispatch, APB and MBIST.
 
 The four engines stand stacked on the east; the west column holds the
 sixteen SRAMs in three lanes stacked from both edges, the keep-out, the top
-logic between the RAM stacks and a corridor beside the engines (placement
-15). The routed engine is shown in
-[runs/engine_routed.png](runs/engine_routed.png).
+logic between the RAM stacks and a corridor beside the engines, with each
+engine's interface stages beside its pins (top run 22). The routed engine
+is shown in [runs/engine_routed.png](runs/engine_routed.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings with their
@@ -24,14 +24,15 @@ tests are in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 RTL freeze has not been declared. The engine is signed off on its own
-(`SIGNOFF PASS tlstx_engine`). The top level is placed within its timing
-target and routed to a GDS, but its layout is not clean: detailed routing
-leaves about 10,000 violations, the clock tree is stretched by routing
-congestion, and timing, clock skew, slew, LVS, routing and IR drop fail at
-sign-off. The design as a whole is therefore not signed off. The top's
-history and causes are in [runs/top_place_08.rst](runs/top_place_08.rst)
-and [runs/top_route_15.rst](runs/top_route_15.rst). The figures below come
-from the runs named in the table, each recorded in [runs/](runs/) with the
+(`SIGNOFF PASS tlstx_engine`, `engine_signoff_05`). The top level is routed
+to a GDS that passes sign-off's routing and LVS checks, but its clock tree
+is stretched by routing, so setup, clock slew and port skew fail, and the
+static drop beside the keep-out is over its share. The design as a whole is
+therefore not signed off. The top's history and causes are in
+[runs/top_route_15.rst](runs/top_route_15.rst),
+[runs/top_route_19.rst](runs/top_route_19.rst) and
+[runs/top_route_22.rst](runs/top_route_22.rst). The figures below come from
+the runs named in the table, each recorded in [runs/](runs/) with the
 commit it started from (runs made on a working tree name the commit that
 then took in that tree).
 
@@ -39,33 +40,36 @@ then took in that tree).
 |---|---|---|---|---|
 | Throughput, four engines, AES-256, 1 KB segments | at least 188.5 Gb/s | 214.2 Gb/s | bench `test=workload` | 26d9716 |
 | Latency, pt beat to ct beat, keystream ready | at most 8 cycles | 4 cycles | bench, every run | 26d9716 |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS | `engine_signoff_03` | 287f53b |
-| Engine synthesized cells | at most 144,000 (plan 72,000) | 80,578 | `engine_signoff_03` | 287f53b |
-| Engine setup / hold slack, extracted | at least 0 | +17.6 ps (SS) / +12.0 ps (FF) | `engine_signoff_03` | 287f53b |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS | `engine_signoff_05` | 552187d |
+| Engine synthesized cells | at most 144,000 (plan 72,000) | 80,578 | `engine_signoff_05` | 552187d |
+| Engine setup / hold slack, extracted | at least 0 | +17.6 ps (SS) / +12.0 ps (FF) | `engine_signoff_05` | 552187d |
 | Engine static IR drop at peak workload | at most 0.5% | 0.396% ([map](runs/engine_ir_vdd.png)) | `engine_signoff_03` | 287f53b |
 | Engine clock-pin slew at TT | at most 60 ps | 33.4 ps | `engine_signoff_02` | 287f53b |
 | Engine placed WNS at SS | at least -34 ps | +9.3 ps | `engine_place_06` | 8769e76 |
 | Top synthesized cells | at most 58,000 (plan 29,000) | 55,992 | top synthesis | 26d9716 |
-| Top placed WNS at SS | at least -34 ps | -13.7 ps | `top_place_15` | 538c4c0 |
-| Top setup / hold slack, extracted | at least 0 | -255.6 ps (SS) / -51.9 ps (FF) (open) | `top_signoff_15` | 4d3dc72 |
-| Top routing | no router violations | 10,158 at detailed routing, 11,722 at sign-off (open) | `top_route_15` | 4d3dc72 |
-| Top static IR drop at peak workload | at most 1.9% | 4.37% VDD, 3.99% VSS ([map](runs/top_ir_vdd.png)) (open) | `top_signoff_15` | 4d3dc72 |
-| Top port-register skew at SS | at most 33.9 ps | 87.3 ps (open) | `top_signoff_15` | 4d3dc72 |
-| SLVT share of cells | at most 32% | engine 3.2%, top 12.1% | `engine_place_06`, `top_place_15` | 538c4c0 |
+| Top placed WNS at SS | at least -34 ps | -94.4 ps (open) | `top_route_22` | 303fa6f |
+| Top setup / hold slack, extracted | at least 0 | -285.5 ps (SS) / met (open) | `top_signoff_22` | 7d6c8af |
+| Top and engines flat, setup / hold | at least 0 | -278.5 ps (SS) / -55.2 ps (FF) (open) | `make flat-timing` on `top_signoff_22` | 7d6c8af |
+| Top routing | no router violations | passes sign-off; the router reports 18 between the engines' abstracts | `top_signoff_22` | 7d6c8af |
+| Top LVS | no fault | passes | `top_signoff_22` | 7d6c8af |
+| Top static IR drop at peak workload | at most 1.9% | 2.45% VDD, 2.30% VSS ([map](runs/top_ir_vdd.png)) (open) | `top_signoff_22` | 7d6c8af |
+| Top port-register skew at SS | at most 33.9 ps | 232.4 ps (open) | `top_signoff_22` | 7d6c8af |
+| SLVT share of cells | at most 32% | engine 3.2%, top 18.8% | `engine_place_06`, `top_route_22` | 303fa6f |
 | Line / branch coverage | at least 90% | engine 100% / 99.8%, top 99.9% / 99.8% | sign-off coverage | 4d3dc72 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 28 / 17, top 29 / 19 | sign-off mutants in CI | 538c4c0 |
 
 Closed: both levels' bench, coverage and mutants, the engine's whole
-sign-off, and at the top the checks of structure, design, equivalence,
-RTL, crossings, grid, placement, macros, power, gate-level simulation,
-constraints and exceptions on the routed layout. The project's own checks
-are written and seen to fail on bad inputs: both routed netlists are
-proven equal to the RTL, and a shift through every chain passes on both
-routed levels (16 engine chains, 72 at the top). Open: the top's router
-violations, slack, clock skew, slew, LVS and IR drop, the flat timing
-(the flow's extraction refuses the top's shorts, so there is no top SPEF)
-and RTL freeze. Each open item stands in [signoff/pending](signoff/pending)
-with its figure.
+sign-off, and at the top the checks of structure, equivalence, crossings,
+grid, placement, macros, power, corners, parasitics, routing and LVS on the
+routed layout of run 22, and its levels check against the engine's run.
+The project's own checks are written and seen to fail on bad inputs: both
+routed netlists are proven equal to the RTL, a shift through every chain
+passes on both routed levels (16 engine chains, 72 at the top), and the
+flat timing of the top with its four engines runs on the sign-off runs'
+netlists and parasitics. Open: the top's clock tree and with it setup
+slack, clock slew and port skew, the drop beside the keep-out, the flat
+timing's misses, DRC, whose run on the routed top had not finished, and RTL freeze. Each open item stands in
+[signoff/pending](signoff/pending) with its figure.
 
 ## Building and testing
 
