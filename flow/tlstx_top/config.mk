@@ -119,7 +119,12 @@ export POST_PDN_TCL      = $(TOP_FLOW)/ring.tcl
 # M8 and M9 carry only power, so their straps take the deck's greatest
 # width, 2 um, at a pitch that divides the bump pitch and keeps the 1 um
 # space beside wide metal. At 1.6 um every 10 um the whole column dropped
-# over 4% (top_route_15).
+# over 4% (top_route_15). The column's cells draw their current through
+# single-cut via stacks from the rails to M5, so within GRID_BAND_MARGIN of
+# the keep-out, where two bumps are missing, M5 runs at twice the density
+# (grid_band.tcl); elsewhere its landing pads would only take tracks.
+export GRID_M5_PITCH     = 2.7
+export GRID_BAND_MARGIN  = 80
 export GRID_M7_WIDTH     = 0.544
 export GRID_M7_PITCH     = 10.8
 export GRID_M89_WIDTH    = 2.0
