@@ -655,9 +655,9 @@ Each bump feeds the M9 straps of its rail under a 16 um pad, at points 2 um
 apart along each strap. M8 and M9 carry only power, in straps 2 um wide every
 6.25 um, so every bump sees its straps in the same place. The engines' grid
 ends in M6 pins, and the top's M7 straps join them. Below M7 the top's grid
-has M5 straps every 5.4 um and M6 straps every 5.4 um, joined to the M1 and
-M2 rails by single-cut via stacks. Beside the keep-out, where two bumps are
-missing, the grid is to be denser.
+has M6 straps every 5.4 um and M5 straps every 5.4 um, joined to the M1 and
+M2 rails by single-cut via stacks. Within 80 um of the keep-out, where two
+bumps are missing, M5 runs every 2.7 um.
 
 The requirement is a static drop within 3% per rail at 1.25 times the peak
 workload's power. Static drop scales with current, so this is 3% / 1.25 = 2.4%
@@ -680,14 +680,13 @@ straps of their own and the core's M5 pitch halved, and the engine's sign-off
 reads 0.396% on VDD and 0.392% on VSS (runs/engine_signoff_03.rst). The
 routed top dropped 4.37% on VDD and 3.99% on VSS over its whole column with
 M8 and M9 straps 1.6 um wide every 10 um (runs/top_route_15.rst). With the
-straps above it drops 2.45% on VDD and 2.30% on VSS (runs/top_route_22.rst).
-The top's cells over 1.9% lie north and south of the keep-out, and the
-engines' supply pins read 1.95% to 2.25%. The column's current passes
-single-cut via stacks from the rails to M5, so an M5 pitch of 2.7 um within
-80 um of the keep-out is the next step there; a study on run 19's placement
-put it at 2.19% where the straps alone gave 2.97% (runs/top_route_19.rst).
-The engines draw their 96 mW each through the M7 straps over them, which
-need more metal too.
+straps above it dropped 2.45% on VDD and 2.30% on VSS (runs/top_route_22.rst),
+and with the denser M5 beside the keep-out it drops 2.37% and 2.24%
+(runs/top_route_26.rst). The top's cells over 1.9% lie at the die's west
+edge between the monitor's bumps, and the engines' supply pins read 1.95%
+to 2.24%. The engines draw their 96 mW each through the M7 straps over
+them, which need more metal, and the west side of the keep-out needs more
+metal or less power.
 
 10 Derivations
 ==============
@@ -815,11 +814,11 @@ engines take 576.8 um of height at their pitch, and with 1.5 um to the north
 and south edges a 2:1 die of that height is 289.9 um wide, so the engine
 stack sets the outline and the utilization comes out at 56.4%. The top column
 is the die's width less an engine and the 6 um east channel, 90.4 um.
-Timing repair then raised the top's cell area to 13,015 um2 at placement
-(63.3% of the open area) and, with 16,550 hold buffers on the routed top,
-to 14,171 um2 (top run 22). RTL freeze is not declared, because the top's
+Timing repair then raised the top's cell area to 12,893 um2 at placement
+(63.1% of the open area) and, with 15,306 hold buffers on the routed top,
+to 14,258 um2 (top run 26). RTL freeze is not declared, because the top's
 clock tree and grid are not closed on this outline yet (run records
-``runs/top_route_19.rst`` and ``runs/top_route_22.rst``), so these figures
+``runs/top_route_22.rst`` and ``runs/top_route_26.rst``), so these figures
 are not frozen.
 
 The bumps stand on the 50 um grid of section 9, five columns and eleven

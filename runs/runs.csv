@@ -42,3 +42,6 @@ top_route_22,tlstx_top,final,-295.5,-244623.0,-40.9,6% of die over,18,,303fa6f,p
 top_place_23,tlstx_top,clock tree,-256.6,-110720.1,-27.2,,,14541.1,303fa6f,tree wires capped at 60 um and long clock nets buffered after the tree; engine clock pins 346 to 550 ps; 22357 hold buffers; stopped
 top_signoff_22,tlstx_top,final,-285.5,,4.7,,0,14171.1,7d6c8af,sign-off without DRC on run 22: routing and LVS pass; slack clocks electrical ir open; IR 2.45% VDD 2.30% VSS; port skew 232.4 ps
 top_place_25,tlstx_top,global route,,,,6% of die over,,,7d6c8af,clock tree of run 22's placement with -distance_between_buffers 60; not kept by the tree (CTS-0945); skew 416.8 ps by the tree's own count
+top_route_26,tlstx_top,final,-226.2,-218822.8,18.4,6% of die over,18,14257.7,f2e6940,run 22 with M5 every 2.7 um within 80 um of the keep-out; placement -100.5 ps; tree -133.9 ps; 15306 hold buffers on the extracted top; figures at SS after the repair
+top_signoff_26,tlstx_top,final,-213.8,,0.2,,0,14257.7,f2e6940,sign-off without DRC on run 26: routing and LVS pass; slack clocks electrical ir open; IR 2.37% VDD 2.24% VSS; port skew 135.4 ps; flat -218.5 ps SS -0.6 ps FF
+top_drc_22,tlstx_top,final,,,,,137,,7d6c8af,DRC alone on run 22: 343 of 1711 windows; only M4.W.3 open with 137 markers inside engine copies

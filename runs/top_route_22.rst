@@ -116,6 +116,17 @@ engines' supply pins read 1.95% to 2.25%. The
 worst setup paths run inside the combiner and from the scan ports to
 engine 0 in functional mode, both on the stretched clock.
 
+DRC ran alone with 4 cores for 73 minutes on 343 of the die's 1,711
+windows and left one rule open::
+
+    OPEN  drc  3 of 4 items passed
+      fail rule/M4.W.3: 137 of 'M4 vertical width may not be an even
+      integer multiple of its minimum width' at (189.86, 105.96) ...
+
+The markers lie at x 187 to 190 um inside engines 3 and 1 (about 97 um
+from the engine's west edge), in the engine's own layout, in windows that
+the engine's sampled DRC (60 of 300 windows) did not draw.
+
 The flat timing of the top with its engines (``make flat-timing`` on the
 sign-off runs top_signoff_22 and engine_signoff_05) gave -278.5 ps of setup
 at SS and -55.2 ps of hold at FF, with the engines' registers clocked from

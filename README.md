@@ -14,7 +14,7 @@ tables, dispatch, APB and MBIST.
 The four engines stand stacked on the east; the west column holds the
 sixteen SRAMs in three lanes stacked from both edges, the keep-out, the top
 logic between the RAM stacks and a corridor beside the engines, with each
-engine's interface stages beside its pins (top run 22). The routed engine
+engine's interface stages beside its pins (top run 26). The routed engine
 is shown in [runs/engine_routed.png](runs/engine_routed.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
@@ -27,11 +27,12 @@ RTL freeze has not been declared. The engine is signed off on its own
 (`SIGNOFF PASS tlstx_engine`, `engine_signoff_05`). The top level is routed
 to a GDS that passes sign-off's routing and LVS checks, but its clock tree
 is stretched by routing, so setup, clock slew and port skew fail, and the
-static drop beside the keep-out is over its share. The design as a whole is
-therefore not signed off. The top's history and causes are in
+static drop beside the keep-out and at the engines' supply pins is over its
+share. The design as a whole is therefore not signed off. The top's history and causes are in
 [runs/top_route_15.rst](runs/top_route_15.rst),
-[runs/top_route_19.rst](runs/top_route_19.rst) and
-[runs/top_route_22.rst](runs/top_route_22.rst). The figures below come from
+[runs/top_route_19.rst](runs/top_route_19.rst),
+[runs/top_route_22.rst](runs/top_route_22.rst) and
+[runs/top_route_26.rst](runs/top_route_26.rst). The figures below come from
 the runs named in the table, each recorded in [runs/](runs/) with the
 commit it started from (runs made on a working tree name the commit that
 then took in that tree).
@@ -47,21 +48,22 @@ then took in that tree).
 | Engine clock-pin slew at TT | at most 60 ps | 33.4 ps | `engine_signoff_02` | 287f53b |
 | Engine placed WNS at SS | at least -34 ps | +9.3 ps | `engine_place_06` | 8769e76 |
 | Top synthesized cells | at most 58,000 (plan 29,000) | 55,992 | top synthesis | 26d9716 |
-| Top placed WNS at SS | at least -34 ps | -94.4 ps (open) | `top_route_22` | 303fa6f |
-| Top setup / hold slack, extracted | at least 0 | -285.5 ps (SS) / met (open) | `top_signoff_22` | 7d6c8af |
-| Top and engines flat, setup / hold | at least 0 | -278.5 ps (SS) / -55.2 ps (FF) (open) | `make flat-timing` on `top_signoff_22` | 7d6c8af |
-| Top routing | no router violations | passes sign-off; the router reports 18 between the engines' abstracts | `top_signoff_22` | 7d6c8af |
-| Top LVS | no fault | passes | `top_signoff_22` | 7d6c8af |
-| Top static IR drop at peak workload | at most 1.9% | 2.45% VDD, 2.30% VSS ([map](runs/top_ir_vdd.png)) (open) | `top_signoff_22` | 7d6c8af |
-| Top port-register skew at SS | at most 33.9 ps | 232.4 ps (open) | `top_signoff_22` | 7d6c8af |
-| SLVT share of cells | at most 32% | engine 3.2%, top 18.8% | `engine_place_06`, `top_route_22` | 303fa6f |
+| Top placed WNS at SS | at least -34 ps | -100.5 ps (open) | `top_route_26` | f2e6940 |
+| Top setup / hold slack, extracted | at least 0 | -213.8 ps (SS) / +0.2 ps (open) | `top_signoff_26` | f2e6940 |
+| Top and engines flat, setup / hold | at least 0 | -218.5 ps (SS) / -0.6 ps (FF) (open) | `make flat-timing` on `top_signoff_26` | f2e6940 |
+| Top routing | no router violations | passes sign-off; the router reports 18 between the engines' abstracts | `top_signoff_26` | f2e6940 |
+| Top LVS | no fault | passes | `top_signoff_26` | f2e6940 |
+| Top static IR drop at peak workload | at most 1.9% | 2.37% VDD, 2.24% VSS ([map](runs/top_ir_vdd.png)) (open) | `top_signoff_26` | f2e6940 |
+| Top port-register skew at SS | at most 33.9 ps | 135.4 ps (open) | `top_signoff_26` | f2e6940 |
+| SLVT share of cells | at most 32% | engine 3.2%, top 12.2% | `engine_place_06`, `top_route_26` | f2e6940 |
 | Line / branch coverage | at least 90% | engine 100% / 99.8%, top 99.9% / 99.8% | sign-off coverage | 4d3dc72 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 28 / 17, top 29 / 19 | sign-off mutants in CI | 538c4c0 |
 
 Closed: both levels' bench, coverage and mutants, the engine's whole
 sign-off, and at the top the checks of structure, equivalence, crossings,
-grid, placement, macros, power, corners, parasitics, routing and LVS on the
-routed layout of run 22, and its levels check against the engine's run.
+grid, placement, macros, power, corners, parasitics, SDC, constraints,
+exceptions, routing and LVS on the routed layout of run 26, and its levels
+check against the engine's run.
 The project's own checks are written and seen to fail on bad inputs: both
 routed netlists are proven equal to the RTL, a shift through every chain
 passes on both routed levels (16 engine chains, 72 at the top), and the
