@@ -67,7 +67,8 @@ electrical     6 pins over 0.32 ns at SS, worst              5 pins,
 routing        passes                                        passes
 lvs            passes                                        passes
 ir             2.37% VDD, 2.24% VSS                          2.45%, 2.30%
-drc            DRC26                                         M4.W.3, 137
+drc            M4.W.3, 137 markers inside engine copies;    the same
+               every other rule passes
 =============  ============================================  ===============
 
 Structure, equivalence, crossings, grid, placement, macros, power, corners
@@ -76,6 +77,13 @@ between the monitor's two bumps (2.4, 311.3 um), and the worst VSS drop at
 engine 3's supply pins. Away from 80 um of the keep-out the top's cells
 stay under 1.99%, while the engines' pins read 1.95% to 2.24%
 (``top_ir_vdd.png``, ``top_ir_vss.png``).
+
+DRC ran alone with 8 cores for 41 minutes on 343 of the die's 1,711
+windows. Only rule M4.W.3 stays open, with the 137 markers that run 22
+showed at the same places, at x 187 to 190 um inside engines 3 and 1. They
+belong to the engine's own layout, in windows that the engine's sampled
+DRC (60 of 300 windows) did not draw, so the engine's DRC is to be drawn
+again with another seed.
 
 The flat timing of the top with its engines (``make flat-timing`` on the
 sign-off runs top_signoff_26 and engine_signoff_05) gave -218.5 ps of setup

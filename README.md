@@ -53,6 +53,7 @@ then took in that tree).
 | Top and engines flat, setup / hold | at least 0 | -218.5 ps (SS) / -0.6 ps (FF) (open) | `make flat-timing` on `top_signoff_26` | f2e6940 |
 | Top routing | no router violations | passes sign-off; the router reports 18 between the engines' abstracts | `top_signoff_26` | f2e6940 |
 | Top LVS | no fault | passes | `top_signoff_26` | f2e6940 |
+| Top DRC, 343 of 1,711 windows | no marker beyond a stock block's | M4.W.3, 137 markers inside engine copies (open) | `top_signoff_26`, DRC alone | f2e6940 |
 | Top static IR drop at peak workload | at most 1.9% | 2.37% VDD, 2.24% VSS ([map](runs/top_ir_vdd.png)) (open) | `top_signoff_26` | f2e6940 |
 | Top port-register skew at SS | at most 33.9 ps | 135.4 ps (open) | `top_signoff_26` | f2e6940 |
 | SLVT share of cells | at most 32% | engine 3.2%, top 12.2% | `engine_place_06`, `top_route_26` | f2e6940 |
@@ -69,8 +70,11 @@ routed netlists are proven equal to the RTL, a shift through every chain
 passes on both routed levels (16 engine chains, 72 at the top), and the
 flat timing of the top with its four engines runs on the sign-off runs'
 netlists and parasitics. Open: the top's clock tree and with it setup
-slack, clock slew and port skew, the drop beside the keep-out, the flat
-timing's misses, DRC, whose run on the routed top had not finished, and RTL freeze. Each open item stands in
+slack, clock slew and port skew, the drop beside the keep-out and at the
+engines' supply pins, the flat timing's misses, one DRC rule (M4.W.3, 137
+markers inside engine copies, in windows that the engine's own sampled DRC
+did not draw, so the engine's sign-off DRC passed on a sample that missed
+them) and RTL freeze. Each open item stands in
 [signoff/pending](signoff/pending) with its figure.
 
 ## Building and testing
