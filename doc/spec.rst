@@ -484,7 +484,7 @@ the ciphertext side east of the engines passes there. The top's macros stand in 
 side, each lane with a channel on its pin side. Plaintext enters at the west
 and crosses the top column on M6 over the macros. Ciphertext leaves each
 engine's east edge into a column of port buffers. The placed arrangement is
-sketched below (top placement 15).
+sketched below (top placements 15 to 26).
 
 .. code-block:: text
 
