@@ -46,3 +46,4 @@ top_route_26,tlstx_top,final,-226.2,-218822.8,18.4,6% of die over,18,14257.7,f2e
 top_signoff_26,tlstx_top,final,-213.8,,0.2,,0,14257.7,f2e6940,sign-off without DRC on run 26: routing and LVS pass; slack clocks electrical ir open; IR 2.37% VDD 2.24% VSS; port skew 135.4 ps; flat -218.5 ps SS -0.6 ps FF
 top_drc_22,tlstx_top,final,,,,,137,,7d6c8af,DRC alone on run 22: 343 of 1711 windows; only M4.W.3 open with 137 markers inside engine copies
 top_drc_26,tlstx_top,final,,,,,137,,f2e6940,DRC alone on run 26: 343 of 1711 windows; only M4.W.3 open with the 137 markers of run 22 inside engine copies
+engine_drc_seed2,tlstx_engine,final,,,,,0,,6eb8dd0,DRC alone with --seed 2 on 60 other windows: passes; the FIFO grid vias' M4.W.3 markers lie in windows neither seed drew

@@ -81,9 +81,12 @@ stay under 1.99%, while the engines' pins read 1.95% to 2.24%
 DRC ran alone with 8 cores for 41 minutes on 343 of the die's 1,711
 windows. Only rule M4.W.3 stays open, with the 137 markers that run 22
 showed at the same places, at x 187 to 190 um inside engines 3 and 1. They
-belong to the engine's own layout, in windows that the engine's sampled
-DRC (60 of 300 windows) did not draw, so the engine's DRC is to be drawn
-again with another seed.
+lie on the M4 pads of the engine's own M4-M5 grid vias over its keystream
+FIFO macros (``VIA_via4_5_216_96_2_1_250_58``, pads 0.216 x 0.096 um, and
+0.096 um is an even multiple of M4's least width). The engine's sampled DRC
+(60 of 300 windows) drew none of those windows, neither in
+engine_signoff_05 nor with a second seed (``--only drc --seed 2``, which
+passed), so the engine's FIFO grid needs another via there.
 
 The flat timing of the top with its engines (``make flat-timing`` on the
 sign-off runs top_signoff_26 and engine_signoff_05) gave -218.5 ps of setup
