@@ -73,7 +73,7 @@ netlists and parasitics. Open: the top's clock tree and with it setup
 slack, clock slew and port skew, the drop beside the keep-out and at the
 engines' supply pins, the flat timing's misses, one DRC rule (M4.W.3, 137
 markers on the engine's M4-M5 grid vias over its FIFO macros, in windows
-that the engine's own sampled DRC drew with neither of two seeds, so the
+that the engine's own sampled DRC drew in neither of two draws, so the
 engine's sign-off passed on samples that missed them) and RTL freeze. Each open item stands in
 [signoff/pending](signoff/pending) with its figure.
 
