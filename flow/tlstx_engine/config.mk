@@ -58,6 +58,7 @@ export POST_FLOORPLAN_TCL  = $(ENGINE_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW)/macros.tcl
 export TAPCELL_TCL         = $(ENGINE_FLOW)/tapcell.tcl
 export PDN_TCL             = $(ENGINE_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(ENGINE_FLOW)/pdn_pads.tcl
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
