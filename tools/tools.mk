@@ -145,7 +145,7 @@ $(ENGINE_NETLIST): $(ENGINE_BUILD)/synth.inputs
 	@echo "synthesis: tlstx_engine, log in $(ENGINE_BUILD)/synth.log"
 	@$(call synth_env,tlstx_engine,$@.new,$(ENGINE_SDC),$(ENGINE_RTL),$(ENGINE_LIBS_SS),,$(ENGINE_BUILD)/synth) \
 	  $(SYNTH_CMD) > $(ENGINE_BUILD)/synth.log 2>&1
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
 	@grep FLOW-040 $(ENGINE_BUILD)/synth.log || true
 
 # --------------------------------------------------------------------------

@@ -80,7 +80,7 @@ $(TOP_BUILD)/synth.inputs: FORCE
 $(TOP_NETLIST): $(TOP_BUILD)/synth.inputs
 	$(call synth_env,tlstx_top,$@.new,$(TOP_SDC),$(TOP_RTL),$(TOP_LIBS_SS),tlstx_engine,$(TOP_BUILD)/synth) \
 	  $(SYNTH_CMD) > $(TOP_BUILD)/synth.log 2>&1
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
 	grep -h 'FLOW-040' $(TOP_BUILD)/synth.log
 
 # --------------------------------------------------------------------------
