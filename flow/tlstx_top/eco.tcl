@@ -55,10 +55,10 @@ if {[catch {extract_both before} message]} {
 slack_line "Routed"
 
 # --------------------------------------------------------------------------
-# Repair
+# Edits and their routing
 # --------------------------------------------------------------------------
 
-# Each cell's master and place, and each net's pins, before the repair
+# Each cell's master and place, and each net's pins, before an edit
 proc snapshot {} {
   set cells [dict create]
   foreach inst [$::block getInsts] {
@@ -67,7 +67,33 @@ proc snapshot {} {
   return $cells
 }
 
-# The fillers are put back afterwards with the same masters
+# A net loses its wires where one of its cells was added, moved, resized or
+# joined to another net; the changed nets are then routed again.
+proc reroute_changed {before label} {
+  set touched [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 971 "[dict size $touched] nets rerouted after the $label."
+  global_route -end_incremental
+  detailed_route -output_drc $::env(ECO_DIR)/${label}_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
+
+# The fillers are put back at the end with the same masters
 set fill_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -76,6 +102,52 @@ foreach inst [$block getInsts] {
   }
 }
 remove_fillers
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+# Branches of the routed tree that arrive early can get delay chains
+# (clock_balance.tcl), read at SS with the engines' insertion from their SS
+# view, in CLOCK_BALANCE_PASSES passes. The first pass takes
+# CLOCK_BALANCE_DELAY as a chain buffer's delay and rounds chains down;
+# each later pass rounds to the nearest, with the delay that the chains
+# measured once routed. On top run 27 two passes put one chain of one
+# buffer (78.8 ps once routed) before the north half of the tree and left
+# setup at -175.1 ps after the repair, against -152.5 ps without it
+# (top_eco_27a in runs/), so the flow makes no pass.
+source $::env(TOP_FLOW)/clock_balance.tcl
+set delay $::env(CLOCK_BALANCE_DELAY)
+for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
+  if {$pass == 1} {
+    set ::engine_insertion [clock_balance::view_insertion \
+      [lsearch -inline -glob $::env(ECO_LIBS_SS) *tlstx_engine_SS.lib]]
+    utl::info FLW 976 [format "Engine insertion %.1f ps at SS." $::engine_insertion]
+  }
+  set ::clock_balance::round_up [expr {$pass == 1 ? 0.0 : 0.5}]
+  set before [snapshot]
+  global_route -start_incremental
+  set chains [clock_balance::balance_clock clk $delay]
+  if {$chains == 0} {
+    global_route -end_incremental
+    break
+  }
+  detailed_placement
+  check_placement
+  reroute_changed $before balance$pass
+  extract_both balance$pass
+  slack_line "Clock tree evened out, pass $pass"
+  set measured [clock_balance::measured_delay]
+  if {$measured ne {} && $measured > 0} {
+    set delay $measured
+    utl::info FLW 977 [format "A chain buffer takes %.1f ps at SS once routed." $delay]
+  }
+}
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
 set before [snapshot]
 global_route -start_incremental
 
@@ -83,30 +155,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement
-
-# A net loses its wires where one of its cells was added, moved or resized
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 971 "[dict size $touched] nets rerouted after the repair."
-
-global_route -end_incremental
-detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+reroute_changed $before repair
 
 filler_placement $fill_masters
 global_connect
