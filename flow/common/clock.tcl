@@ -68,21 +68,29 @@ proc clock_branch_buffer {leaf_net master_name name x y pins} {
     }
   }
 
+  set net [clock_new_buffer $master_name $name $parent_net $x $y]
+  foreach pin $pins {
+    $pin connect $net
+  }
+  return [$block findInst $name]
+}
+
+# A buffer of the given master at x y (database units), driven from
+# input_net, that drives a new clock net NAME_clk. Returns that net.
+proc clock_new_buffer {master_name name input_net x y} {
+  set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} {
-      $iterm connect $parent_net
+      $iterm connect $input_net
     } elseif {[$iterm isOutputSignal]} {
       $iterm connect $net
     }
   }
-  foreach pin $pins {
-    $pin connect $net
-  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  return $buffer
+  return $net
 }

@@ -14,6 +14,8 @@
 # ::engine_insertion, the engines' own mean clock insertion (ps) at the
 # corner that the arrivals are read at.
 
+source [file join [file dirname [info script]] .. common clock.tcl]
+
 namespace eval clock_balance {
   # Branches below this many sinks are left as the tree built them
   variable min_sinks 100
@@ -114,8 +116,6 @@ proc clock_balance::mean {values} {
 proc clock_balance::insert_chain {iterm n} {
   variable master
   variable count
-  set block [ord::get_db_block]
-  set cell [[ord::get_db] findMaster $master]
   set net [$iterm getNet]
   lassign [[$iterm getInst] getLocation] x y
   set source $net
@@ -123,22 +123,10 @@ proc clock_balance::insert_chain {iterm n} {
   for {set i 0} {$i < $n} {incr i} {
     incr count
     set name clkbal_$count
-    set buffer [odb::dbInst_create $block $cell $name]
-    set out [odb::dbNet_create $block ${name}_clk]
-    $out setSigType CLOCK
-    foreach pin [$buffer getITerms] {
-      if {[$pin isInputSignal]} {
-        $pin connect $source
-      } elseif {[$pin isOutputSignal]} {
-        $pin connect $out
-      }
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set source [clock_new_buffer $master $name $source $x $y]
     if {$first eq {}} {
       set first $name
     }
-    set source $out
   }
   $iterm disconnect
   $iterm connect $source
