@@ -154,17 +154,20 @@ $(TOP_ROUTE_DB): $(TOP_BUILD)/route.inputs
 # result under the router's own name.
 # Passes of clock_balance.tcl on the routed tree (none: see eco.tcl)
 CLOCK_BALANCE_PASSES ?= 0
+# Rounds of hold and setup repair on the routed top (see eco.tcl)
+ECO_ROUNDS ?= 2
 TOP_ECO_DIR = $(TOP_BUILD)/eco
 TOP_ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_SDC=$(TOP_SDC) TOP_FLOW=$(TOP_FLOW) \
   SDC_SCAN_FREE=1 SDC_TEST_FREE=1 HOLD_SLACK_MARGIN=5 SETUP_SLACK_MARGIN=0 \
   DETAILED_ROUTE_END_ITERATION=20 DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   ENGINE_MASTER=tlstx_engine CLOCK_BALANCE_PASSES=$(CLOCK_BALANCE_PASSES) CLOCK_BALANCE_DELAY=40 \
+  ECO_ROUNDS=$(ECO_ROUNDS) \
   ECO_LIBS_SS="$(LIBS_SS) $(call macro_libs,$(TOP_MACROS)) $(TOP_ENGINE_LIB_SS)" \
   ECO_LIBS_FF="$(LIBS_FF) $(call macro_libs,$(TOP_MACROS)) $(TOP_ENGINE_LIB_FF)" \
   ECO_DIR=$(TOP_ECO_DIR) ECO_INPUT=$(TOP_ROUTE_DB) ECO_OUTPUT=$(TOP_ECO_DB)
 
 $(TOP_BUILD)/eco.inputs: $(TOP_ROUTE_DB) FORCE
-	@$(call content_stamp,$@,$(TOP_ROUTE_DB) $(TOP_SDC) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl,$(LAYOUT_DONT_USE) $(CLOCK_BALANCE_PASSES))
+	@$(call content_stamp,$@,$(TOP_ROUTE_DB) $(TOP_SDC) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl,$(LAYOUT_DONT_USE) $(CLOCK_BALANCE_PASSES) $(ECO_ROUNDS))
 
 $(TOP_ECO_DB): $(TOP_BUILD)/eco.inputs
 	@mkdir -p $(TOP_ECO_DIR)
