@@ -148,15 +148,23 @@ for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
 # Repair
 # --------------------------------------------------------------------------
 
-# Hold, then setup, repaired on the extracted parasitics, in ECO_ROUNDS
+# Hold and setup repaired on the extracted parasitics, in ECO_ROUNDS
 # rounds. Each round after the first starts from the wires that the one
 # before it routed: on top run 28 a second round took setup from -240.0 to
-# -222.5 ps after the first had stopped short (top_eco_28a in runs/).
+# -222.4 ps after the first had stopped short (top_eco_28a in runs/). The
+# first round mends hold first, since hold then fails by far more; the
+# last one ends with hold, since its setup repair had left hold at -4.5 ps
+# there.
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set before [snapshot]
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  if {$round == 1} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  } else {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  }
   detailed_placement
   check_placement
   reroute_changed $before repair$round
