@@ -43,8 +43,10 @@ segment masked to zero. The combiner multiplies the partial by a power of H
 and adds it to the record's accumulator. A record's last segment is parked in
 the engine's 8 KB buffer until the combiner returns the tag.
 
-RTL freeze has not been declared. Every size, outline and cell count in this
-document may still change.
+RTL freeze is declared on the RTL of commit 26d9716, which has not changed
+since. The outline, the engine's size and the bump grid of section 10.6 are
+computed from its scan netlist. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
 
 2 Function
 ==========
@@ -799,27 +801,29 @@ so the top now uses 89% of its limit.
 The outline is computed by the floorplan scripts from the scan netlist's
 cell area and the macros, as cells and macros over the area open to them,
 so the engines' footprints and the keep-out are excluded at the top. The
-figures below are those of the current RTL (commit 26d9716 and later).
+figures below are those of the frozen RTL (commit 26d9716), from the
+floorplan step's log of top runs 27 and 28; the top's synthesis reads the
+engine's timing views, so its cell area moves a little with each engine
+layout (9,191 um2 in run 26).
 
 ======  =========  ==========  ===========  ========================================
 level   cells um2  macros um2  utilization  outline
 ======  =========  ==========  ===========  ========================================
 engine  13,382     3,277       63.0%        core 189.22 x 139.86 um, block 193.536 x
                                             144.180 um with its 2.2 um margins
-top     9,191      21,769      56.4%        die 289.926 x 579.960 um
+top     9,130      21,769      56.3%        die 289.926 x 579.960 um
 ======  =========  ==========  ===========  ========================================
 
 At the top, 62% would give a width of 285.6 um, but the four abutting
 engines take 576.8 um of height at their pitch, and with 1.5 um to the north
 and south edges a 2:1 die of that height is 289.9 um wide, so the engine
-stack sets the outline and the utilization comes out at 56.4%. The top column
+stack sets the outline and the utilization comes out at 56.3%. The top column
 is the die's width less an engine and the 6 um east channel, 90.4 um.
 Timing repair then raised the top's cell area to 12,893 um2 at placement
 (63.1% of the open area) and, with 15,306 hold buffers on the routed top,
-to 14,258 um2 (top run 26). RTL freeze is not declared, because the top's
-clock tree and grid are not closed on this outline yet (run records
-``runs/top_route_22.rst`` and ``runs/top_route_26.rst``), so these figures
-are not frozen.
+to 14,258 um2 (top run 26); in run 27, with 4,132 hold buffers, it came to
+12,925 um2. These outline figures are frozen with the RTL: the engine is
+193.536 x 144.180 um and the die 289.926 x 579.960 um.
 
 The bumps stand on the 50 um grid of section 9, five columns and eleven
 rows, column c at x = 44.963 + 50c um and row r at y = 39.980 + 50r um. The

@@ -47,3 +47,9 @@ top_signoff_26,tlstx_top,final,-213.8,,0.2,,0,14257.7,f2e6940,sign-off without D
 top_drc_22,tlstx_top,final,,,,,137,,7d6c8af,DRC alone on run 22: 343 of 1711 windows; only M4.W.3 open with 137 markers inside engine copies
 top_drc_26,tlstx_top,final,,,,,137,,f2e6940,DRC alone on run 26: 343 of 1711 windows; only M4.W.3 open with the 137 markers of run 22 inside engine copies
 engine_drc_seed2,tlstx_engine,final,,,,,0,,6eb8dd0,DRC alone with --seed 2 on 60 other windows: passes; the FIFO grid vias' M4.W.3 markers lie in windows neither seed drew
+top_route_27,tlstx_top,final,-152.5,-104270.3,14.5,3% of die over,18,12925.1,2d7f6ec,engine with 0.120 um grid via pads; placement -50.6 ps; tree -95.3 ps; 4132 hold buffers; register clocks 711 to 845 ps at SS
+top_quick_27,tlstx_top,final,-154.8,,,,,,2d7f6ec,sign-off slack and electrical on run 27: electrical passes; output setup -66.3 ps; worst scan_in[8] to engine 0; clocks stopped unfinished
+top_eco_27a,tlstx_top,final,-175.1,,-1.1,,,,72c3aab,clock_balance.tcl in two passes on run 27's routed top: one buffer before the north half (78.8 ps); not taken
+top_trial_26,tlstx_top,global route,-369.5,,-119.4,,,,ffef76a,clock tree trials on run 26: length bound and tree repair change nothing; tree without its rules -405.1 ps; routed-timing repair -667.8 ps (runs/top_route_27.rst)
+top_route_28,tlstx_top,final,-222.4,-83200.5,21.7,4% of die over,18,13509.0,1675186,engine of commit 63e92fd; placement -225.6 ps (error counter wire); tree -269.9 ps; two repair rounds with 9556 hold buffers; register clocks 610 to 795 ps at SS
+top_route_29,tlstx_top,global route,-623.8,,-415.5,,,,,engine with 0.120 um pin strips drawn after routing (a variant not kept); views differ from run 27's by 0.07 fF of pin load; stopped at global route
