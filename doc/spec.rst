@@ -679,14 +679,17 @@ random payload and 1 KB segments.
 The first routed engine dropped 2.15% on VDD and 2.32% on VSS at the keystream
 FIFO macros (runs/engine_signoff_01.rst). The FIFO macros were then given M5
 straps of their own and the core's M5 pitch halved, and the engine's sign-off
-reads 0.396% on VDD and 0.392% on VSS (runs/engine_signoff_03.rst). The
+reads 0.396% on VDD and 0.392% on VSS (runs/engine_signoff_03.rst), and
+0.41% with the macros' supply pins drawn as grid metal
+(runs/engine_signoff_06.rst). The
 routed top dropped 4.37% on VDD and 3.99% on VSS over its whole column with
 M8 and M9 straps 1.6 um wide every 10 um (runs/top_route_15.rst). With the
 straps above it dropped 2.45% on VDD and 2.30% on VSS (runs/top_route_22.rst),
 and with the denser M5 beside the keep-out it drops 2.37% and 2.24%
-(runs/top_route_26.rst). The top's cells over 1.9% lie at the die's west
-edge between the monitor's bumps, and the engines' supply pins read 1.95%
-to 2.24%. The engines draw their 96 mW each through the M7 straps over
+(runs/top_route_26.rst). On the same grid, top run 28 drops 2.25% on VDD
+and 2.28% on VSS (runs/top_route_28.rst). The top's cells over 1.9% lie at
+the die's west edge between the monitor's bumps, and the worst VSS drop is
+at engine 3's supply pins. The engines draw their 96 mW each through the M7 straps over
 them, which need more metal, and the west side of the keep-out needs more
 metal or less power.
 

@@ -53,3 +53,4 @@ top_eco_27a,tlstx_top,final,-175.1,,-1.1,,,,72c3aab,clock_balance.tcl in two pas
 top_trial_26,tlstx_top,global route,-369.5,,-119.4,,,,ffef76a,clock tree trials on run 26: length bound and tree repair change nothing; tree without its rules -405.1 ps; routed-timing repair -667.8 ps (runs/top_route_27.rst)
 top_route_28,tlstx_top,final,-222.4,-83200.5,21.7,4% of die over,18,13509.0,1675186,engine of commit 63e92fd; placement -225.6 ps (error counter wire); tree -269.9 ps; two repair rounds with 9556 hold buffers; register clocks 610 to 795 ps at SS
 top_route_29,tlstx_top,global route,-623.8,,-415.5,,,,,engine with 0.120 um pin strips drawn after routing (a variant not kept); views differ from run 27's by 0.07 fF of pin load; stopped at global route
+engine_signoff_06,tlstx_engine,final,18.0,0,8.1,,0,14410.2,63e92fd,whole sign-off passed on the engine with its macros' M4 supply pins drawn as grid metal; IR 0.41%; five mutant survivors in the draw

@@ -26,15 +26,15 @@ follows on the engine of commit 63e92fd.
 
 Figures from the flow's stage reports (``build/tlstx_top/*_SS.txt``).
 
-=====================  ===========  ===========  ===========  ============
-figure                 placement    clock tree   global       finish,
-                                                 route        extracted
-=====================  ===========  ===========  ===========  ============
-setup WNS, SS (ps)     -50.6        -95.3        -278.1       -152.5
-hold WNS, SS / FF      +24.7        +10.1 / +1.0 -65.7/-71.1  +14.5 / -1.8
-cells                  89,607       93,834       93,834       97,966
-register clock, SS     ideal        688 to 732   812 to 940   711 to 845
-=====================  ===========  ===========  ===========  ============
+=====================  ===========  =============  ==============  =============
+figure                 placement    clock tree     global          finish,
+                                                   route           extracted
+=====================  ===========  =============  ==============  =============
+setup WNS, SS (ps)     -50.6        -95.3          -278.1          -152.5
+hold WNS, SS / FF      +24.7        +10.1 / +1.0   -65.7 / -71.1   +14.5 / -1.8
+cells                  89,607       93,834         93,834          97,966
+register clock, SS     ideal        688 to 732     812 to 940      711 to 845
+=====================  ===========  =============  ==============  =============
 
 Global routing left 17,924 tracks over capacity (33,595 in run 26), with
 3.4% of the die above what detailed routing fills, the tightest spot at
@@ -65,18 +65,18 @@ its procedures were regrouped (``reroute_changed``), with the same result.
 
 The failing setup endpoints at SS fall into these groups (worst first):
 
-===================================  =========  ======
-start to end                         endpoints  worst
-===================================  =========  ======
-``scan_in`` ports to engine 0        16         -154.8
-``u_combiner`` to ``u_combiner``     469        -145.5
-``pt0_tdata`` ports to engine 0      128        -132.2
-``pt2_tdata`` ports to engine 2      128        -127.9
-``u_combiner`` to ``u_seg_dispatch`` 83         -110.4
-``u_key_power`` to ``u_session_table`` 34       -100.8
-``u_seg_dispatch`` to ``u_ctx_feed3`` 173       -82.1
-``u_seg_dispatch`` internal          416        -81.1
-===================================  =========  ======
+========================================  =========  ======
+start to end                              endpoints  worst
+========================================  =========  ======
+``scan_in`` ports to engine 0             16         -154.8
+``u_combiner`` to ``u_combiner``          469        -145.5
+``pt0_tdata`` ports to engine 0           128        -132.2
+``pt2_tdata`` ports to engine 2           128        -127.9
+``u_combiner`` to ``u_seg_dispatch``      83         -110.4
+``u_key_power`` to ``u_session_table``    34         -100.8
+``u_seg_dispatch`` to ``u_ctx_feed3``     173        -82.1
+``u_seg_dispatch`` internal               416        -81.1
+========================================  =========  ======
 
 4. Diagnosis
 ------------
