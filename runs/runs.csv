@@ -54,3 +54,5 @@ top_trial_26,tlstx_top,global route,-369.5,,-119.4,,,,ffef76a,clock tree trials 
 top_route_28,tlstx_top,final,-222.4,-83200.5,21.7,4% of die over,18,13509.0,1675186,engine of commit 63e92fd; placement -225.6 ps (error counter wire); tree -269.9 ps; two repair rounds with 9556 hold buffers; register clocks 610 to 795 ps at SS
 top_route_29,tlstx_top,global route,-623.8,,-415.5,,,,,engine with 0.120 um pin strips drawn after routing (a variant not kept); views differ from run 27's by 0.07 fF of pin load; stopped at global route
 engine_signoff_06,tlstx_engine,final,18.0,0,8.1,,0,14410.2,63e92fd,whole sign-off passed on the engine with its macros' M4 supply pins drawn as grid metal; IR 0.41%; five mutant survivors in the draw
+top_signoff_28,tlstx_top,final,-188.4,,2.7,,62,13509,804cf64,whole sign-off with record: SIGNOFF FAIL (drc) and open ir slack clocks; port skew 84.7 ps; IR 2.25% VDD 2.28% VSS; power 539.3 mW; flat -217.7 ps SS -3.0 ps FF
+top_drc_28,tlstx_top,final,,,,,62,,804cf64,DRC alone with 8 jobs on 343 of 1711 windows: M4.W.3 gone; M4.S.2 62 markers where the park RAMs' drawn supply pins meet the signal wires on their pins

@@ -14,7 +14,7 @@ tables, dispatch, APB and MBIST.
 The four engines stand stacked on the east; the west column holds the
 sixteen SRAMs in three lanes stacked from both edges, the keep-out, the top
 logic between the RAM stacks and a corridor beside the engines, with each
-engine's interface stages beside its pins (top run 26). The routed engine
+engine's interface stages beside its pins (top run 28). The routed engine
 is shown in [runs/engine_routed.png](runs/engine_routed.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
@@ -23,16 +23,19 @@ tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-RTL freeze has not been declared. The engine is signed off on its own
-(`SIGNOFF PASS tlstx_engine`, `engine_signoff_05`). The top level is routed
-to a GDS that passes sign-off's routing and LVS checks, but its clock tree
-is stretched by routing, so setup, clock slew and port skew fail, and the
-static drop beside the keep-out and at the engines' supply pins is over its
-share. The design as a whole is therefore not signed off. The top's history and causes are in
-[runs/top_route_15.rst](runs/top_route_15.rst),
-[runs/top_route_19.rst](runs/top_route_19.rst),
-[runs/top_route_22.rst](runs/top_route_22.rst) and
-[runs/top_route_26.rst](runs/top_route_26.rst). The figures below come from
+RTL freeze is declared on the RTL of commit 26d9716, unchanged since; the
+outline figures it fixes are in the specification, section 10.6. The
+engine is signed off on its own (`SIGNOFF PASS tlstx_engine`,
+`engine_signoff_06`, commit 63e92fd). The top level is routed to a GDS and
+has a recorded whole sign-off run, `top_signoff_28` (commit 804cf64):
+`SIGNOFF FAIL tlstx_top: 25 passed; failed: drc; open: ir, slack,
+clocks`. DRC failed on one rule that the engine's new grid metal brought
+in; setup at SS, port skew and the static drop miss. Each stands in
+[signoff/pending](signoff/pending), so the design as a whole is not signed
+off. The top's causes and trials are in
+[runs/top_route_26.rst](runs/top_route_26.rst),
+[runs/top_route_27.rst](runs/top_route_27.rst) and
+[runs/top_route_28.rst](runs/top_route_28.rst). The figures below come from
 the runs named in the table, each recorded in [runs/](runs/) with the
 commit it started from (runs made on a working tree name the commit that
 then took in that tree).
@@ -41,41 +44,47 @@ then took in that tree).
 |---|---|---|---|---|
 | Throughput, four engines, AES-256, 1 KB segments | at least 188.5 Gb/s | 214.2 Gb/s | bench `test=workload` | 26d9716 |
 | Latency, pt beat to ct beat, keystream ready | at most 8 cycles | 4 cycles | bench, every run | 26d9716 |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS | `engine_signoff_05` | 552187d |
-| Engine synthesized cells | at most 144,000 (plan 72,000) | 80,578 | `engine_signoff_05` | 552187d |
-| Engine setup / hold slack, extracted | at least 0 | +17.6 ps (SS) / +12.0 ps (FF) | `engine_signoff_05` | 552187d |
-| Engine static IR drop at peak workload | at most 0.5% | 0.396% ([map](runs/engine_ir_vdd.png)) | `engine_signoff_03` | 287f53b |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS | `engine_signoff_06` | 63e92fd |
+| Engine synthesized cells | at most 144,000 (plan 72,000) | 80,578 | `engine_signoff_06` | 63e92fd |
+| Engine setup / hold slack, extracted | at least 0 | +18.0 ps (SS) / +8.1 ps (FF) | `engine_signoff_06` | 63e92fd |
+| Engine static IR drop at peak workload | at most 0.5% | 0.41% ([map](runs/engine_ir_vdd.png) of `engine_signoff_03`) | `engine_signoff_06` | 63e92fd |
 | Engine clock-pin slew at TT | at most 60 ps | 33.4 ps | `engine_signoff_02` | 287f53b |
 | Engine placed WNS at SS | at least -34 ps | +9.3 ps | `engine_place_06` | 8769e76 |
-| Top synthesized cells | at most 58,000 (plan 29,000) | 55,992 | top synthesis | 26d9716 |
-| Top placed WNS at SS | at least -34 ps | -100.5 ps (open) | `top_route_26` | f2e6940 |
-| Top setup / hold slack, extracted | at least 0 | -213.8 ps (SS) / +0.2 ps (open) | `top_signoff_26` | f2e6940 |
-| Top and engines flat, setup / hold | at least 0 | -218.5 ps (SS) / -0.6 ps (FF) (open) | `make flat-timing` on `top_signoff_26` | f2e6940 |
-| Top routing | no router violations | passes sign-off; the router reports 18 between the engines' abstracts | `top_signoff_26` | f2e6940 |
-| Top LVS | no fault | passes | `top_signoff_26` | f2e6940 |
-| Top DRC, 343 of 1,711 windows | no marker beyond a stock block's | M4.W.3, 137 markers inside engine copies (open) | `top_signoff_26`, DRC alone | f2e6940 |
-| Top static IR drop at peak workload | at most 1.9% | 2.37% VDD, 2.24% VSS ([map](runs/top_ir_vdd.png)) (open) | `top_signoff_26` | f2e6940 |
-| Top port-register skew at SS | at most 33.9 ps | 135.4 ps (open) | `top_signoff_26` | f2e6940 |
-| SLVT share of cells | at most 32% | engine 3.2%, top 12.2% | `engine_place_06`, `top_route_26` | f2e6940 |
+| Top synthesized cells | at most 58,000 (plan 29,000) | 53,701 | `top_signoff_28` | 804cf64 |
+| Top placed WNS at SS | at least -34 ps | -225.6 ps (open) | `top_route_28` | 804cf64 |
+| Top setup / hold slack, extracted | at least 0 | -188.4 ps (SS) / +2.7 ps (open) | `top_signoff_28` | 804cf64 |
+| Top and engines flat, setup / hold | at least 0 | -217.7 ps (SS) / -3.0 ps (FF) (open) | `make flat-timing` on `top_signoff_28` | 804cf64 |
+| Top routing | no router violations | passes sign-off; the router reports 18 between the engines' abstracts | `top_signoff_28` | 804cf64 |
+| Top LVS | no fault | passes | `top_signoff_28` | 804cf64 |
+| Top DRC, 343 of 1,711 windows | no marker beyond a stock block's | M4.S.2, 62 markers at the park RAMs' west edges inside engine copies (open) | `top_signoff_28` | 804cf64 |
+| Top static IR drop at peak workload | at most 1.9% | 2.25% VDD, 2.28% VSS ([map](runs/top_ir_vdd.png)) (open) | `top_signoff_28` | 804cf64 |
+| Top port-register skew at SS | at most 33.9 ps | 84.7 ps (open) | `top_signoff_28` | 804cf64 |
+| SLVT share of cells | at most 32% | engine 3.2%, top 15.3% | `engine_place_06`, `top_route_28` | 804cf64 |
 | Line / branch coverage | at least 90% | engine 100% / 99.8%, top 99.9% / 99.8% | sign-off coverage | 4d3dc72 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 28 / 17, top 29 / 19 | sign-off mutants in CI | 538c4c0 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 28 / 17, top 29 / 19 | sign-off mutants in CI | 804cf64 |
 
-Closed: both levels' bench, coverage and mutants, the engine's whole
-sign-off, and at the top the checks of structure, equivalence, crossings,
-grid, placement, macros, power, corners, parasitics, SDC, constraints,
-exceptions, routing and LVS on the routed layout of run 26, and its levels
-check against the engine's run.
-The project's own checks are written and seen to fail on bad inputs: both
-routed netlists are proven equal to the RTL, a shift through every chain
-passes on both routed levels (16 engine chains, 72 at the top), and the
-flat timing of the top with its four engines runs on the sign-off runs'
-netlists and parasitics. Open: the top's clock tree and with it setup
-slack, clock slew and port skew, the drop beside the keep-out and at the
-engines' supply pins, the flat timing's misses, one DRC rule (M4.W.3, 137
-markers on the engine's M4-M5 grid vias over its FIFO macros, in windows
-that the engine's own sampled DRC drew in neither of two draws, so the
-engine's sign-off passed on samples that missed them) and RTL freeze. Each open item stands in
-[signoff/pending](signoff/pending) with its figure.
+Closed: both levels' bench, coverage and mutants (the survivors left in
+each draw are shown in the specification, section 12, to be invisible at
+the top's ports), the engine's whole sign-off, and at the top the checks
+of structure, placement, size, design, grid, equivalence, crossings, RTL,
+parasitics, electrical, corners, power, bench, coverage, LVS, macros,
+exceptions, constraints, SDC, gate-level simulation and routing on the
+routed layout of run 28, and its levels check against
+`engine_signoff_06`. The project's own checks are written and seen to fail
+on bad inputs: both routed netlists are proven equal to the RTL, a shift
+through every chain passes on both routed levels (16 engine chains, 72 at
+the top), and the flat timing of the top with its four engines runs on the
+sign-off runs' netlists and parasitics. A clean clone of commit 804cf64 ran
+`.ci/run` in 47 minutes (18 passed, 0 failed) and rebuilt the engine's and
+the top's GDS bit for bit. Open: the top's setup at SS, its port skew and
+the flat timing's misses, which the clock tree's detours through the
+channel beside the keep-out, a 33-bit error counter fed across the die and
+the scan and plaintext port paths into the engines set; the static drop
+beside the keep-out and at the engines' supply pins; and one DRC rule
+(M4.S.2, 62 markers), where the engine's park RAMs' supply pins, now drawn
+as grid metal to cure the M4.W.3 markers of run 26, start 24 nm from the
+signal wires on the RAMs' pins. Each
+open item stands in [signoff/pending](signoff/pending) with its figure.
 
 ## Building and testing
 
@@ -114,4 +123,4 @@ KLayout and rumur (for `make model`) are the open tools it uses.
 | `designs/` | the design descriptions that the sign-off command reads |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table and records |
-| `scripts/` | floorplan check, CI step runner, flat timing, scan shift bench, drop and congestion maps, netlist counts |
+| `scripts/` | floorplan check, CI step runner, flat timing, scan shift bench, drop and congestion maps, netlist counts, clock arrival and channel reports |
