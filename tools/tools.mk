@@ -153,7 +153,7 @@ $(ENGINE_NETLIST): $(ENGINE_BUILD)/synth.inputs
 # --------------------------------------------------------------------------
 
 # Scripts of the later stages and of the reports are left out.
-ENGINE_PLACE_TCL = $(filter-out $(ENGINE_FLOW)/cts_% $(ENGINE_FLOW)/grt_% $(ENGINE_FLOW)/stage_report.tcl $(ENGINE_FLOW)/abstract.tcl \
+ENGINE_PLACE_TCL = $(filter-out $(ENGINE_FLOW)/cts_% $(ENGINE_FLOW)/grt_% $(ENGINE_FLOW)/stage_report.tcl $(ENGINE_FLOW)/abstract.tcl $(ENGINE_FLOW)/pin_clearance.tcl \
   $(ENGINE_FLOW)/timing_view.tcl $(ENGINE_FLOW)/image.tcl $(PROJECT_ROOT)/flow/common/clock.tcl,$(wildcard $(ENGINE_FLOW)/*.tcl $(PROJECT_ROOT)/flow/common/*.tcl))
 
 $(ENGINE_BUILD)/place.inputs: $(ENGINE_NETLIST) FORCE
@@ -216,13 +216,16 @@ $(ENGINE_ROUTE_DB): $(ENGINE_BUILD)/route.inputs
 	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(ENGINE_BUILD)/final.inputs: $(ENGINE_ROUTE_DB) FORCE
-	@$(call content_stamp,$@,$(ENGINE_ROUTE_DB) $(ENGINE_CONFIG),)
+	@$(call content_stamp,$@,$(ENGINE_ROUTE_DB) $(ENGINE_CONFIG) $(ENGINE_FLOW)/pin_clearance.tcl,)
 
 # The GDS is written with its dates cleared, so that a layout that did not
 # change keeps the GDS that sign-off passed.
 $(ENGINE_BUILD)/final.def: $(ENGINE_BUILD)/final.inputs
 	@echo "finish: tlstx_engine, log in $(ENGINE_WORK)/logs"
-	$(ENGINE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ENGINE_ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(ENGINE_STAGE_ENV) $(LAYPNR_CMD) $(ENGINE_FLOW)/pin_clearance.tcl > $(ENGINE_WORK)/logs/pin_clearance.log 2>&1
+	@grep FLW-0963 $(ENGINE_WORK)/logs/pin_clearance.log
+	$(ENGINE_ORFS) do-6_final.sdc do-6_report do-gds
 	cp $(ENGINE_RESULTS)/6_final.v $(ENGINE_BUILD)/final.v
 	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_BUILD)/final.gds
 	python3 $(PROJECT_ROOT)/flow/common/gds_clear_dates.py $(ENGINE_BUILD)/final.gds
