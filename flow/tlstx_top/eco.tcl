@@ -6,8 +6,15 @@
 # Design and corners
 # --------------------------------------------------------------------------
 
-define_corners SS FF
-foreach corner {SS FF} {
+# The main pass loads SS and FF together. A last pass loads FF alone and
+# mends hold only, without margin, since sign-off times one corner at a
+# time and picks its port reference register at that corner. On top run
+# 31 the two-corner view read hold +5.0 ps where the fast corner alone read
+# -57.7 ps at engine 3's ports; on run 32 the last pass added 478 buffers
+# and took setup at SS from -222.4 to -239.7 ps.
+set corners $::env(ECO_CORNERS)
+define_corners {*}$corners
+foreach corner $corners {
   foreach lib $::env(ECO_LIBS_$corner) {
     read_liberty -corner $corner $lib
   }
@@ -31,7 +38,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 proc extract_both {name} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(ECO_DIR)/$name.spef
-  foreach corner {SS FF} {
+  foreach corner $::corners {
     read_spef -corner $corner $::env(ECO_DIR)/$name.spef
   }
 }
@@ -158,7 +165,9 @@ for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set before [snapshot]
   global_route -start_incremental
-  if {$round == 1} {
+  if {$::env(ECO_REPAIR) eq "hold"} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  } elseif {$round == 1} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
   } else {
@@ -176,6 +185,11 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
 filler_placement $fill_masters
 global_connect
+
+# Grid metal that the last pass adds once routing is done
+if {[info exists ::env(ECO_FINISH_TCL)] && $::env(ECO_FINISH_TCL) ne ""} {
+  source $::env(ECO_FINISH_TCL)
+}
 
 # --------------------------------------------------------------------------
 # Result
