@@ -164,16 +164,20 @@ TOP_ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_SDC=$(TOP_SDC) TOP_FLOW=$(TOP_FLO
   ECO_ROUNDS=$(ECO_ROUNDS) \
   ECO_LIBS_SS="$(LIBS_SS) $(call macro_libs,$(TOP_MACROS)) $(TOP_ENGINE_LIB_SS)" \
   ECO_LIBS_FF="$(LIBS_FF) $(call macro_libs,$(TOP_MACROS)) $(TOP_ENGINE_LIB_FF)" \
-  ECO_DIR=$(TOP_ECO_DIR) ECO_INPUT=$(TOP_ROUTE_DB) ECO_OUTPUT=$(TOP_ECO_DB)
+  ECO_DIR=$(TOP_ECO_DIR)
 
 $(TOP_BUILD)/eco.inputs: $(TOP_ROUTE_DB) FORCE
-	@$(call content_stamp,$@,$(TOP_ROUTE_DB) $(TOP_SDC) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl,$(LAYOUT_DONT_USE) $(CLOCK_BALANCE_PASSES) $(ECO_ROUNDS))
+	@$(call content_stamp,$@,$(TOP_ROUTE_DB) $(TOP_SDC) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/engine_straps.tcl,$(LAYOUT_DONT_USE) $(CLOCK_BALANCE_PASSES) $(ECO_ROUNDS))
 
 $(TOP_ECO_DB): $(TOP_BUILD)/eco.inputs
 	@mkdir -p $(TOP_ECO_DIR)
 	@echo "timing repair on the routed top, log in $(TOP_ECO_DIR)/eco.log"
-	$(TOP_ECO_ENV) $(LAYPNR_CMD) $(TOP_FLOW)/eco.tcl > $(TOP_ECO_DIR)/eco.log 2>&1
+	$(TOP_ECO_ENV) ECO_CORNERS="SS FF" ECO_REPAIR=both ECO_INPUT=$(TOP_ROUTE_DB) ECO_OUTPUT=$(TOP_ECO_DIR)/both.odb \
+	  $(LAYPNR_CMD) $(TOP_FLOW)/eco.tcl > $(TOP_ECO_DIR)/eco.log 2>&1
 	grep -h 'FLW-097' $(TOP_ECO_DIR)/eco.log
+	$(TOP_ECO_ENV) ECO_CORNERS=FF ECO_REPAIR=hold ECO_ROUNDS=1 HOLD_SLACK_MARGIN=0 ECO_FINISH_TCL=$(TOP_FLOW)/engine_straps.tcl ECO_INPUT=$(TOP_ECO_DIR)/both.odb ECO_OUTPUT=$(TOP_ECO_DB) \
+	  $(LAYPNR_CMD) $(TOP_FLOW)/eco.tcl > $(TOP_ECO_DIR)/eco_fast.log 2>&1
+	grep -h 'FLW-097' $(TOP_ECO_DIR)/eco_fast.log
 
 $(TOP_BUILD)/final.inputs: $(TOP_ECO_DB) FORCE
 	@$(call content_stamp,$@,$(TOP_ECO_DB) $(TOP_CONFIG) $(ENGINE_BUILD)/final.gds,)
