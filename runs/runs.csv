@@ -56,3 +56,7 @@ top_route_29,tlstx_top,global route,-623.8,,-415.5,,,,,engine with 0.120 um pin 
 engine_signoff_06,tlstx_engine,final,18.0,0,8.1,,0,14410.2,63e92fd,whole sign-off passed on the engine with its macros' M4 supply pins drawn as grid metal; IR 0.41%; five mutant survivors in the draw
 top_signoff_28,tlstx_top,final,-188.4,,2.7,,62,13509,804cf64,whole sign-off with record: SIGNOFF FAIL (drc) and open ir slack clocks; port skew 84.7 ps; IR 2.25% VDD 2.28% VSS; power 539.3 mW; flat -217.7 ps SS -3.0 ps FF
 top_drc_28,tlstx_top,final,,,,,62,,804cf64,DRC alone with 8 jobs on 343 of 1711 windows: M4.W.3 gone; M4.S.2 62 markers where the park RAMs' drawn supply pins meet the signal wires on their pins
+top_route_30,tlstx_top,detailed route,-708.5,-811092.4,-309.5,36382 tracks over,1187,,f0d2728,engine strips cut back in its grid step (new engine routing and views); top synthesis 55887 cells; M7 engine straps in the grid step; routing left 1187 violations and unrouted nets
+top_route_31,tlstx_top,final,-168.0,-170727.6,-57.7,21279 tracks over,18,13651.4,2e11e81,strips cut back after the engine's fill (top netlist as run 28); M7 engine straps in the grid step moved placement; FF hold -57.7 ps at engine 3's ports; a fast-corner pass gave hold +4.7 ps and setup -332.8 ps
+top_route_32,tlstx_top,final,-239.7,-103994.5,5.1,18505 tracks over,18,13558.4,79bce6b,run 28 reproduced through routing; repair in two corners then FF alone (478 buffers); M7 engine straps after routing (4 straps; 784 vias)
+engine_signoff_08,tlstx_engine,final,18.0,0,8.2,,0,14410.2,2e11e81,whole sign-off passed; park RAM strips cut back to 40 nm after the fill (134 of 512); routing as commit 63e92fd; IR 0.41% VDD 0.49% VSS
