@@ -656,7 +656,9 @@ VDD where the column and row indices sum to an even number and VSS elsewhere.
 Each bump feeds the M9 straps of its rail under a 16 um pad, at points 2 um
 apart along each strap. M8 and M9 carry only power, in straps 2 um wide every
 6.25 um, so every bump sees its straps in the same place. The engines' grid
-ends in M6 pins, and the top's M7 straps join them. Below M7 the top's grid
+ends in M6 pins, and the top's M7 straps join them. Over the engines' centre
+line, where the drop analysis puts each engine's current on its pins, two
+more M7 straps of each rail stand 0.8 um apart, drawn after routing. Below M7 the top's grid
 has M6 straps every 5.4 um and M5 straps every 5.4 um, joined to the M1 and
 M2 rails by single-cut via stacks. Within 80 um of the keep-out, where two
 bumps are missing, M5 runs every 2.7 um.

@@ -8,33 +8,24 @@
 # rule M4.W.3 bars (top DRC on runs 22 and 26, 137 markers). Each pin shape
 # is drawn as M4 of the grid on its net, so that the pads merge into
 # strips as long as the pin, in the engine's GDS and in every view of it.
+source [file join [file dirname [info script]] .. common macro_pins.tcl]
+
 set block [ord::get_db_block]
+set m4 [[[ord::get_db] getTech] findLayer M4]
 set strips 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
+  if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set transform [$inst getTransform]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+  foreach pin [macro_pin_boxes $inst M4 supply] {
+    lassign $pin mterm x0 y0 x1 y1
+    set net [[$inst getITerm $mterm] getNet]
+    if {$net eq "NULL"} {
       continue
     }
     set swire [lindex [$net getSWires] 0]
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach box [$mpin getGeometry] {
-        set layer [$box getTechLayer]
-        if {$layer eq "NULL" || [$layer getName] ne "M4"} {
-          continue
-        }
-        set rect [odb::Rect]
-        $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        $transform apply $rect
-        odb::dbSBox_create $swire $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] STRIPE
-        incr strips
-      }
-    }
+    odb::dbSBox_create $swire $m4 $x0 $y0 $x1 $y1 STRIPE
+    incr strips
   }
 }
 utl::info FLW 962 "$strips macro supply pin shapes on M4 drawn as grid metal."

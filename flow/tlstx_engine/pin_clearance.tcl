@@ -8,34 +8,18 @@
 # 28, 62 markers). The routed strips are cut back here, once routing is
 # done, so that the router's input and the engine's routing stay as they
 # were. Only supply metal is taken away.
+source [file join [file dirname [info script]] .. common macro_pins.tcl]
 read_db $::env(ENGINE_RESULTS)/6_1_fill.odb
 
 set block [ord::get_db_block]
 set clearance [expr {round(0.040 * [$block getDbUnitsPerMicron])}]
 
-# M4 signal pin shapes of every macro instance, placed
+# M4 signal pin shapes of every macro instance
 set signals {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
-  set transform [$inst getTransform]
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        set layer [$box getTechLayer]
-        if {$layer eq "NULL" || [$layer getName] ne "M4"} {
-          continue
-        }
-        set rect [odb::Rect]
-        $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        $transform apply $rect
-        lappend signals [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-      }
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [macro_pin_boxes $inst M4 signal] {
+      lappend signals [lrange $pin 1 end]
     }
   }
 }

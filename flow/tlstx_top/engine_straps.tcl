@@ -14,10 +14,11 @@
 # (top run 31), so they are drawn here, after routing, where no signal wire
 # of the top uses M7 over the engines' middle.
 
+source [file join [file dirname [info script]] .. common macro_pins.tcl]
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set tech  [[ord::get_db] getTech]
-set m6    [$tech findLayer M6]
 set m7    [$tech findLayer M7]
 set m8    [$tech findLayer M8]
 
@@ -68,24 +69,11 @@ dict for {centre insts} $columns {
 
     # Down to each engine's M6 pins of the net
     foreach inst $insts {
-      set transform [$inst getTransform]
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne $net} {
-          continue
-        }
-        foreach mpin [[$iterm getMTerm] getMPins] {
-          foreach box [$mpin getGeometry] {
-            if {[$box getTechLayer] ne $m6} {
-              continue
-            }
-            set rect [odb::Rect]
-            $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-            $transform apply $rect
-            if {[$rect xMin] <= $x - $half && [$rect xMax] >= $x + $half} {
-              odb::dbSBox_create $swire $pin_via $x [expr {([$rect yMin] + [$rect yMax]) / 2}] STRIPE
-              incr vias
-            }
-          }
+      foreach pin [macro_pin_boxes $inst M6 supply] {
+        lassign $pin mterm x0 y0 x1 y1
+        if {[[$inst getITerm $mterm] getNet] eq $net && $x0 <= $x - $half && $x1 >= $x + $half} {
+          odb::dbSBox_create $swire $pin_via $x [expr {($y0 + $y1) / 2}] STRIPE
+          incr vias
         }
       }
     }
