@@ -216,7 +216,7 @@ $(ENGINE_ROUTE_DB): $(ENGINE_BUILD)/route.inputs
 	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(ENGINE_BUILD)/final.inputs: $(ENGINE_ROUTE_DB) FORCE
-	@$(call content_stamp,$@,$(ENGINE_ROUTE_DB) $(ENGINE_CONFIG) $(ENGINE_FLOW)/pin_clearance.tcl,)
+	@$(call content_stamp,$@,$(ENGINE_ROUTE_DB) $(ENGINE_CONFIG) $(ENGINE_FLOW)/pin_clearance.tcl $(PROJECT_ROOT)/flow/common/macro_pins.tcl,)
 
 # The GDS is written with its dates cleared, so that a layout that did not
 # change keeps the GDS that sign-off passed.

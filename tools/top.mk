@@ -167,7 +167,7 @@ TOP_ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_SDC=$(TOP_SDC) TOP_FLOW=$(TOP_FLO
   ECO_DIR=$(TOP_ECO_DIR)
 
 $(TOP_BUILD)/eco.inputs: $(TOP_ROUTE_DB) FORCE
-	@$(call content_stamp,$@,$(TOP_ROUTE_DB) $(TOP_SDC) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/engine_straps.tcl,$(LAYOUT_DONT_USE) $(CLOCK_BALANCE_PASSES) $(ECO_ROUNDS))
+	@$(call content_stamp,$@,$(TOP_ROUTE_DB) $(TOP_SDC) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/engine_straps.tcl $(PROJECT_ROOT)/flow/common/macro_pins.tcl,$(LAYOUT_DONT_USE) $(CLOCK_BALANCE_PASSES) $(ECO_ROUNDS))
 
 $(TOP_ECO_DB): $(TOP_BUILD)/eco.inputs
 	@mkdir -p $(TOP_ECO_DIR)
