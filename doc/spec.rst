@@ -657,8 +657,9 @@ Each bump feeds the M9 straps of its rail under a 16 um pad, at points 2 um
 apart along each strap. M8 and M9 carry only power, in straps 2 um wide every
 6.25 um, so every bump sees its straps in the same place. The engines' grid
 ends in M6 pins, and the top's M7 straps join them. Over the engines' centre
-line, where the drop analysis puts each engine's current on its pins, two
-more M7 straps of each rail stand 0.8 um apart, drawn after routing. Below M7 the top's grid
+line, where the drop analysis puts each engine's current on its pins,
+two more M7 straps of each rail stand 0.8 um apart, drawn after routing.
+Below M7 the top's grid
 has M6 straps every 5.4 um and M5 straps every 5.4 um, joined to the M1 and
 M2 rails by single-cut via stacks. Within 80 um of the keep-out, where two
 bumps are missing, M5 runs every 2.7 um.
@@ -689,11 +690,14 @@ M8 and M9 straps 1.6 um wide every 10 um (runs/top_route_15.rst). With the
 straps above it dropped 2.45% on VDD and 2.30% on VSS (runs/top_route_22.rst),
 and with the denser M5 beside the keep-out it drops 2.37% and 2.24%
 (runs/top_route_26.rst). On the same grid, top run 28 drops 2.25% on VDD
-and 2.28% on VSS (runs/top_route_28.rst). The top's cells over 1.9% lie at
-the die's west edge between the monitor's bumps, and the worst VSS drop is
-at engine 3's supply pins. The engines draw their 96 mW each through the M7 straps over
-them, which need more metal, and the west side of the keep-out needs more
-metal or less power.
+and 2.28% on VSS (runs/top_route_28.rst), the latter at engine 3's supply
+pins. The drop analysis puts each engine's current on its pins at the
+engine's centre line, and the straps added there take the engines' pins
+from 2.14% to 2.28% down to 1.32% to 1.56% (top run 32,
+runs/top_route_32.rst). Run 32 drops 2.19% on VDD at the die's west edge
+between the monitor's bumps and 1.97% on VSS at the die's south-west
+corner, both beside RAMs that count 7.3 mW each, so the west side of the
+keep-out needs more metal or less power.
 
 10 Derivations
 ==============

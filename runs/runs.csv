@@ -60,3 +60,4 @@ top_route_30,tlstx_top,detailed route,-708.5,-811092.4,-309.5,36382 tracks over,
 top_route_31,tlstx_top,final,-168.0,-170727.6,-57.7,21279 tracks over,18,13651.4,2e11e81,strips cut back after the engine's fill (top netlist as run 28); M7 engine straps in the grid step moved placement; FF hold -57.7 ps at engine 3's ports; a fast-corner pass gave hold +4.7 ps and setup -332.8 ps
 top_route_32,tlstx_top,final,-239.7,-103994.5,5.1,18505 tracks over,18,13558.4,79bce6b,run 28 reproduced through routing; repair in two corners then FF alone (478 buffers); M7 engine straps after routing (4 straps; 784 vias)
 engine_signoff_08,tlstx_engine,final,18.0,0,8.2,,0,14410.2,2e11e81,whole sign-off passed; park RAM strips cut back to 40 nm after the fill (134 of 512); routing as commit 63e92fd; IR 0.41% VDD 0.49% VSS
+top_signoff_32,tlstx_top,final,-219.2,,5.5,,0,13558.4,9554524,whole sign-off with record: SIGNOFF OPEN (ir slack clocks); DRC passes on 343 of 1711 windows; port skew 84.7 ps; IR 2.19% VDD 1.97% VSS (engine pins 1.32 to 1.56%); power 539.4 mW; flat -224.3 ps SS +3.2 ps FF

@@ -90,3 +90,63 @@ hold WNS, SS / FF      +26.0        +9.8 / +2.1   -105.6 / -116.5  +21.7 / +5.1
 cells                  90,230       .             .                105,008
 register clock, SS     ideal        634 to 683    767 to 972       610 to 795
 =====================  ===========  ============  ===============  =============
+
+4. Sign-off
+-----------
+
+The whole sign-off ran on run 32 with its record (``signoff run
+signoff/tlstx_top.toml -j 6 --record``, commit 9554524,
+``build/signoff/tlstx_top``, 93 minutes, most of it in DRC), after
+engine_signoff_08 and a CI run had ended. It ended::
+
+    SIGNOFF OPEN tlstx_top (not signed off): 26 passed; open: ir, slack,
+    clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures are below, beside run 28's.
+
+=============  ============================================  ==================
+check          run 32                                        run 28
+=============  ============================================  ==================
+slack          setup -219.2 ps at SS (2,476 endpoints),      -188.4 ps
+               +15.8 ps at TT, +92.3 ps at FF; output        (2,402), met at
+               setup -116.9 ps (engine 0 to                  TT and FF;
+               ``scan_out[10]``); hold +5.5 ps at FF         -117.0 ps; +2.7 ps
+clocks         port-register skew 84.7 ps at SS, 55.1 ps     the same
+               at TT, 50.8 ps at FF
+ir             2.19% VDD at (2.1, 320.5) um, 1.97% VSS at    2.25% VDD,
+               (2.4, 4.9) um; engine pins 1.32% to 1.56%     2.28% VSS at
+                                                             engine 3
+drc            passes, 343 of 1,711 windows                  M4.S.2, 62
+electrical,    pass                                          pass
+lvs, routing
+=============  ============================================  ==================
+
+The worst setup path now runs inside the combiner
+(``u_combiner.source`` to ``u_combiner.op_session``); the fast-corner
+hold pass cost about 30 ps of setup at SS against run 28. The worst drop
+maps are ``top_ir_vdd.png`` and ``top_ir_vss.png`` (``scripts/ir_map.py``
+on sign-off's voltages, scale 0 to 1.9%). Both remaining spots lie beside
+RAMs at the die's west edge. Each 256x128 RAM counts 7.3 mW there, its
+Liberty power of 4.1 mW and the 3.2 mW that the limits' power table adds.
+
+Every other check passes, among them structure, placement, equivalence,
+crossings, parasitics, electrical, corners, power (539.4 mW), bench,
+coverage, mutants (96.7% of all, 95% of control), gate-level simulation,
+LVS, routing, DRC, and the levels check against engine_signoff_08.
+
+The flat timing of the top with its engines (``make flat-timing`` on
+top_signoff_32 and engine_signoff_08) gave -224.3 ps of setup at SS and
++3.2 ps of hold at FF. A clean clone of commit 79bce6b ran ``.ci/run`` in
+46 minutes (18 passed, 0 failed), with the top's equivalence and chain
+shift on its routed netlist, and rebuilt the engine's and the top's GDS
+bit for bit against run 32; a build of commit 412133e (the shared pin
+procedure) gave both GDS bit for bit again.
+
+5. Next
+-------
+
+The drop beside the RAMs at the west edge, where two bumps feed the
+monitor and the M8 and M9 straps are at their widest; the clock tree and
+its detours through the channel east of the keep-out; the engines' clocks
+against the top's, which also sets the fast-corner hold at the engines'
+ports; and the error counter's path across the die.

@@ -26,16 +26,15 @@ tests are in [doc/design_review.rst](doc/design_review.rst).
 RTL freeze is declared on the RTL of commit 26d9716, unchanged since; the
 outline figures it fixes are in the specification, section 10.6. The
 engine is signed off on its own (`SIGNOFF PASS tlstx_engine`,
-`engine_signoff_06`, commit 63e92fd). The top level is routed to a GDS and
-has a recorded whole sign-off run, `top_signoff_28` (commit 804cf64):
-`SIGNOFF FAIL tlstx_top: 25 passed; failed: drc; open: ir, slack,
-clocks`. DRC failed on one rule that the engine's new grid metal brought
-in; setup at SS, port skew and the static drop miss. Each stands in
+`engine_signoff_08`, commit 2e11e81). The top level is routed to a GDS and
+has a recorded whole sign-off run, `top_signoff_32` (commit 9554524):
+`SIGNOFF OPEN tlstx_top: 26 passed; open: ir, slack, clocks`. Setup at SS,
+port skew and the static drop miss, and each stands in
 [signoff/pending](signoff/pending), so the design as a whole is not signed
-off. The top's causes and trials are in
-[runs/top_route_26.rst](runs/top_route_26.rst),
-[runs/top_route_27.rst](runs/top_route_27.rst) and
-[runs/top_route_28.rst](runs/top_route_28.rst). The figures below come from
+off. DRC now passes at the top. The top's causes and trials are in
+[runs/top_route_27.rst](runs/top_route_27.rst),
+[runs/top_route_28.rst](runs/top_route_28.rst) and
+[runs/top_route_32.rst](runs/top_route_32.rst). The figures below come from
 the runs named in the table, each recorded in [runs/](runs/) with the
 commit it started from (runs made on a working tree name the commit that
 then took in that tree).
@@ -44,22 +43,22 @@ then took in that tree).
 |---|---|---|---|---|
 | Throughput, four engines, AES-256, 1 KB segments | at least 188.5 Gb/s | 214.2 Gb/s | bench `test=workload` | 26d9716 |
 | Latency, pt beat to ct beat, keystream ready | at most 8 cycles | 4 cycles | bench, every run | 26d9716 |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS | `engine_signoff_06` | 63e92fd |
-| Engine synthesized cells | at most 144,000 (plan 72,000) | 80,578 | `engine_signoff_06` | 63e92fd |
-| Engine setup / hold slack, extracted | at least 0 | +18.0 ps (SS) / +8.1 ps (FF) | `engine_signoff_06` | 63e92fd |
-| Engine static IR drop at peak workload | at most 0.5% | 0.41% ([map](runs/engine_ir_vdd.png) of `engine_signoff_03`) | `engine_signoff_06` | 63e92fd |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS | `engine_signoff_08` | 2e11e81 |
+| Engine synthesized cells | at most 144,000 (plan 72,000) | 80,578 | `engine_signoff_08` | 2e11e81 |
+| Engine setup / hold slack, extracted | at least 0 | +18.0 ps (SS) / +8.2 ps (FF) | `engine_signoff_08` | 2e11e81 |
+| Engine static IR drop at peak workload | at most 0.5% | 0.41% VDD, 0.49% VSS ([map](runs/engine_ir_vdd.png) of `engine_signoff_03`) | `engine_signoff_08` | 2e11e81 |
 | Engine clock-pin slew at TT | at most 60 ps | 33.4 ps | `engine_signoff_02` | 287f53b |
 | Engine placed WNS at SS | at least -34 ps | +9.3 ps | `engine_place_06` | 8769e76 |
-| Top synthesized cells | at most 58,000 (plan 29,000) | 53,701 | `top_signoff_28` | 804cf64 |
-| Top placed WNS at SS | at least -34 ps | -225.6 ps (open) | `top_route_28` | 804cf64 |
-| Top setup / hold slack, extracted | at least 0 | -188.4 ps (SS) / +2.7 ps (open) | `top_signoff_28` | 804cf64 |
-| Top and engines flat, setup / hold | at least 0 | -217.7 ps (SS) / -3.0 ps (FF) (open) | `make flat-timing` on `top_signoff_28` | 804cf64 |
-| Top routing | no router violations | passes sign-off; the router reports 18 between the engines' abstracts | `top_signoff_28` | 804cf64 |
-| Top LVS | no fault | passes | `top_signoff_28` | 804cf64 |
-| Top DRC, 343 of 1,711 windows | no marker beyond a stock block's | M4.S.2, 62 markers at the park RAMs' west edges inside engine copies (open) | `top_signoff_28` | 804cf64 |
-| Top static IR drop at peak workload | at most 1.9% | 2.25% VDD, 2.28% VSS ([map](runs/top_ir_vdd.png)) (open) | `top_signoff_28` | 804cf64 |
-| Top port-register skew at SS | at most 33.9 ps | 84.7 ps (open) | `top_signoff_28` | 804cf64 |
-| SLVT share of cells | at most 32% | engine 3.2%, top 15.3% | `engine_place_06`, `top_route_28` | 804cf64 |
+| Top synthesized cells | at most 58,000 (plan 29,000) | 53,701 | `top_signoff_32` | 9554524 |
+| Top placed WNS at SS | at least -34 ps | -225.6 ps (open) | `top_route_32` | 79bce6b |
+| Top setup / hold slack, extracted | at least 0 | -219.2 ps (SS) / +5.5 ps (FF) (setup open) | `top_signoff_32` | 9554524 |
+| Top and engines flat, setup / hold | at least 0 | -224.3 ps (SS) / +3.2 ps (FF) (setup open) | `make flat-timing` on `top_signoff_32` | 9554524 |
+| Top routing | no router violations | passes sign-off; the router reports 18 between the engines' abstracts | `top_signoff_32` | 9554524 |
+| Top LVS | no fault | passes | `top_signoff_32` | 9554524 |
+| Top DRC, 343 of 1,711 windows | no marker beyond a stock block's | passes | `top_signoff_32` | 9554524 |
+| Top static IR drop at peak workload | at most 1.9% | 2.19% VDD, 1.97% VSS ([map](runs/top_ir_vdd.png)) (open) | `top_signoff_32` | 9554524 |
+| Top port-register skew at SS | at most 33.9 ps | 84.7 ps (open) | `top_signoff_32` | 9554524 |
+| SLVT share of cells | at most 32% | engine 3.2%, top 15.3% | `engine_place_06`, `top_route_32` | 79bce6b |
 | Line / branch coverage | at least 90% | engine 100% / 99.8%, top 99.9% / 99.8% | sign-off coverage | 4d3dc72 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 28 / 17, top 29 / 19 | sign-off mutants in CI | 804cf64 |
 
@@ -67,24 +66,23 @@ Closed: both levels' bench, coverage and mutants (the survivors left in
 each draw are shown in the specification, section 12, to be invisible at
 the top's ports), the engine's whole sign-off, and at the top the checks
 of structure, placement, size, design, grid, equivalence, crossings, RTL,
-parasitics, electrical, corners, power, bench, coverage, LVS, macros,
-exceptions, constraints, SDC, gate-level simulation and routing on the
-routed layout of run 28, and its levels check against
-`engine_signoff_06`. The project's own checks are written and seen to fail
+parasitics, electrical, corners, power, bench, coverage, mutants, LVS,
+DRC, macros, exceptions, constraints, SDC, gate-level simulation and
+routing on the routed layout of run 32, and its levels check against
+`engine_signoff_08`. The project's own checks are written and seen to fail
 on bad inputs: both routed netlists are proven equal to the RTL, a shift
 through every chain passes on both routed levels (16 engine chains, 72 at
 the top), and the flat timing of the top with its four engines runs on the
-sign-off runs' netlists and parasitics. A clean clone of commit 804cf64 ran
-`.ci/run` in 47 minutes (18 passed, 0 failed) and rebuilt the engine's and
-the top's GDS bit for bit. Open: the top's setup at SS, its port skew and
-the flat timing's misses, which the clock tree's detours through the
-channel beside the keep-out, a 33-bit error counter fed across the die and
-the scan and plaintext port paths into the engines set; the static drop
-beside the keep-out and at the engines' supply pins; and one DRC rule
-(M4.S.2, 62 markers), where the engine's park RAMs' supply pins, now drawn
-as grid metal to cure the M4.W.3 markers of run 26, start 24 nm from the
-signal wires on the RAMs' pins. Each
-open item stands in [signoff/pending](signoff/pending) with its figure.
+sign-off runs' netlists and parasitics. A clean clone of commit 79bce6b ran
+`.ci/run` in 46 minutes (18 passed, 0 failed) and rebuilt the engine's and
+the top's GDS bit for bit; later commits change the documents and draw the
+same GDS again. Open: the top's setup at SS, its port skew and the flat
+timing's setup miss, which the clock tree's detours through the channel
+beside the keep-out, a 33-bit error counter fed across the die and the
+scan and plaintext port paths into the engines set; and the static drop
+beside the RAMs at the die's west edge, between the monitor's bumps and
+at the south-west corner. Each open item stands in
+[signoff/pending](signoff/pending) with its figure.
 
 ## Building and testing
 
