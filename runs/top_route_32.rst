@@ -140,7 +140,8 @@ top_signoff_32 and engine_signoff_08) gave -224.3 ps of setup at SS and
 46 minutes (18 passed, 0 failed), with the top's equivalence and chain
 shift on its routed netlist, and rebuilt the engine's and the top's GDS
 bit for bit against run 32; a build of commit 412133e (the shared pin
-procedure) gave both GDS bit for bit again.
+procedure) gave both GDS bit for bit again, and so did a clean clone of
+commit 6817a8f through ``.ci/run`` (55 minutes, 18 passed, 0 failed).
 
 5. Next
 -------

@@ -73,10 +73,9 @@ routing on the routed layout of run 32, and its levels check against
 on bad inputs: both routed netlists are proven equal to the RTL, a shift
 through every chain passes on both routed levels (16 engine chains, 72 at
 the top), and the flat timing of the top with its four engines runs on the
-sign-off runs' netlists and parasitics. A clean clone of commit 79bce6b ran
-`.ci/run` in 46 minutes (18 passed, 0 failed) and rebuilt the engine's and
-the top's GDS bit for bit; later commits change the documents and draw the
-same GDS again. Open: the top's setup at SS, its port skew and the flat
+sign-off runs' netlists and parasitics. A clean clone of commit 6817a8f ran
+`.ci/run` in 55 minutes (18 passed, 0 failed) and rebuilt the engine's and
+the top's GDS of the sign-off runs bit for bit. Open: the top's setup at SS, its port skew and the flat
 timing's setup miss, which the clock tree's detours through the channel
 beside the keep-out, a 33-bit error counter fed across the die and the
 scan and plaintext port paths into the engines set; and the static drop
