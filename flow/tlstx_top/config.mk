@@ -125,6 +125,10 @@ export POST_PDN_TCL      = $(TOP_FLOW)/ring.tcl
 # (grid_band.tcl); elsewhere its landing pads would only take tracks.
 export GRID_M5_PITCH     = 2.7
 export GRID_BAND_MARGIN  = 80
+# West of the keep-out the grid is denser still (west_grid.tcl): M7 at half
+# the spacing, more M7 over the RAMs beside it, and the west-most M5 pair
+# again 1.68 um further east, inside the rows that end at the lane-0 RAMs.
+export WEST_STRIP_SHIFT  = 1.68
 export GRID_M7_WIDTH     = 0.544
 export GRID_M7_PITCH     = 10.8
 export GRID_M89_WIDTH    = 2.0

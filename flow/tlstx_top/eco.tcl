@@ -50,10 +50,48 @@ proc slack_line {label} {
     $label $setup $hold [llength [$::block getInsts]]]
 }
 
+# The router can rest with a short between two rerouted nets, and
+# extraction then refuses the layout (top run 33: one M2 short at the
+# keep-out's south-east corner). Such nets lose their wires and are routed
+# again, up to three times.
+proc clear_shorts {label} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set report [open $::env(ECO_DIR)/${label}_drc.rpt]
+    set nets [dict create]
+    set short 0
+    foreach line [split [read $report] "\n"] {
+      if {[regexp {^violation type: (.*)$} $line -> type]} {
+        set short [expr {$type eq "Short"}]
+      } elseif {$short && [regexp {srcs:(.*)$} $line -> sources]} {
+        foreach source [regexp -all -inline {net:\S+} $sources] {
+          set net [$::block findNet [string range $source 4 end]]
+          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+    close $report
+    if {![dict size $nets]} {
+      return
+    }
+    utl::info FLW 973 "[dict size $nets] nets with shorts routed again after the $label."
+    global_route -start_incremental
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(ECO_DIR)/${label}_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  }
+}
+
 # The router may rest with faults left. One more pass works on them, since
 # extraction refuses a layout with shorts, and without extraction the
 # repair would chase the global router's estimates instead.
 detailed_route -output_drc $::env(ECO_DIR)/clean_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+clear_shorts clean
 if {[catch {extract_both before} message]} {
   utl::warn FLW 972 "No repair, extraction refused the routed top: $message"
   write_db $::env(ECO_OUTPUT)
@@ -98,7 +136,9 @@ proc reroute_changed {before label} {
   utl::info FLW 971 "[dict size $touched] nets rerouted after the $label."
   global_route -end_incremental
   detailed_route -output_drc $::env(ECO_DIR)/${label}_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  clear_shorts $label
 }
+
 
 # The fillers are put back at the end with the same masters
 set fill_masters {}

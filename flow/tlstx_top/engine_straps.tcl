@@ -15,6 +15,7 @@
 # of the top uses M7 over the engines' middle.
 
 source [file join [file dirname [info script]] .. common macro_pins.tcl]
+source [file join [file dirname [info script]] .. common grid_vias.tcl]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -24,14 +25,6 @@ set m8    [$tech findLayer M8]
 
 # The grid's own via arrays, M6-M7 over an engine pin and M7-M8 under a
 # bump strap
-proc grid_via {pattern} {
-  foreach via [$::block getVias] {
-    if {[string match $pattern [$via getName]]} {
-      return $via
-    }
-  }
-  utl::error FLW 980 "No grid via matches $pattern."
-}
 set pin_via   [grid_via via6_7_544_288_*]
 set strap_via [grid_via via7_8_544_2000_*]
 

@@ -6,6 +6,7 @@ source $::env(TOP_FLOW)/bumps.tcl
 
 # The denser M5 is kept beside the keep-out only, before the ring is added
 source $::env(TOP_FLOW)/grid_band.tcl
+source $::env(TOP_FLOW)/west_grid.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
