@@ -662,7 +662,12 @@ two more M7 straps of each rail stand 0.8 um apart, drawn after routing.
 Below M7 the top's grid
 has M6 straps every 5.4 um and M5 straps every 5.4 um, joined to the M1 and
 M2 rails by single-cut via stacks. Within 80 um of the keep-out, where two
-bumps are missing, M5 runs every 2.7 um.
+bumps are missing, M5 runs every 2.7 um. From the die's west edge to the
+keep-out's east edge the M7 straps stand 2.7 um apart instead of 5.4 um,
+and three more stand over each RAM west of the keep-out within 80 um of
+it. The rows between the die's west edge and the lane-0 RAMs end 3 um from
+the edge, so a second M5 pair 1.68 um east of the first gives each of
+their rails a second via stack.
 
 The requirement is a static drop within 3% per rail at 1.25 times the peak
 workload's power. Static drop scales with current, so this is 3% / 1.25 = 2.4%
