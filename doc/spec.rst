@@ -701,8 +701,12 @@ engine's centre line, and the straps added there take the engines' pins
 from 2.14% to 2.28% down to 1.32% to 1.56% (top run 32,
 runs/top_route_32.rst). Run 32 drops 2.19% on VDD at the die's west edge
 between the monitor's bumps and 1.97% on VSS at the die's south-west
-corner, both beside RAMs that count 7.3 mW each, so the west side of the
-keep-out needs more metal or less power.
+corner, both beside RAMs that count 7.3 mW each. With the denser grid west
+of the keep-out, top run 33 drops 2.03% on VDD and 2.09% on VSS, each at
+a single clock buffer of the tree's tenth level in the channel between the
+lane-0 and lane-1 RAMs (runs/top_route_33.rst). The broad drop west of
+the keep-out is gone, and those channels' rails still reach one via stack
+on each side.
 
 10 Derivations
 ==============

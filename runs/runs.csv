@@ -61,3 +61,5 @@ top_route_31,tlstx_top,final,-168.0,-170727.6,-57.7,21279 tracks over,18,13651.4
 top_route_32,tlstx_top,final,-239.7,-103994.5,5.1,18505 tracks over,18,13558.4,79bce6b,run 28 reproduced through routing; repair in two corners then FF alone (478 buffers); M7 engine straps after routing (4 straps; 784 vias)
 engine_signoff_08,tlstx_engine,final,18.0,0,8.2,,0,14410.2,2e11e81,whole sign-off passed; park RAM strips cut back to 40 nm after the fill (134 of 512); routing as commit 63e92fd; IR 0.41% VDD 0.49% VSS
 top_signoff_32,tlstx_top,final,-219.2,,5.5,,0,13558.4,9554524,whole sign-off with record: SIGNOFF OPEN (ir slack clocks); DRC passes on 343 of 1711 windows; port skew 84.7 ps; IR 2.19% VDD 1.97% VSS (engine pins 1.32 to 1.56%); power 539.4 mW; flat -224.3 ps SS +3.2 ps FF
+top_route_33,tlstx_top,final,-264.9,-182528.8,-0.8,21775 tracks over,18,13258.6,16f9a97,denser grid west of the keep-out (west_grid.tcl: second M5 pair in the west edge rows; M7 at half spacing to the keep-out's east edge; 9 M7 straps over 3 RAMs); placement -83.0 ps; tree reaches engines 90 ps later; repair reroutes shorted nets (one M2 short at the keep-out's corner cleared on the third call)
+top_signoff_33,tlstx_top,final,-215.5,,5.6,,0,13258.6,52a55cd,whole sign-off with record: SIGNOFF FAIL (ir; open slack clocks); IR 2.03% VDD 2.09% VSS at two clock buffers beside the keep-out and lane 1 after its row had been taken off; DRC passes on 343 of 1711 windows; port skew 127.8 ps from 4 of 473 registers; TT setup -35.0 ps; output setup -44.0 ps; power 538.9 mW

@@ -14,7 +14,7 @@ tables, dispatch, APB and MBIST.
 The four engines stand stacked on the east; the west column holds the
 sixteen SRAMs in three lanes stacked from both edges, the keep-out, the top
 logic between the RAM stacks and a corridor beside the engines, with each
-engine's interface stages beside its pins (top run 28). The routed engine
+engine's interface stages beside its pins (top run 33). The routed engine
 is shown in [runs/engine_routed.png](runs/engine_routed.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
@@ -27,14 +27,17 @@ RTL freeze is declared on the RTL of commit 26d9716, unchanged since; the
 outline figures it fixes are in the specification, section 10.6. The
 engine is signed off on its own (`SIGNOFF PASS tlstx_engine`,
 `engine_signoff_08`, commit 2e11e81). The top level is routed to a GDS and
-has a recorded whole sign-off run, `top_signoff_32` (commit 9554524):
-`SIGNOFF OPEN tlstx_top: 26 passed; open: ir, slack, clocks`. Setup at SS,
-port skew and the static drop miss, and each stands in
+has a recorded whole sign-off run, `top_signoff_33` (commit 52a55cd):
+`SIGNOFF FAIL tlstx_top: 26 passed; failed: ir; open: slack, clocks`. The
+drop failed rather than stood open because its pending row had been taken
+off on an estimate that missed two clock buffers; the row is back. Setup
+at SS and TT, port skew and the static drop miss, and each stands in
 [signoff/pending](signoff/pending), so the design as a whole is not signed
-off. DRC now passes at the top. The top's causes and trials are in
+off. DRC passes at the top. The top's causes and trials are in
 [runs/top_route_27.rst](runs/top_route_27.rst),
-[runs/top_route_28.rst](runs/top_route_28.rst) and
-[runs/top_route_32.rst](runs/top_route_32.rst). The figures below come from
+[runs/top_route_28.rst](runs/top_route_28.rst),
+[runs/top_route_32.rst](runs/top_route_32.rst) and
+[runs/top_route_33.rst](runs/top_route_33.rst). The figures below come from
 the runs named in the table, each recorded in [runs/](runs/) with the
 commit it started from (runs made on a working tree name the commit that
 then took in that tree).
@@ -49,16 +52,16 @@ then took in that tree).
 | Engine static IR drop at peak workload | at most 0.5% | 0.41% VDD, 0.49% VSS ([map](runs/engine_ir_vdd.png) of `engine_signoff_03`) | `engine_signoff_08` | 2e11e81 |
 | Engine clock-pin slew at TT | at most 60 ps | 33.4 ps | `engine_signoff_02` | 287f53b |
 | Engine placed WNS at SS | at least -34 ps | +9.3 ps | `engine_place_06` | 8769e76 |
-| Top synthesized cells | at most 58,000 (plan 29,000) | 53,701 | `top_signoff_32` | 9554524 |
-| Top placed WNS at SS | at least -34 ps | -225.6 ps (open) | `top_route_32` | 79bce6b |
-| Top setup / hold slack, extracted | at least 0 | -219.2 ps (SS) / +5.5 ps (FF) (setup open) | `top_signoff_32` | 9554524 |
-| Top and engines flat, setup / hold | at least 0 | -224.3 ps (SS) / +3.2 ps (FF) (setup open) | `make flat-timing` on `top_signoff_32` | 9554524 |
-| Top routing | no router violations | passes sign-off; the router reports 18 between the engines' abstracts | `top_signoff_32` | 9554524 |
-| Top LVS | no fault | passes | `top_signoff_32` | 9554524 |
-| Top DRC, 343 of 1,711 windows | no marker beyond a stock block's | passes | `top_signoff_32` | 9554524 |
-| Top static IR drop at peak workload | at most 1.9% | 2.19% VDD, 1.97% VSS ([map](runs/top_ir_vdd.png)) (open) | `top_signoff_32` | 9554524 |
-| Top port-register skew at SS | at most 33.9 ps | 84.7 ps (open) | `top_signoff_32` | 9554524 |
-| SLVT share of cells | at most 32% | engine 3.2%, top 15.3% | `engine_place_06`, `top_route_32` | 79bce6b |
+| Top synthesized cells | at most 58,000 (plan 29,000) | 53,701 | `top_signoff_33` | 52a55cd |
+| Top placed WNS at SS | at least -34 ps | -83.0 ps (open) | `top_route_33` | 16f9a97 |
+| Top setup / hold slack, extracted | at least 0 | -215.5 ps (SS), -35.0 ps (TT) / +5.6 ps (setup open) | `top_signoff_33` | 52a55cd |
+| Top and engines flat, setup / hold | at least 0 | -173.0 ps (SS) / -15.2 ps (FF) on descriptor inputs (open) | `make flat-timing` on `top_signoff_33` | 52a55cd |
+| Top routing | no router violations | passes sign-off; the router reports 18 between the engines' abstracts | `top_signoff_33` | 52a55cd |
+| Top LVS | no fault | passes | `top_signoff_33` | 52a55cd |
+| Top DRC, 343 of 1,711 windows | no marker beyond a stock block's | passes | `top_signoff_33` | 52a55cd |
+| Top static IR drop at peak workload | at most 1.9% | 2.03% VDD, 2.09% VSS ([map](runs/top_ir_vss.png)) (failed, now open) | `top_signoff_33` | 52a55cd |
+| Top port-register skew at SS | at most 33.9 ps | 127.8 ps, 4 of 473 registers (open) | `top_signoff_33` | 52a55cd |
+| SLVT share of cells | at most 32% | engine 3.2%, top 13.5% | `engine_place_06`, `top_route_33` | 16f9a97 |
 | Line / branch coverage | at least 90% | engine 100% / 99.8%, top 99.9% / 99.8% | sign-off coverage | 4d3dc72 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 28 / 17, top 29 / 19 | sign-off mutants in CI | 804cf64 |
 
@@ -68,20 +71,23 @@ the top's ports), the engine's whole sign-off, and at the top the checks
 of structure, placement, size, design, grid, equivalence, crossings, RTL,
 parasitics, electrical, corners, power, bench, coverage, mutants, LVS,
 DRC, macros, exceptions, constraints, SDC, gate-level simulation and
-routing on the routed layout of run 32, and its levels check against
+routing on the routed layout of run 33, and its levels check against
 `engine_signoff_08`. The project's own checks are written and seen to fail
 on bad inputs: both routed netlists are proven equal to the RTL, a shift
 through every chain passes on both routed levels (16 engine chains, 72 at
 the top), and the flat timing of the top with its four engines runs on the
 sign-off runs' netlists and parasitics. A clean clone of commit 6817a8f ran
-`.ci/run` in 55 minutes (18 passed, 0 failed) and rebuilt the engine's and
-the top's GDS of the sign-off runs bit for bit. Open: the top's setup at SS, its port skew and the flat
-timing's setup miss, which the clock tree's detours through the channel
-beside the keep-out, a 33-bit error counter fed across the die and the
-scan and plaintext port paths into the engines set; and the static drop
-beside the RAMs at the die's west edge, between the monitor's bumps and
-at the south-west corner. Each open item stands in
-[signoff/pending](signoff/pending) with its figure.
+`.ci/run` in 55 minutes (18 passed, 0 failed). A clean clone of commit
+16f9a97 ran `.ci/run` through the top's flow and rebuilt the engine's and
+the top's GDS of run 33 bit for bit; it was stopped in its top routing
+check to give the sign-off run the memory, so its later steps ran on the
+main build instead (runs/top_route_33.rst). Open: the top's setup at SS
+and TT, its port skew and the flat timing's setup miss, which the tree's
+path to the engines' clock pins, the scan, plaintext and descriptor port
+paths and the combiner's wires across the column set; and the static drop
+at single clock buffers in the channels between the RAM lanes beside the
+keep-out. Each open item stands in [signoff/pending](signoff/pending)
+with its figure.
 
 ## Building and testing
 
