@@ -164,8 +164,8 @@ A clean clone of commit 16f9a97 ran ``.ci/run``: every step up to and
 including the top's flow passed, and the clone's engine and top GDS equal
 run 33's bit for bit. The clone was stopped in its top routing check to
 free memory for the sign-off run above, so its remaining steps ran here on
-the same build instead (equivalence, chain shift, floorplan and the
-self-tests, passed).
+the same build instead: equivalence, chain shift, both levels' early
+sign-off runs, the floorplan check and the self-tests passed.
 
 4. Next
 -------

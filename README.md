@@ -81,7 +81,7 @@ sign-off runs' netlists and parasitics. A clean clone of commit 6817a8f ran
 16f9a97 ran `.ci/run` through the top's flow and rebuilt the engine's and
 the top's GDS of run 33 bit for bit; it was stopped in its top routing
 check to give the sign-off run the memory, so its later steps ran on the
-main build instead (runs/top_route_33.rst). Open: the top's setup at SS
+main build instead and passed (runs/top_route_33.rst). Open: the top's setup at SS
 and TT, its port skew and the flat timing's setup miss, which the tree's
 path to the engines' clock pins, the scan, plaintext and descriptor port
 paths and the combiner's wires across the column set; and the static drop
