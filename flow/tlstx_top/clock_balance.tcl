@@ -226,3 +226,281 @@ proc clock_balance::balance_clock {port delay} {
   utl::info FLW 974 "$chains delay chains in the tree of $port."
   return $chains
 }
+
+# --------------------------------------------------------------------------
+# Port registers
+# --------------------------------------------------------------------------
+
+# Names of a clock's registers, blocks and macros left out
+proc clock_balance::clock_registers {clock} {
+  set names {}
+  foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+# Arrival (ps) at a register's clock pin, at the slowest corner loaded
+proc clock_balance::clock_pin_arrival {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return [sink_arrival $iterm]
+    }
+  }
+  return {}
+}
+
+# Registers that a walk through combinational cells from the given nets
+# meets, by the netlist, into a dict of instance names: forward to the
+# loads, or back to the drivers. Blocks end a walk, and so do clock nets
+# on the way back.
+proc clock_balance::walk_to_registers {found_var nets forward} {
+  upvar $found_var found
+  set seen [dict create]
+  set pending $nets
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$next eq "NULL" || [dict exists $seen $next]} {
+          continue
+        }
+        if {$forward ? [$other isOutputSignal] : ([$other isInputSignal] && [$next getSigType] eq "SIGNAL")} {
+          dict set seen $next 1
+          lappend pending $next
+        }
+      }
+    }
+  }
+}
+
+# Registers that a path from the given input port nets reaches, or that
+# reaches the given output port nets. Returns a dict of instance names.
+proc clock_balance::port_registers {input_nets output_nets} {
+  set found [dict create]
+  walk_to_registers found $input_nets 1
+  walk_to_registers found $output_nets 0
+  return $found
+}
+
+# Port registers whose clock arrives more than tolerance (ps) before the
+# mean arrival of all the clock's registers get a chain of buffers of about
+# delay (ps) each in front of their clock pin. Returns the chains made.
+proc clock_balance::delay_early_ports {clock input_nets output_nets tolerance delay} {
+  set registers [clock_registers $clock]
+  set arrivals {}
+  foreach name $registers {
+    set arrival [clock_pin_arrival $name]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set mean [mean $arrivals]
+  set on_ports [port_registers $input_nets $output_nets]
+  set block [ord::get_db_block]
+  set count 0
+  set chains 0
+  set late 0
+  set earliest {}
+  set latest {}
+  foreach name $registers {
+    if {![dict exists $on_ports $name]} {
+      continue
+    }
+    incr count
+    set arrival [clock_pin_arrival $name]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+    if {$arrival > $mean + $tolerance} {
+      incr late
+      continue
+    }
+    if {$arrival >= $mean - $tolerance} {
+      continue
+    }
+    set n [expr {int(floor(($mean - $arrival) / $delay + 0.5))}]
+    if {$n < 1} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        insert_chain $iterm $n
+      }
+    }
+    incr chains
+    utl::info FLW 978 [format "%d buffers before the clock pin of %s: %.1f ps against a mean of %.1f ps." \
+      $n $name $arrival $mean]
+  }
+  utl::info FLW 979 [format "%d port registers of %s from %.1f to %.1f ps, mean arrival of all %.1f ps: %d delayed, %d more than %.1f ps late." \
+    $count $clock $earliest $latest $mean $chains $late $tolerance]
+  return $chains
+}
+
+# --------------------------------------------------------------------------
+# Branch buffers away from weak rails
+# --------------------------------------------------------------------------
+
+# The instances that a cell's output drives
+proc clock_balance::loads_of {inst} {
+  set net [output_net $inst]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+# Whether a buffer drives only RAM clock pins
+proc clock_balance::drives_ram_only {inst} {
+  foreach load [loads_of $inst] {
+    set master [$load getMaster]
+    if {![$master isBlock] || [$master getName] eq $::env(ENGINE_MASTER)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Whether a buffer of the tree drives other buffers of the tree or an
+# engine's clock pin, rather than registers, clock gates or a RAM's buffer
+proc clock_balance::is_branch {inst} {
+  foreach load [loads_of $inst] {
+    set name [[$load getMaster] getName]
+    if {$name eq $::env(ENGINE_MASTER) || ([string match BUF* $name] && ![drives_ram_only $load])} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Boxes (database units) of the macros, as {x0 y0 x1 y1}
+proc clock_balance::macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# The y range {y0 y1} of the channel at x y, where boxes stand both west
+# and east of the point, within width (database units) of each other, or
+# {} where the point lies in no such channel
+proc clock_balance::channel_at {boxes x y width} {
+  set best {}
+  foreach west $boxes {
+    lassign $west wx0 wy0 wx1 wy1
+    if {$wx1 > $x || $y < $wy0 || $y > $wy1} {
+      continue
+    }
+    foreach east $boxes {
+      lassign $east ex0 ey0 ex1 ey1
+      if {$ex0 < $x || $y < $ey0 || $y > $ey1 || $ex0 - $wx1 > $width} {
+        continue
+      }
+      return [list [expr {max($wy0, $ey0)}] [expr {min($wy1, $ey1)}]]
+    }
+  }
+  return {}
+}
+
+# Branch buffers of a clock's ungated tree draw 60 to 75 uW at the peak
+# workload,
+# and each raised the static drop under it by about 0.3% of the supply
+# (top_signoff_33). Those in the zone {x0 y0 x1 y1} (um), where the grid
+# is weakest, move east to its edge x1. Those in a channel narrower than
+# channel_width (um) between macros or the keep-out, whose rails reach the
+# grid at one or two via stacks, move along it to its nearer end. Each
+# clears the edge or end by clearance (um). Returns the number moved.
+proc clock_balance::clear_weak_rails {port zone channel_width clearance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value $zone {expr {round($value * $dbu)}}] zx0 zy0 zx1 zy1
+  set width [expr {round($channel_width * $dbu)}]
+  set clearance [expr {round($clearance * $dbu)}]
+  set boxes [macro_boxes]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set moved 0
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set below [output_net $inst]
+      if {$below ne "NULL"} {
+        lappend pending $below
+      }
+      if {![is_branch $inst]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set old_x [$box xMin]
+      set old_y [$box yMin]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set new_x $old_x
+      set new_y $old_y
+      if {$x >= $zx0 && $x <= $zx1 && $y >= $zy0 && $y <= $zy1} {
+        set new_x [expr {$zx1 + $clearance}]
+      } else {
+        set channel [channel_at $boxes $x $y $width]
+        if {$channel ne {}} {
+          lassign $channel y0 y1
+          if {$y - $y0 < $y1 - $y} {
+            set new_y [expr {$y0 - $clearance - [$box getDY]}]
+          } else {
+            set new_y [expr {$y1 + $clearance}]
+          }
+        }
+      }
+      if {$new_x == $old_x && $new_y == $old_y} {
+        continue
+      }
+      $inst setLocation $new_x $new_y
+      incr moved
+      utl::info FLW 966 [format "Tree buffer %s moved from (%.2f, %.2f) to (%.2f, %.2f) um." \
+        [$inst getName] [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] \
+        [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}]]
+    }
+  }
+  return $moved
+}

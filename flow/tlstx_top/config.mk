@@ -180,6 +180,9 @@ export CTS_ARGS    = -buf_list BUFx12f_ASAP7_75t_R -root_buf BUFx16f_ASAP7_75t_R
 # near the descriptor ports (top placement 11).
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
+# Channels between macros up to this width (um) hold no branch buffer of
+# the tree (cts_repair.tcl); those between the RAM lanes are 4 um wide.
+export TREE_CHANNEL_WIDTH     = 6.0
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 

@@ -23,6 +23,24 @@ foreach iterm $::macro_clock_pins {
   clock_branch_buffer $leaf BUFx12f_ASAP7_75t_R $name [expr {$x - 2 * $dbu}] $y [list $iterm]
   utl::info FLW 941 "[$macro getName] clocked by $name beside [$leaf getName]."
 }
+
+# --------------------------------------------------------------------------
+# Branch buffers
+# --------------------------------------------------------------------------
+
+# The tree's branch buffers leave the weakest part of the grid: west of the
+# keep-out's east edge within GRID_BAND_MARGIN north and south of it, and
+# the channels between RAMs (clock_balance.tcl). On top_signoff_33 three
+# of them stood in the channels beside lane 0 and set the worst drop,
+# 2.03% on VDD and 2.09% on VSS. East of the RAM lanes the drop under
+# them was below 1.4%.
+source $::env(TOP_FLOW)/bumps.tcl
+source $::env(TOP_FLOW)/clock_balance.tcl
+lassign $::keepout_box kx1 ky1 kx2 ky2
+set zone [list [expr {double([[$block getCoreArea] xMin]) / $dbu}] \
+  [expr {$ky1 - $::env(GRID_BAND_MARGIN)}] $kx2 [expr {$ky2 + $::env(GRID_BAND_MARGIN)}]]
+set moved [clock_balance::clear_weak_rails clk $zone $::env(TREE_CHANNEL_WIDTH) 1.0]
+utl::info FLW 942 "$moved branch buffers of the tree moved off weak rails."
 detailed_placement
 
 # --------------------------------------------------------------------------

@@ -192,6 +192,46 @@ for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
 }
 
 # --------------------------------------------------------------------------
+# Port registers
+# --------------------------------------------------------------------------
+
+# Sign-off holds the clocks of the registers on port paths within 5% of the
+# period of the mean arrival. On top run 33 the four error stages, east of
+# the engines beside the ciphertext ports, hung on a short branch and were
+# clocked 128 ps before the mean at SS (top_signoff_33). In the main pass,
+# each port register more than PORT_SKEW_TOLERANCE ps early at SS gets a
+# chain of buffers of about PORT_SKEW_DELAY ps each before its clock pin.
+# The ports are those whose budgets count from the clk tree's mean arrival.
+if {$::env(ECO_REPAIR) ne "hold" && [info exists ::env(PORT_SKEW_TOLERANCE)]} {
+  set port_inputs {}
+  set port_outputs {}
+  foreach port [$block getBTerms] {
+    if {[regexp {^(clk|pclk|rst_n|presetn|test_mode|scan_en|apb_.*)$} [$port getName]]} {
+      continue
+    }
+    if {[$port getIoType] eq "INPUT"} {
+      lappend port_inputs [$port getNet]
+    } elseif {[$port getIoType] eq "OUTPUT"} {
+      lappend port_outputs [$port getNet]
+    }
+  }
+  set before [snapshot]
+  global_route -start_incremental
+  set chains [clock_balance::delay_early_ports clk $port_inputs $port_outputs \
+    $::env(PORT_SKEW_TOLERANCE) $::env(PORT_SKEW_DELAY)]
+  if {$chains > 0} {
+    detailed_placement
+    check_placement
+    reroute_changed $before port_skew
+    extract_both port_skew
+    slack_line "Port registers' clocks delayed"
+    clock_balance::delay_early_ports clk $port_inputs $port_outputs 1e9 $::env(PORT_SKEW_DELAY)
+  } else {
+    global_route -end_incremental
+  }
+}
+
+# --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------
 

@@ -117,4 +117,7 @@ foreach net {VDD VSS} {
 }
 utl::info FLW 951 "$joined straps joined to the monitor ring."
 
+# The straps then run on into the hole, up to the square and the pads
+source $::env(TOP_FLOW)/hole_fit.tcl
+
 source $::env(TOP_FLOW)/sources.tcl
