@@ -183,6 +183,8 @@ export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
 # Channels between macros up to this width (um) hold no branch buffer of
 # the tree (cts_repair.tcl); those between the RAM lanes are 4 um wide.
 export TREE_CHANNEL_WIDTH     = 6.0
+# Delay (ps) of one chain buffer when the tree is evened out after the moves
+export TREE_BALANCE_DELAY     = 30
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 

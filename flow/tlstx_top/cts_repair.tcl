@@ -41,6 +41,20 @@ set zone [list [expr {double([[$block getCoreArea] xMin]) / $dbu}] \
   [expr {$ky1 - $::env(GRID_BAND_MARGIN)}] $kx2 [expr {$ky2 + $::env(GRID_BAND_MARGIN)}]]
 set moved [clock_balance::clear_weak_rails clk $zone $::env(TREE_CHANNEL_WIDTH) 1.0]
 utl::info FLW 942 "$moved branch buffers of the tree moved off weak rails."
+
+# The moved branches arrive up to 40 ps later, and on top run 34 that put
+# 327 of the 473 port registers more than 5% of the period after the mean
+# (estimated wires). The tree is then evened out as clock_balance.tcl does
+# on a routed tree, from the placement's wire estimates, rounding each
+# chain to the nearest number of TREE_BALANCE_DELAY ps buffers: in that
+# run this left 1 late and 4 early.
+if {$moved > 0} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set ::engine_insertion [clock_balance::view_insertion $::env(TOP_ENGINE_LIB_SS)]
+  set ::clock_balance::round_up 0.5
+  clock_balance::balance_clock clk $::env(TREE_BALANCE_DELAY)
+}
 detailed_placement
 
 # --------------------------------------------------------------------------

@@ -242,7 +242,16 @@ if {$::env(ECO_REPAIR) ne "hold" && [info exists ::env(PORT_SKEW_TOLERANCE)]} {
 # first round mends hold first, since hold then fails by far more; the
 # last one ends with hold, since its setup repair had left hold at -4.5 ps
 # there.
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+# The hold-only pass repairs nothing where hold is already met: its repair
+# also pads endpoints that meet hold narrowly, and on top run 34 that put
+# 1,154 buffers into a layout whose fast-corner hold was +4.5 ps, after
+# which the router left over 600 faults.
+set rounds $::env(ECO_ROUNDS)
+if {$::env(ECO_REPAIR) eq "hold" && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= 0} {
+  utl::info FLW 969 "Hold met at [join $corners {, }]: no repair."
+  set rounds 0
+}
+for {set round 1} {$round <= $rounds} {incr round} {
   set before [snapshot]
   global_route -start_incremental
   if {$::env(ECO_REPAIR) eq "hold"} {
@@ -257,7 +266,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   detailed_placement
   check_placement
   reroute_changed $before repair$round
-  if {$round < $::env(ECO_ROUNDS)} {
+  if {$round < $rounds} {
     extract_both repair$round
     slack_line "After repair round $round"
   }
