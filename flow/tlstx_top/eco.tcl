@@ -164,6 +164,13 @@ remove_fillers
 # setup at -175.1 ps after the repair, against -152.5 ps without it
 # (top_eco_27a in runs/), so the flow makes no pass.
 source $::env(TOP_FLOW)/clock_balance.tcl
+# The tree step's chains are named clkbal_1 on, so new ones count on
+# from the highest of them.
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbal_(\d+)$} [$inst getName] -> number] && $number > $::clock_balance::count} {
+    set ::clock_balance::count $number
+  }
+}
 set delay $::env(CLOCK_BALANCE_DELAY)
 for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
   if {$pass == 1} {
