@@ -303,8 +303,9 @@ proc clock_balance::port_registers {input_nets output_nets} {
 
 # Port registers whose clock arrives more than tolerance (ps) before the
 # mean arrival of all the clock's registers get a chain of buffers of about
-# delay (ps) each in front of their clock pin. Returns the chains made.
-proc clock_balance::delay_early_ports {clock input_nets output_nets tolerance delay} {
+# delay (ps) each in front of their clock pin, unless more than most of
+# them would, which is a matter for the tree. Returns the chains made.
+proc clock_balance::delay_early_ports {clock input_nets output_nets tolerance delay {most 1000000}} {
   set registers [clock_registers $clock]
   set arrivals {}
   foreach name $registers {
@@ -321,6 +322,7 @@ proc clock_balance::delay_early_ports {clock input_nets output_nets tolerance de
   set late 0
   set earliest {}
   set latest {}
+  set early {}
   foreach name $registers {
     if {![dict exists $on_ports $name]} {
       continue
@@ -344,9 +346,17 @@ proc clock_balance::delay_early_ports {clock input_nets output_nets tolerance de
       continue
     }
     set n [expr {int(floor(($mean - $arrival) / $delay + 0.5))}]
-    if {$n < 1} {
-      continue
+    if {$n >= 1} {
+      lappend early [list $name $n $arrival]
     }
+  }
+  if {[llength $early] > $most} {
+    utl::warn FLW 968 [format "%d port registers of %s are more than %.1f ps early, over %d: none delayed." \
+      [llength $early] $clock $tolerance $most]
+    set early {}
+  }
+  foreach entry $early {
+    lassign $entry name n arrival
     foreach iterm [[$block findInst $name] getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
         insert_chain $iterm $n

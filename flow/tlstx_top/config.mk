@@ -180,10 +180,13 @@ export CTS_ARGS    = -buf_list BUFx12f_ASAP7_75t_R -root_buf BUFx16f_ASAP7_75t_R
 # near the descriptor ports (top placement 11).
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
-# Channels between macros up to this width (um) hold no branch buffer of
-# the tree (cts_repair.tcl); those between the RAM lanes are 4 um wide.
+# With TREE_CLEAR_RAILS = 1 the tree's branch buffers leave the channels
+# between macros up to TREE_CHANNEL_WIDTH (um) wide and the zone beside the
+# keep-out, and the tree is evened out with TREE_BALANCE_DELAY (ps) chain
+# buffers (cts_repair.tcl). Off, since on top run 34 it put the port
+# registers far from the mean arrival once routed.
+export TREE_CLEAR_RAILS       = 0
 export TREE_CHANNEL_WIDTH     = 6.0
-# Delay (ps) of one chain buffer when the tree is evened out after the moves
 export TREE_BALANCE_DELAY     = 30
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0

@@ -34,26 +34,33 @@ foreach iterm $::macro_clock_pins {
 # of them stood in the channels beside lane 0 and set the worst drop,
 # 2.03% on VDD and 2.09% on VSS. East of the RAM lanes the drop under
 # them was below 1.4%.
-source $::env(TOP_FLOW)/bumps.tcl
-source $::env(TOP_FLOW)/clock_balance.tcl
-lassign $::keepout_box kx1 ky1 kx2 ky2
-set zone [list [expr {double([[$block getCoreArea] xMin]) / $dbu}] \
-  [expr {$ky1 - $::env(GRID_BAND_MARGIN)}] $kx2 [expr {$ky2 + $::env(GRID_BAND_MARGIN)}]]
-set moved [clock_balance::clear_weak_rails clk $zone $::env(TREE_CHANNEL_WIDTH) 1.0]
-utl::info FLW 942 "$moved branch buffers of the tree moved off weak rails."
+# Top run 34 moved 30 of them and then evened the tree out on the
+# placement's wire estimates; once routed, 453 of the 473 port registers
+# were clocked more than 20 ps before the mean at SS, and the chains that
+# were to mend that left the router with 1,557 faults (runs/top_route_34.rst).
+# The step is kept for TREE_CLEAR_RAILS = 1 and is off.
+if {$::env(TREE_CLEAR_RAILS)} {
+  source $::env(TOP_FLOW)/bumps.tcl
+  source $::env(TOP_FLOW)/clock_balance.tcl
+  lassign $::keepout_box kx1 ky1 kx2 ky2
+  set zone [list [expr {double([[$block getCoreArea] xMin]) / $dbu}] \
+    [expr {$ky1 - $::env(GRID_BAND_MARGIN)}] $kx2 [expr {$ky2 + $::env(GRID_BAND_MARGIN)}]]
+  set moved [clock_balance::clear_weak_rails clk $zone $::env(TREE_CHANNEL_WIDTH) 1.0]
+  utl::info FLW 942 "$moved branch buffers of the tree moved off weak rails."
 
-# The moved branches arrive up to 40 ps later, and on top run 34 that put
-# 327 of the 473 port registers more than 5% of the period after the mean
-# (estimated wires). The tree is then evened out as clock_balance.tcl does
-# on a routed tree, from the placement's wire estimates, rounding each
-# chain to the nearest number of TREE_BALANCE_DELAY ps buffers: in that
-# run this left 1 late and 4 early.
-if {$moved > 0} {
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  set ::engine_insertion [clock_balance::view_insertion $::env(TOP_ENGINE_LIB_SS)]
-  set ::clock_balance::round_up 0.5
-  clock_balance::balance_clock clk $::env(TREE_BALANCE_DELAY)
+  # The moved branches arrive up to 40 ps later, and on top run 34 that
+  # put 327 of the 473 port registers more than 5% of the period after
+  # the mean (estimated wires). The tree is then evened out as
+  # clock_balance.tcl does on a routed tree, from the placement's wire
+  # estimates, rounding each chain to the nearest number of
+  # TREE_BALANCE_DELAY ps buffers: in that run this left 1 late and 4 early.
+  if {$moved > 0} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set ::engine_insertion [clock_balance::view_insertion $::env(TOP_ENGINE_LIB_SS)]
+    set ::clock_balance::round_up 0.5
+    clock_balance::balance_clock clk $::env(TREE_BALANCE_DELAY)
+  }
 }
 detailed_placement
 

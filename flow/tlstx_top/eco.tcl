@@ -207,7 +207,9 @@ for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
 # the engines beside the ciphertext ports, hung on a short branch and were
 # clocked 128 ps before the mean at SS (top_signoff_33). In the main pass,
 # each port register more than PORT_SKEW_TOLERANCE ps early at SS gets a
-# chain of buffers of about PORT_SKEW_DELAY ps each before its clock pin.
+# chain of buffers of about PORT_SKEW_DELAY ps each before its clock pin,
+# unless more than PORT_SKEW_MOST of them would: on top run 34, 453 chains
+# left the router with 1,557 faults.
 # The ports are those whose budgets count from the clk tree's mean arrival.
 if {$::env(ECO_REPAIR) ne "hold" && [info exists ::env(PORT_SKEW_TOLERANCE)]} {
   set port_inputs {}
@@ -225,7 +227,7 @@ if {$::env(ECO_REPAIR) ne "hold" && [info exists ::env(PORT_SKEW_TOLERANCE)]} {
   set before [snapshot]
   global_route -start_incremental
   set chains [clock_balance::delay_early_ports clk $port_inputs $port_outputs \
-    $::env(PORT_SKEW_TOLERANCE) $::env(PORT_SKEW_DELAY)]
+    $::env(PORT_SKEW_TOLERANCE) $::env(PORT_SKEW_DELAY) $::env(PORT_SKEW_MOST)]
   if {$chains > 0} {
     detailed_placement
     check_placement
@@ -252,7 +254,7 @@ if {$::env(ECO_REPAIR) ne "hold" && [info exists ::env(PORT_SKEW_TOLERANCE)]} {
 # The hold-only pass repairs nothing where hold is already met: its repair
 # also pads endpoints that meet hold narrowly, and on top run 34 that put
 # 1,154 buffers into a layout whose fast-corner hold was +4.5 ps, after
-# which the router left over 600 faults.
+# which the router went on with hundreds of faults.
 set rounds $::env(ECO_ROUNDS)
 if {$::env(ECO_REPAIR) eq "hold" && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= 0} {
   utl::info FLW 969 "Hold met at [join $corners {, }]: no repair."
