@@ -135,6 +135,8 @@ export GRID_M89_WIDTH    = 2.0
 export GRID_M89_PITCH    = 6.25
 export RING_WIDTH        = $(GRID_M89_WIDTH)
 export RING_SPACING      = 1.6
+# M8 and M9 straps on into the monitor hole (ring.tcl, hole_fit.tcl): off
+export HOLE_FIT          = 0
 export BUMP_FEED_STEP    = 2.0
 export POWER_SOURCES     = $(TOP_BUILD)/power_sources.toml
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

@@ -117,7 +117,12 @@ foreach net {VDD VSS} {
 }
 utl::info FLW 951 "$joined straps joined to the monitor ring."
 
-# The straps then run on into the hole, up to the square and the pads
-source $::env(TOP_FLOW)/hole_fit.tcl
+# With HOLE_FIT = 1 the straps then run on into the hole, up to the square
+# and the pads (hole_fit.tcl). It moved the placement, and top run 34's
+# routed repair was still in its first round after 48 minutes, where run
+# 33's repair and finish took 40 in all, so it is off.
+if {$::env(HOLE_FIT)} {
+  source $::env(TOP_FLOW)/hole_fit.tcl
+}
 
 source $::env(TOP_FLOW)/sources.tcl
