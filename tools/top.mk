@@ -157,11 +157,14 @@ CLOCK_BALANCE_PASSES ?= 0
 # Rounds of hold and setup repair on the routed top (see eco.tcl)
 ECO_ROUNDS ?= 2
 # Port registers more than this (ps) early at SS get a chain of buffers of
-# about the given delay each before their clock pin (see eco.tcl)
-PORT_SKEW_TOLERANCE ?= 20
+# about the given delay each before their clock pin (see eco.tcl). Late
+# arrivals at SS run about 5% above sign-off's midway ones, so 28 ps here
+# is about 27 ps against sign-off's 33.9 ps. On run 33's routed top, 57
+# port registers were more than 20 ps early.
+PORT_SKEW_TOLERANCE ?= 28
 PORT_SKEW_DELAY ?= 22
 # More early port registers than this are left to the tree (see eco.tcl)
-PORT_SKEW_MOST ?= 40
+PORT_SKEW_MOST ?= 80
 TOP_ECO_DIR = $(TOP_BUILD)/eco
 TOP_ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_SDC=$(TOP_SDC) TOP_FLOW=$(TOP_FLOW) \
   SDC_SCAN_FREE=1 SDC_TEST_FREE=1 HOLD_SLACK_MARGIN=5 SETUP_SLACK_MARGIN=0 \
