@@ -53,36 +53,11 @@ proc slack_line {label} {
 # The router can rest with a short between two rerouted nets, and
 # extraction then refuses the layout (top run 33: one M2 short at the
 # keep-out's south-east corner). Such nets lose their wires and are routed
-# again, up to four times. From the second time on, so do the nets of
-# every cell within 3, 6 and then 10 um of each short, since on top run 34
-# the same two nets shorted again at that corner three times over.
-proc short_window_nets {boxes margin nets_var} {
-  upvar $nets_var nets
-  set dbu [$::block getDbUnitsPerMicron]
-  set margin [expr {round($margin * $dbu)}]
-  foreach box $boxes {
-    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
-    foreach inst [$::block getInsts] {
-      set cell [$inst getBBox]
-      if {[$cell xMax] < $x1 - $margin || [$cell xMin] > $x2 + $margin ||
-          [$cell yMax] < $y1 - $margin || [$cell yMin] > $y2 + $margin} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-  }
-}
-
+# again, up to three times.
 proc clear_shorts {label} {
-  foreach margin {0 3 6 10} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
     set report [open $::env(ECO_DIR)/${label}_drc.rpt]
     set nets [dict create]
-    set boxes {}
     set short 0
     foreach line [split [read $report] "\n"] {
       if {[regexp {^violation type: (.*)$} $line -> type]} {
@@ -94,18 +69,13 @@ proc clear_shorts {label} {
             dict set nets [$net getName] $net
           }
         }
-      } elseif {$short && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-        lappend boxes [list $x1 $y1 $x2 $y2]
       }
     }
     close $report
     if {![dict size $nets]} {
       return
     }
-    if {$margin > 0} {
-      short_window_nets $boxes $margin nets
-    }
-    utl::info FLW 973 "[dict size $nets] nets with shorts or within $margin um of one routed again after the $label."
+    utl::info FLW 973 "[dict size $nets] nets with shorts routed again after the $label."
     global_route -start_incremental
     dict for {name net} $nets {
       if {[$net getWire] ne "NULL"} {
@@ -194,13 +164,6 @@ remove_fillers
 # setup at -175.1 ps after the repair, against -152.5 ps without it
 # (top_eco_27a in runs/), so the flow makes no pass.
 source $::env(TOP_FLOW)/clock_balance.tcl
-# The tree step's chains are named clkbal_1 on, so new ones count on
-# from the highest of them.
-foreach inst [$block getInsts] {
-  if {[regexp {^clkbal_(\d+)$} [$inst getName] -> number] && $number > $::clock_balance::count} {
-    set ::clock_balance::count $number
-  }
-}
 set delay $::env(CLOCK_BALANCE_DELAY)
 for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
   if {$pass == 1} {
@@ -229,48 +192,6 @@ for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
 }
 
 # --------------------------------------------------------------------------
-# Port registers
-# --------------------------------------------------------------------------
-
-# Sign-off holds the clocks of the registers on port paths within 5% of the
-# period of the mean arrival. On top run 33 the four error stages, east of
-# the engines beside the ciphertext ports, hung on a short branch and were
-# clocked 128 ps before the mean at SS (top_signoff_33). In the main pass,
-# each port register more than PORT_SKEW_TOLERANCE ps early at SS gets a
-# chain of buffers of about PORT_SKEW_DELAY ps each before its clock pin,
-# unless more than PORT_SKEW_MOST of them would: on top run 34, 453 chains
-# left the router with 1,557 faults.
-# The ports are those whose budgets count from the clk tree's mean arrival.
-if {$::env(ECO_REPAIR) ne "hold" && [info exists ::env(PORT_SKEW_TOLERANCE)]} {
-  set port_inputs {}
-  set port_outputs {}
-  foreach port [$block getBTerms] {
-    if {[regexp {^(clk|pclk|rst_n|presetn|test_mode|scan_en|apb_.*)$} [$port getName]]} {
-      continue
-    }
-    if {[$port getIoType] eq "INPUT"} {
-      lappend port_inputs [$port getNet]
-    } elseif {[$port getIoType] eq "OUTPUT"} {
-      lappend port_outputs [$port getNet]
-    }
-  }
-  set before [snapshot]
-  global_route -start_incremental
-  set chains [clock_balance::delay_early_ports clk $port_inputs $port_outputs \
-    $::env(PORT_SKEW_TOLERANCE) $::env(PORT_SKEW_DELAY) $::env(PORT_SKEW_MOST)]
-  if {$chains > 0} {
-    detailed_placement
-    check_placement
-    reroute_changed $before port_skew
-    extract_both port_skew
-    slack_line "Port registers' clocks delayed"
-    clock_balance::delay_early_ports clk $port_inputs $port_outputs 1e9 $::env(PORT_SKEW_DELAY)
-  } else {
-    global_route -end_incremental
-  }
-}
-
-# --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------
 
@@ -281,16 +202,7 @@ if {$::env(ECO_REPAIR) ne "hold" && [info exists ::env(PORT_SKEW_TOLERANCE)]} {
 # first round mends hold first, since hold then fails by far more; the
 # last one ends with hold, since its setup repair had left hold at -4.5 ps
 # there.
-# The hold-only pass repairs nothing where hold is already met: its repair
-# also pads endpoints that meet hold narrowly, and on top run 34 that put
-# 1,154 buffers into a layout whose fast-corner hold was +4.5 ps, after
-# which the router went on with hundreds of faults.
-set rounds $::env(ECO_ROUNDS)
-if {$::env(ECO_REPAIR) eq "hold" && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= 0} {
-  utl::info FLW 969 "Hold met at [join $corners {, }]: no repair."
-  set rounds 0
-}
-for {set round 1} {$round <= $rounds} {incr round} {
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set before [snapshot]
   global_route -start_incremental
   if {$::env(ECO_REPAIR) eq "hold"} {
@@ -305,7 +217,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   detailed_placement
   check_placement
   reroute_changed $before repair$round
-  if {$round < $rounds} {
+  if {$round < $::env(ECO_ROUNDS)} {
     extract_both repair$round
     slack_line "After repair round $round"
   }
