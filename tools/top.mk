@@ -156,27 +156,18 @@ $(TOP_ROUTE_DB): $(TOP_BUILD)/route.inputs
 CLOCK_BALANCE_PASSES ?= 0
 # Rounds of hold and setup repair on the routed top (see eco.tcl)
 ECO_ROUNDS ?= 2
-# Port registers more than this (ps) early at SS get a chain of buffers of
-# about the given delay each before their clock pin (see eco.tcl). Late
-# arrivals at SS run about 5% above sign-off's midway ones, so 28 ps here
-# is about 27 ps against sign-off's 33.9 ps. On run 33's routed top, 57
-# port registers were more than 20 ps early.
-PORT_SKEW_TOLERANCE ?= 28
-PORT_SKEW_DELAY ?= 22
-# More early port registers than this are left to the tree (see eco.tcl)
-PORT_SKEW_MOST ?= 80
 TOP_ECO_DIR = $(TOP_BUILD)/eco
 TOP_ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_SDC=$(TOP_SDC) TOP_FLOW=$(TOP_FLOW) \
   SDC_SCAN_FREE=1 SDC_TEST_FREE=1 HOLD_SLACK_MARGIN=5 SETUP_SLACK_MARGIN=0 \
   DETAILED_ROUTE_END_ITERATION=20 DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   ENGINE_MASTER=tlstx_engine CLOCK_BALANCE_PASSES=$(CLOCK_BALANCE_PASSES) CLOCK_BALANCE_DELAY=40 \
-  ECO_ROUNDS=$(ECO_ROUNDS) PORT_SKEW_TOLERANCE=$(PORT_SKEW_TOLERANCE) PORT_SKEW_DELAY=$(PORT_SKEW_DELAY) PORT_SKEW_MOST=$(PORT_SKEW_MOST) \
+  ECO_ROUNDS=$(ECO_ROUNDS) \
   ECO_LIBS_SS="$(LIBS_SS) $(call macro_libs,$(TOP_MACROS)) $(TOP_ENGINE_LIB_SS)" \
   ECO_LIBS_FF="$(LIBS_FF) $(call macro_libs,$(TOP_MACROS)) $(TOP_ENGINE_LIB_FF)" \
   ECO_DIR=$(TOP_ECO_DIR)
 
 $(TOP_BUILD)/eco.inputs: $(TOP_ROUTE_DB) FORCE
-	@$(call content_stamp,$@,$(TOP_ROUTE_DB) $(TOP_SDC) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/engine_straps.tcl $(PROJECT_ROOT)/flow/common/macro_pins.tcl,$(LAYOUT_DONT_USE) $(CLOCK_BALANCE_PASSES) $(ECO_ROUNDS) $(PORT_SKEW_TOLERANCE) $(PORT_SKEW_DELAY) $(PORT_SKEW_MOST))
+	@$(call content_stamp,$@,$(TOP_ROUTE_DB) $(TOP_SDC) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/engine_straps.tcl $(PROJECT_ROOT)/flow/common/macro_pins.tcl,$(LAYOUT_DONT_USE) $(CLOCK_BALANCE_PASSES) $(ECO_ROUNDS))
 
 $(TOP_ECO_DB): $(TOP_BUILD)/eco.inputs
 	@mkdir -p $(TOP_ECO_DIR)
