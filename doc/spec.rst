@@ -706,7 +706,16 @@ of the keep-out, top run 33 drops 2.03% on VDD and 2.09% on VSS, each at
 a single clock buffer of the tree's tenth level in the channel between the
 lane-0 and lane-1 RAMs (runs/top_route_33.rst). The broad drop west of
 the keep-out is gone, and those channels' rails still reach one via stack
-on each side.
+on each side. Each such buffer draws 60 to 75 uW and raises the drop
+under it by about 0.3% wherever it stands, and north-west of the keep-out
+the drop is 1.75% before any buffer. OpenROAD's drop analysis of run 33's
+layout puts M8 and M9 straps run on into the monitor hole up to the square
+and the pads at 1.94% on VDD and 2.07% on VSS, and with the tree's branch
+buffers also moved off the channels and the keep-out's surroundings at
+1.82% to 1.86% on VDD and 1.75% on VSS (runs/top_route_34.rst). In top
+run 34 the straps moved the placement and slowed the routed repair, and
+the moves put the port registers far from the mean clock arrival, so both
+stay off (``HOLE_FIT``, ``TREE_CLEAR_RAILS``).
 
 10 Derivations
 ==============
