@@ -63,3 +63,7 @@ engine_signoff_08,tlstx_engine,final,18.0,0,8.2,,0,14410.2,2e11e81,whole sign-of
 top_signoff_32,tlstx_top,final,-219.2,,5.5,,0,13558.4,9554524,whole sign-off with record: SIGNOFF OPEN (ir slack clocks); DRC passes on 343 of 1711 windows; port skew 84.7 ps; IR 2.19% VDD 1.97% VSS (engine pins 1.32 to 1.56%); power 539.4 mW; flat -224.3 ps SS +3.2 ps FF
 top_route_33,tlstx_top,final,-264.9,-182528.8,-0.8,21775 tracks over,18,13258.6,16f9a97,denser grid west of the keep-out (west_grid.tcl: second M5 pair in the west edge rows; M7 at half spacing to the keep-out's east edge; 9 M7 straps over 3 RAMs); placement -83.0 ps; tree reaches engines 90 ps later; repair reroutes shorted nets (one M2 short at the keep-out's corner cleared on the third call)
 top_signoff_33,tlstx_top,final,-215.5,,5.6,,0,13258.6,52a55cd,whole sign-off with record: SIGNOFF FAIL (ir; open slack clocks); IR 2.03% VDD 2.09% VSS at two clock buffers beside the keep-out and lane 1 after its row had been taken off; DRC passes on 343 of 1711 windows; port skew 127.8 ps from 4 of 473 registers; TT setup -35.0 ps; output setup -44.0 ps; power 538.9 mW
+top_route_34a,tlstx_top,eco,-207.5,,4.5,23657 tracks over,,,8ffe4bf,M8 and M9 straps into the monitor hole; 30 tree branch buffers moved off channels and the keep-out zone; placement -113.2 ps; routed -224.8 ps; 394 of 473 port registers more than 20 ps late after the moves; fast-corner pass padded 1154 hold buffers at +4.5 ps hold and the router did not settle; stopped
+top_route_34b,tlstx_top,eco,-307.8,,-65.8,23105 tracks over,1557,,2d98ea2,moves and the tree evened out with 14 chains on placement estimates; routed 453 of 473 port registers more than 20 ps early; 453 chains left 1557 router faults and extraction refused; repair stopped
+top_route_34d,tlstx_top,eco,-220.5,,-57.8,23695 tracks over,,,cbef271,hole fit and capped chains without moves; short at the keep-out corner cleared with 192 nets within 3 um; 8 chains; router calls 6 to 10 minutes; still in the first repair round after 48 minutes; stopped; hole fit set off
+top_route_35,tlstx_top,eco,-258.1,,-30.4,21775 tracks over,573,,4cdf88f,run 33's placement tree and routing with chains before the four error stages (port registers then -24.8 to +34.8 ps around the mean in late SS arrivals); shorts after the first repair round outlasted reroutes of 2 210 614 and 2343 nets; extraction refused; repair stopped; chains taken out

@@ -27,17 +27,25 @@ RTL freeze is declared on the RTL of commit 26d9716, unchanged since; the
 outline figures it fixes are in the specification, section 10.6. The
 engine is signed off on its own (`SIGNOFF PASS tlstx_engine`,
 `engine_signoff_08`, commit 2e11e81). The top level is routed to a GDS and
-has a recorded whole sign-off run, `top_signoff_33` (commit 52a55cd):
-`SIGNOFF FAIL tlstx_top: 26 passed; failed: ir; open: slack, clocks`. The
-drop failed rather than stood open because its pending row had been taken
-off on an estimate that missed two clock buffers; the row is back. Setup
-at SS and TT, port skew and the static drop miss, and each stands in
+its last recorded whole sign-off run is `top_signoff_33` (commit 52a55cd):
+`SIGNOFF FAIL tlstx_top: 26 passed; failed: ir; open: slack, clocks`.
+Setup at SS and TT, port skew and the static drop miss, and each stands in
 [signoff/pending](signoff/pending), so the design as a whole is not signed
-off. DRC passes at the top. The top's causes and trials are in
+off. DRC passes at the top. Top runs 34 and 35 tried M8 and M9 straps
+inside the monitor hole, moving the clock tree's branch buffers off weak
+rails, and delay chains before the early error-stage registers' clocks.
+The straps and the moves cost more than they gave and stay behind
+switches that are off; with the chains, the routed repair twice ended on
+shorts that no reroute cleared, so they were taken out again
+([runs/top_route_34.rst](runs/top_route_34.rst),
+[runs/top_route_35.rst](runs/top_route_35.rst)). The flow as landed builds
+run 33's layout again. The top's causes and trials are in
 [runs/top_route_27.rst](runs/top_route_27.rst),
 [runs/top_route_28.rst](runs/top_route_28.rst),
-[runs/top_route_32.rst](runs/top_route_32.rst) and
-[runs/top_route_33.rst](runs/top_route_33.rst). The figures below come from
+[runs/top_route_32.rst](runs/top_route_32.rst),
+[runs/top_route_33.rst](runs/top_route_33.rst),
+[runs/top_route_34.rst](runs/top_route_34.rst) and
+[runs/top_route_35.rst](runs/top_route_35.rst). The figures below come from
 the runs named in the table, each recorded in [runs/](runs/) with the
 commit it started from (runs made on a working tree name the commit that
 then took in that tree).
@@ -86,7 +94,8 @@ and TT, its port skew and the flat timing's setup miss, which the tree's
 path to the engines' clock pins, the scan, plaintext and descriptor port
 paths and the combiner's wires across the column set; and the static drop
 at single clock buffers in the channels between the RAM lanes beside the
-keep-out. Each open item stands in [signoff/pending](signoff/pending)
+keep-out, which the drop analysis of run 33's layout in
+[runs/top_route_34.rst](runs/top_route_34.rst) takes apart. Each open item stands in [signoff/pending](signoff/pending)
 with its figure.
 
 ## Building and testing
