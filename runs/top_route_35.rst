@@ -57,7 +57,13 @@ excerpt)::
 Run 34c ended the same way after its first repair round. The chains and
 the wider clearing are taken out again, and the routed repair is run 33's
 (commit 0bc895d): the flow builds run 33's layout, whose sign-off record
-stands (top_signoff_33). The port skew stays open with the error stages
+stands (top_signoff_33). Rerun from run 35's routed top with that repair
+(8 threads, 30 minutes for the repair and finish), it read the same
+figures as run 33 at every step (routed -258.2 ps, after the repair
+-210.7 ps and +0.7 ps, fast corner -0.8 ps; the first round's short
+cleared on the third reroute), and the top's GDS equals run 33's bit for
+bit (MD5 4bbd6466721b...). Run 35's placement, tree and routing came
+from the landed grid and tree scripts with both switches off. The port skew stays open with the error stages
 early by 128 ps at SS. What the chains would need is a repair that
 reroutes a changed clock net without disturbing the first repair round's
 routing, or the tree itself clocking the error stages with the mean.

@@ -39,7 +39,8 @@ switches that are off; with the chains, the routed repair twice ended on
 shorts that no reroute cleared, so they were taken out again
 ([runs/top_route_34.rst](runs/top_route_34.rst),
 [runs/top_route_35.rst](runs/top_route_35.rst)). The flow as landed builds
-run 33's layout again. The top's causes and trials are in
+run 33's layout again: rerun here from the floorplan, it wrote run 33's
+top GDS bit for bit. The top's causes and trials are in
 [runs/top_route_27.rst](runs/top_route_27.rst),
 [runs/top_route_28.rst](runs/top_route_28.rst),
 [runs/top_route_32.rst](runs/top_route_32.rst),
