@@ -88,8 +88,7 @@ set_output_delay {*}$apb_outside -max 4500 $apb_outputs
 set_output_delay {*}$apb_outside -min 0    $apb_outputs
 
 # Scan pins carry data only in shift, where the tester's budget applies.
-# Here they keep 100 ps outside, because a chain end can lie 450 um from
-# the south edge. Chains 70 and 71 run on pclk.
+# Here they keep 100 ps outside for hold. Chains 70 and 71 run on pclk.
 set clk_scan_in  {}
 set clk_scan_out {}
 for {set bit 0} {$bit < 70} {incr bit} {
@@ -134,6 +133,14 @@ set_output_delay {*}$outside -max 100 $clk_scan_out
 set_output_delay {*}$outside -min 0 $clk_scan_out
 set_output_delay {*}$apb_outside -max 100 $pclk_scan_out
 set_output_delay {*}$apb_outside -min 0 $pclk_scan_out
+
+# Scan data moves only in shift mode, which times these ports at the shift
+# clock. Here scan_en is held at 0, so every scan flop takes D and no
+# register captures scan_in, and scan_out is read by the tester only in
+# shift mode (make scan-isolation). Their setup is therefore not checked,
+# and hold still is, also where the flow frees scan_en.
+set_false_path -setup -from [concat $clk_scan_in $pclk_scan_in]
+set_false_path -setup -to [concat $clk_scan_out $pclk_scan_out]
 
 # --------------------------------------------------------------------------
 # Crossings

@@ -64,6 +64,11 @@ Bits [16e+15:16e] of ``scan_in`` and ``scan_out`` carry the 16 chains of
 engine e. Bits [69:64] carry the top's ``clk`` chains and bits [71:70] its
 ``pclk`` chains. The chains are stitched after synthesis.
 
+Scan data is valid only in shift mode (``scan_en`` and ``test_mode`` high).
+In functional mode no register captures ``scan_in``, and ``scan_out``
+follows the last flop of each chain and must be ignored. The functional
+constraints therefore check the setup of these ports only in shift mode.
+
 3 Descriptors
 =============
 

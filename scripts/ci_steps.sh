@@ -71,11 +71,13 @@ layout_chain() {
   step top_route        signoff_only_route tlstx_top
   step top_equiv        make top-eqcheck TOP_EQ_NETLIST=$PWD/build/tlstx_top/final.v
   step top_scan         make top-scan-shift
+  step scan_isolation   make scan-isolation
   step engine_early     signoff_early tlstx_engine
   step top_early        signoff_early tlstx_top
   step floorplan        make floorplan-check
   step equiv_selftest   make eqcheck-selftest
   step scan_selftest    make scan-shift-selftest
+  step isolation_selftest make scan-isolation-selftest
 }
 
 step lock   signoff lock
