@@ -104,6 +104,7 @@ export BUMP_PITCH        = 50.0
 export BUMP_PAD          = 16.0
 export KEEPOUT_SIZE      = 40.0
 export KEEPOUT_LAYERS    = M1 M2 M3 M4 M5 M6 M7
+export KEEPOUT_HALO      = 1.0
 
 export PRE_FLOORPLAN_TCL   = $(TOP_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/scan_swap.tcl
@@ -188,6 +189,7 @@ export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
 # buffers (cts_repair.tcl). Off, since on top run 34 it put the port
 # registers far from the mean arrival once routed.
 export TREE_CLEAR_RAILS       = 0
+
 export TREE_CHANNEL_WIDTH     = 6.0
 export TREE_BALANCE_DELAY     = 30
 export HOLD_SLACK_MARGIN      = 5

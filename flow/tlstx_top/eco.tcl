@@ -53,11 +53,36 @@ proc slack_line {label} {
 # The router can rest with a short between two rerouted nets, and
 # extraction then refuses the layout (top run 33: one M2 short at the
 # keep-out's south-east corner). Such nets lose their wires and are routed
-# again, up to three times.
+# again, up to four times. From the second time on, so do the nets of
+# every cell within 3, 6 and then 10 um of each short, since on top run 34
+# the same two nets shorted again at that corner three times over.
+proc short_window_nets {boxes margin nets_var} {
+  upvar $nets_var nets
+  set dbu [$::block getDbUnitsPerMicron]
+  set margin [expr {round($margin * $dbu)}]
+  foreach box $boxes {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    foreach inst [$::block getInsts] {
+      set cell [$inst getBBox]
+      if {[$cell xMax] < $x1 - $margin || [$cell xMin] > $x2 + $margin ||
+          [$cell yMax] < $y1 - $margin || [$cell yMin] > $y2 + $margin} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+}
+
 proc clear_shorts {label} {
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  foreach margin {0 3 6 10} {
     set report [open $::env(ECO_DIR)/${label}_drc.rpt]
     set nets [dict create]
+    set boxes {}
     set short 0
     foreach line [split [read $report] "\n"] {
       if {[regexp {^violation type: (.*)$} $line -> type]} {
@@ -69,13 +94,18 @@ proc clear_shorts {label} {
             dict set nets [$net getName] $net
           }
         }
+      } elseif {$short && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+        lappend boxes [list $x1 $y1 $x2 $y2]
       }
     }
     close $report
     if {![dict size $nets]} {
       return
     }
-    utl::info FLW 973 "[dict size $nets] nets with shorts routed again after the $label."
+    if {$margin > 0} {
+      short_window_nets $boxes $margin nets
+    }
+    utl::info FLW 973 "[dict size $nets] nets with shorts or within $margin um of one routed again after the $label."
     global_route -start_incremental
     dict for {name net} $nets {
       if {[$net getWire] ne "NULL"} {

@@ -28,6 +28,13 @@ odb::dbBlockage_create $block $bx1 $by1 $bx2 $by2
 foreach layer $::env(KEEPOUT_LAYERS) {
   odb::dbObstruction_create $block [$tech findLayer $layer] $bx1 $by1 $bx2 $by2
 }
+
+# Cells keep KEEPOUT_HALO from the square, so that no pin lies within a
+# wire's spacing of its obstructions. Cells placed against it left the
+# router with shorts at its south-east corner on top runs 33 to 36.
+set halo [expr {round($::env(KEEPOUT_HALO) * $dbu)}]
+odb::dbBlockage_create $block [expr {$bx1 - $halo}] [expr {$by1 - $halo}] \
+  [expr {$bx2 + $halo}] [expr {$by2 + $halo}]
 utl::info FLW 942 [format "Keep-out %.3f %.3f %.3f %.3f um." {*}$::keepout_box]
 
 # --------------------------------------------------------------------------

@@ -40,8 +40,11 @@ proc cut_rows_around {block x1 y1 x2 y2} {
 }
 
 # The placement blockage alone leaves the rows, and taps would land in the
-# square.
-cut_rows_around $block {*}[lmap value $::keepout_box {expr {round($value * $dbu)}}]
+# square. The rows end at its halo (macros.tcl).
+lassign $::keepout_box kx1 ky1 kx2 ky2
+set halo $::env(KEEPOUT_HALO)
+cut_rows_around $block {*}[lmap value [list [expr {$kx1 - $halo}] [expr {$ky1 - $halo}] \
+  [expr {$kx2 + $halo}] [expr {$ky2 + $halo}]] {expr {round($value * $dbu)}}]
 
 # No cells in the narrow gaps between the engines, whose column runs from
 # the die's south to its north edge. The strip east of it stays open for
