@@ -582,10 +582,37 @@ pclk   both    10 ns    port      ``apb_regs``, ``pclk`` side of ``cfg_cdc``
 =====  ======  =======  ========  =============================================
 
 Each engine has its own clock tree. The top's tree balances its flops and
-macros to the engines' insertion delay. Clock gates (``clock_gate`` around
-``ICGx1_ASAP7_75t_R``) gate the engine's context beats, the dispatcher's
-descriptor and context banks and the APB staging and held banks, with the test
-enable on ``scan_en``.
+macros to the engines' insertion delay. Clock pins with a lead below are
+then set apart from the tree by a chain of buffers in front of each, so
+that their registers arrive that lead before the top registers' mean late
+arrival at SS once routed. An engine's registers count its clock pin plus
+its view's mean insertion.
+
+=====================  ======  ===============================================
+clock pins             lead    reason
+=====================  ======  ===============================================
+``u_engine*/clk``      25 ps   inputs and outputs timed from that mean
+error stages 0 to 3    15 ps   port registers, within 5% of the period
+=====================  ======  ===============================================
+
+An engine's inputs come from ports and top flops whose budgets count from
+the top registers' mean clock, and its outputs go to the same. On
+top_signoff_33 the engines' registers were clocked 63 to 154 ps before that
+mean, so every engine's inputs missed setup by 94 to 173 ps while its
+stream outputs kept 80 ps or more. With a lead of 25 ps the worst input and
+output paths of engines 0 and 3 balance. The error stages capture
+``ct_tready`` and must lie within 5% of the period of the mean.
+
+The tree step puts first chains in front of these pins (``CLOCK_OFFSETS``),
+sized on the placement's estimates to the offsets that the stage report
+gave on the routed top of run 36b. The same tree with other first chains,
+routed in runs 36b and 36c, put the registers' mean 77 ps apart and the engines' clock pins
+up to 80 ps apart, so the routed repair measures the extracted arrivals and
+lengthens or shortens each chain to its lead before it repairs timing.
+
+Clock gates (``clock_gate`` around ``ICGx1_ASAP7_75t_R``) gate the engine's
+context beats, the dispatcher's descriptor and context banks and the APB
+staging and held banks, with the test enable on ``scan_en``.
 
 7.2 Crossings
 -------------
@@ -633,6 +660,13 @@ each engine     16      ``scan_in[16e+15:16e]``, ``scan_out[16e+15:16e]``
 top, ``clk``    6       ``scan_in[69:64]``, ``scan_out[69:64]``
 top, ``pclk``   2       ``scan_in[71:70]``, ``scan_out[71:70]``
 ==============  ======  ========================================================
+
+Scan data is valid only in shift mode. In functional mode ``scan_en`` is
+held low, so every scan flop takes D and no register captures ``scan_in``,
+and ``scan_out`` is not read. The functional constraints therefore check
+the setup of the scan ports only in shift mode, and ``make scan-isolation``
+shows on the routed netlists of both levels that every ``scan_in`` bit
+reaches nothing but SI pins of flops whose SE follows ``scan_en``.
 
 The engine's chains snake over bands of four rows. Every top scan port lies
 on the south edge, so each top chain runs north through the west half of a

@@ -112,12 +112,15 @@ proc clock_balance::mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# A chain of n buffers in front of an input pin, placed beside its cell
-proc clock_balance::insert_chain {iterm n} {
+# A chain of n buffers in front of an input pin, placed beside its cell or
+# at x y (database units)
+proc clock_balance::insert_chain {iterm n {x {}} {y {}}} {
   variable master
   variable count
   set net [$iterm getNet]
-  lassign [[$iterm getInst] getLocation] x y
+  if {$x eq {}} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
   set source $net
   set first {}
   for {set i 0} {$i < $n} {incr i} {
@@ -369,4 +372,104 @@ proc clock_balance::clear_weak_rails {port zone channel_width clearance} {
     }
   }
   return $moved
+}
+
+# --------------------------------------------------------------------------
+# Fixed clock offsets
+# --------------------------------------------------------------------------
+
+# The database pin of a full pin name
+proc clock_balance::pin_iterm {name} {
+  sta::sta_to_db_pin [get_pins $name]
+}
+
+# Where a chain in front of a pin stands: beside a register, or 3 um west
+# of a macro's pin, as {x y} in database units, or {} for the cell's origin
+proc clock_balance::chain_site {iterm} {
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    return {}
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  list [expr {$x - 3 * $dbu}] $y
+}
+
+# Takes the last buffer of a chain out from in front of an input pin
+proc clock_balance::remove_last {iterm} {
+  set buffer [driver [$iterm getNet]]
+  set output [$iterm getNet]
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      set input [$pin getNet]
+    }
+  }
+  $iterm disconnect
+  $iterm connect $input
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# Delays the clock at the pins of offsets, a list of pin patterns and
+# delays (ps at the slow corner), by a chain of buffers in front of each
+# pin. The chains start at delay (ps) a buffer and are then lengthened or
+# shortened, in up to three rounds on the placement's estimates, to the
+# number of buffers nearest each delay. Returns the number of buffers
+# inserted.
+proc clock_balance::offset_pins {offsets delay} {
+  set targets {}
+  foreach {pattern offset} $offsets {
+    set pins [get_pins -quiet $pattern]
+    if {![llength $pins]} {
+      utl::error FLW 978 "Clock offset $pattern matches no pin."
+    }
+    foreach pin $pins {
+      lappend targets [list [get_full_name $pin] $offset [get_property $pin arrival_max_rise]]
+    }
+  }
+
+  # Chains at the nominal delay, beside a register or west of an engine pin
+  set lengths {}
+  foreach target $targets {
+    lassign $target name offset before
+    set iterm [pin_iterm $name]
+    set n [expr {max(1, round($offset / $delay))}]
+    insert_chain $iterm $n {*}[chain_site $iterm]
+    lappend lengths $n
+  }
+  estimate_parasitics -placement
+
+  # Lengths from each chain's own delay a buffer
+  for {set round 1} {$round <= 3} {incr round} {
+    set changed 0
+    set updated {}
+    foreach target $targets n $lengths {
+      lassign $target name offset before
+      set iterm [pin_iterm $name]
+      set added [expr {[get_property [get_pins $name] arrival_max_rise] - $before}]
+      set want [expr {max(1, round($offset * $n / max($added, 1.0)))}]
+      if {$want != $n} {
+        set changed 1
+      }
+      if {$want > $n} {
+        insert_chain $iterm [expr {$want - $n}] {*}[chain_site $iterm]
+      }
+      for {} {$n > $want} {incr n -1} {
+        remove_last $iterm
+      }
+      lappend updated $want
+    }
+    set lengths $updated
+    if {!$changed} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+
+  foreach target $targets {
+    lassign $target name offset before
+    set after [get_property [get_pins $name] arrival_max_rise]
+    utl::info FLW 979 [format "Clock at %s from %.1f to %.1f ps, %.1f ps added for %.1f ps." \
+      $name $before $after [expr {$after - $before}] $offset]
+  }
+  return [tcl::mathop::+ {*}$lengths]
 }

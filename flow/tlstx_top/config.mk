@@ -190,6 +190,15 @@ export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
 # registers far from the mean arrival once routed.
 export TREE_CLEAR_RAILS       = 0
 
+# Clock offsets (ps at SS) in front of single clock pins once the tree is
+# built (cts_repair.tcl). Each engine's registers (clock pin plus the view's
+# mean insertion) come 25 ps before the top registers' mean, and each error
+# stage, a port register, 15 ps before it. The values are the clock_offset
+# lines of the stage report (stage_report.tcl) on the routed top of run 36b,
+# whose tree this placement builds. Engine 0 needs none.
+export CLOCK_OFFSETS = u_engine1/clk 25 u_engine2/clk 65 u_engine3/clk 155 \
+                       u_error_stage0.q*/CLK 140 u_error_stage1.q*/CLK 140 \
+                       u_error_stage2.q*/CLK 140 u_error_stage3.q*/CLK 140
 export TREE_CHANNEL_WIDTH     = 6.0
 export TREE_BALANCE_DELAY     = 30
 export HOLD_SLACK_MARGIN      = 5

@@ -25,6 +25,19 @@ foreach iterm $::macro_clock_pins {
 }
 
 # --------------------------------------------------------------------------
+# Clock offsets
+# --------------------------------------------------------------------------
+
+# The engines and the four error stages get their clock later by the
+# delays in CLOCK_OFFSETS (config.mk), a chain of buffers in front of each
+# clock pin.
+source $::env(TOP_FLOW)/clock_balance.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set buffers [clock_balance::offset_pins $::env(CLOCK_OFFSETS) $::env(TREE_BALANCE_DELAY)]
+utl::info FLW 943 "$buffers buffers of fixed clock offsets."
+
+# --------------------------------------------------------------------------
 # Branch buffers
 # --------------------------------------------------------------------------
 
@@ -41,7 +54,6 @@ foreach iterm $::macro_clock_pins {
 # The step is kept for TREE_CLEAR_RAILS = 1 and is off.
 if {$::env(TREE_CLEAR_RAILS)} {
   source $::env(TOP_FLOW)/bumps.tcl
-  source $::env(TOP_FLOW)/clock_balance.tcl
   lassign $::keepout_box kx1 ky1 kx2 ky2
   set zone [list [expr {double([[$block getCoreArea] xMin]) / $dbu}] \
     [expr {$ky1 - $::env(GRID_BAND_MARGIN)}] $kx2 [expr {$ky2 + $::env(GRID_BAND_MARGIN)}]]

@@ -193,12 +193,33 @@ remove_fillers
 # buffer (78.8 ps once routed) before the north half of the tree and left
 # setup at -175.1 ps after the repair, against -152.5 ps without it
 # (top_eco_27a in runs/), so the flow makes no pass.
-source $::env(TOP_FLOW)/clock_balance.tcl
+source $::env(TOP_FLOW)/clock_offsets.tcl
+set ::engine_insertion [clock_balance::view_insertion \
+  [lsearch -inline -glob $::env(ECO_LIBS_SS) *tlstx_engine_SS.lib]]
+
+# The chains in front of the engines' and error stages' clock pins
+# (CLOCK_OFFSETS) are set again from the extracted arrivals to the leads of
+# CLOCK_LEADS. The same tree, routed on runs 36b and 36c, put the
+# registers' mean late arrival at SS 77 ps apart and the engines' clock
+# pins up to 80 ps apart, so chains sized on the placement's estimates
+# left the error stages 90 ps after their target.
+if {[llength $::env(CLOCK_LEADS)] && "SS" in $::corners} {
+  set before [snapshot]
+  global_route -start_incremental
+  if {[clock_balance::set_offsets $::env(CLOCK_LEADS)] > 0} {
+    detailed_placement
+    check_placement
+    reroute_changed $before offsets
+    extract_both offsets
+    slack_line "Clock offsets set again"
+  } else {
+    global_route -end_incremental
+  }
+}
+
 set delay $::env(CLOCK_BALANCE_DELAY)
 for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
   if {$pass == 1} {
-    set ::engine_insertion [clock_balance::view_insertion \
-      [lsearch -inline -glob $::env(ECO_LIBS_SS) *tlstx_engine_SS.lib]]
     utl::info FLW 976 [format "Engine insertion %.1f ps at SS." $::engine_insertion]
   }
   set ::clock_balance::round_up [expr {$pass == 1 ? 0.0 : 0.5}]

@@ -79,6 +79,46 @@ foreach pin [lsort [get_pins -hierarchical u_engine*/clk]] {
   puts $out [format "engine_clk_ps   %.1f at %s" \
     [get_property $pin arrival_max_rise] [get_full_name $pin]]
 }
+
+# Offsets for CLOCK_OFFSETS (config.mk) from this stage's arrivals at SS:
+# each engine's registers (clock pin plus the view's mean insertion) 25 ps
+# before the registers' mean, and each error stage 15 ps before it. The
+# chain already in front of a pin counts from the input of its first
+# buffer.
+set engine_lib [lsearch -inline -glob $::env(REPORT_LIBS) *tlstx_engine_SS.lib]
+if {$engine_lib ne ""} {
+  source $::env(TOP_FLOW)/clock_balance.tcl
+  set insertion [clock_balance::view_insertion $engine_lib]
+  set targets {}
+  foreach pin [lsort [get_pins -hierarchical u_engine*/clk]] {
+    lappend targets $pin [expr {$mean - 25.0 - $insertion}]
+  }
+  foreach pin [lsort [get_pins u_error_stage*.q*/CLK]] {
+    lappend targets $pin [expr {$mean - 15.0}]
+  }
+  foreach {pin target} $targets {
+    set iterm [sta::sta_to_db_pin $pin]
+    set start $iterm
+    while {1} {
+      set driver [clock_balance::driver [$start getNet]]
+      if {$driver eq "NULL" || ![string match clkbal_* [$driver getName]]} {
+        break
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          set start $input
+        }
+      }
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set chain 0.0
+    if {$start ne $iterm} {
+      set chain [expr {$arrival - [get_property [get_pins [$start getName /]] arrival_max_rise]}]
+    }
+    puts $out [format "clock_offset    %s %.1f ps now, %.1f ps for its target %.1f ps" \
+      [get_full_name $pin] $chain [expr {$chain + $target - $arrival}] $target]
+  }
+}
 close $out
 
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \

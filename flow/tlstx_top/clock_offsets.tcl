@@ -1,0 +1,92 @@
+# ==========================================================================
+# clock_offsets.tcl  Clock offset chains set from routed arrivals
+# ==========================================================================
+
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# The chain of clkbal buffers in front of an input pin, nearest the pin
+# first
+proc clock_balance::chain_of {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {1} {
+    set buffer [driver $net]
+    if {$buffer eq "NULL" || ![string match clkbal_* [$buffer getName]]} {
+      return $chain
+    }
+    lappend chain $buffer
+    foreach pin [$buffer getITerms] {
+      if {[$pin isInputSignal]} {
+        set net [$pin getNet]
+      }
+    }
+  }
+}
+
+# Sets the chains in front of the pins of leads, a list of pin patterns
+# and leads (ps), so that each pin's registers arrive that lead before the
+# top registers' mean late arrival at SS. An engine's registers count its
+# view's mean insertion (::engine_insertion). Needs extracted parasitics
+# and propagated clocks. Returns the number of buffers added or taken out.
+proc clock_balance::set_offsets {leads} {
+  variable count
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clkbal_(\d+)$} [$inst getName] -> index]} {
+      set count [expr {max($count, $index)}]
+    }
+  }
+
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock"] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set mean [mean $arrivals]
+
+  # Each chain's delay a buffer, and their median for pins without one
+  set entries {}
+  set steps {}
+  foreach {pattern lead} $leads {
+    set pins [get_pins -quiet $pattern]
+    if {![llength $pins]} {
+      utl::error FLW 978 "Clock lead $pattern matches no pin."
+    }
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set target [expr {$mean - $lead}]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set target [expr {$target - $::engine_insertion}]
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      set chain [chain_of $iterm]
+      set added 0.0
+      if {[llength $chain]} {
+        set first [lindex $chain end]
+        set added [expr {$arrival - [get_property [get_pins [$first getName]/A] arrival_max_rise]}]
+        lappend steps [expr {$added / [llength $chain]}]
+      }
+      lappend entries [list [get_full_name $pin] $target $arrival $added [llength $chain]]
+    }
+  }
+  set steps [lsort -real $steps]
+  set median [lindex $steps [expr {[llength $steps] / 2}]]
+
+  set changed 0
+  foreach entry $entries {
+    lassign $entry name target arrival added n
+    set iterm [pin_iterm $name]
+    set step [expr {$n > 0 ? $added / $n : $median}]
+    set want [expr {max(0, round(($added + $target - $arrival) / $step))}]
+    if {$want > $n} {
+      insert_chain $iterm [expr {$want - $n}] {*}[chain_site $iterm]
+    }
+    for {set count $n} {$count > $want} {incr count -1} {
+      remove_last $iterm
+    }
+    incr changed [expr {abs($want - $n)}]
+    utl::info FLW 980 [format "Clock at %s %.1f ps against %.1f ps: %d chain buffers for %d." \
+      $name $arrival $target $want $n]
+  }
+  return $changed
+}
