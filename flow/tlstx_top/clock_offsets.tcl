@@ -30,8 +30,9 @@ proc clock_balance::chain_of {iterm} {
 # and propagated clocks. Returns the number of buffers added or taken out.
 proc clock_balance::set_offsets {leads} {
   variable count
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^clkbal_(\d+)$} [$inst getName] -> index]} {
+  set block [ord::get_db_block]
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[regexp {^clkbal_(\d+)(_clk)?$} [$object getName] -> index]} {
       set count [expr {max($count, $index)}]
     }
   }
@@ -81,8 +82,15 @@ proc clock_balance::set_offsets {leads} {
     if {$want > $n} {
       insert_chain $iterm [expr {$want - $n}] {*}[chain_site $iterm]
     }
-    for {set count $n} {$count > $want} {incr count -1} {
+    for {set length $n} {$length > $want} {incr length -1} {
       remove_last $iterm
+    }
+
+    # The net that now reaches the pin keeps the wires it had to the
+    # buffer taken out, so it loses them and is routed again
+    set wire [[$iterm getNet] getWire]
+    if {$want < $n && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
     incr changed [expr {abs($want - $n)}]
     utl::info FLW 980 [format "Clock at %s %.1f ps against %.1f ps: %d chain buffers for %d." \
