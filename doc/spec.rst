@@ -749,7 +749,10 @@ buffers also moved off the channels and the keep-out's surroundings at
 1.82% to 1.86% on VDD and 1.75% on VSS (runs/top_route_34.rst). In top
 run 34 the straps moved the placement and slowed the routed repair, and
 the moves put the port registers far from the mean clock arrival, so both
-stay off (``HOLE_FIT``, ``TREE_CLEAR_RAILS``).
+stay off (``HOLE_FIT``, ``TREE_CLEAR_RAILS``). On top run 36, with the keep-out's halo, the
+new placement and its tree, the drop is 1.82% on VDD and 1.93% on VSS, the
+latter again at a single clock buffer of the tenth level, south-west of
+the keep-out (runs/top_route_36.rst).
 
 10 Derivations
 ==============

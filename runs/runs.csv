@@ -67,3 +67,8 @@ top_route_34a,tlstx_top,eco,-207.5,,4.5,23657 tracks over,,,8ffe4bf,M8 and M9 st
 top_route_34b,tlstx_top,eco,-307.8,,-65.8,23105 tracks over,1557,,2d98ea2,moves and the tree evened out with 14 chains on placement estimates; routed 453 of 473 port registers more than 20 ps early; 453 chains left 1557 router faults and extraction refused; repair stopped
 top_route_34d,tlstx_top,eco,-220.5,,-57.8,23695 tracks over,,,cbef271,hole fit and capped chains without moves; short at the keep-out corner cleared with 192 nets within 3 um; 8 chains; router calls 6 to 10 minutes; still in the first repair round after 48 minutes; stopped; hole fit set off
 top_route_35,tlstx_top,eco,-258.1,,-30.4,21775 tracks over,573,,4cdf88f,run 33's placement tree and routing with chains before the four error stages (port registers then -24.8 to +34.8 ps around the mean in late SS arrivals); shorts after the first repair round outlasted reroutes of 2 210 614 and 2343 nets; extraction refused; repair stopped; chains taken out
+top_route_36a,tlstx_top,eco,-212.3,,-50.8,,,,6abbb7b,run 33's placement with engine and error-stage clock chains at the tree step sized from top_signoff_33; tree step -172.1 ps; three reroutes left shorts at the keep-out's south-east corner and the 6 um neighbourhood (828 nets) cleared them; routed -233.5 ps; the repair chased scan_out (still timed by the flow) and stopped
+top_route_36b,tlstx_top,eco,-149.1,,0.7,,,,6abbb7b,scan port setup left out in the flow too and cells 1 um from the keep-out; placement 92635 cells -53.9 ps; tree 105 ps faster on estimates; routed -234.1 ps with no short at the keep-out; first repair round -149.1 ps; stopped to size the chains from its routed arrivals
+top_route_36c,tlstx_top,route,-172.6,-87390.0,-59.9,30076 tracks over,18,,45ede21,chains from 36b's stage report (CLOCK_OFFSETS); the same tree put the registers' mean at 742.0 ps against 818.7 ps on 36b and left the error stages 91 ps after their target
+top_route_36d,tlstx_top,final,-138.4,-93113.1,5.2,30076 tracks over,18,13205.7,b3ed83c,36c's routing with the chains set again from the extracted arrivals (21 buffers in or out); shorts after the first repair round cleared with the 10 um neighbourhood (5155 nets); repair -87.7 ps and +0.8 ps; engines' clock pins 409 to 421 ps against 413.3 ps; register clocks 705 to 831 ps at SS
+top_signoff_36,tlstx_top,final,-124.4,,1.6,,0,13205.7,b3ed83c,whole sign-off with record: SIGNOFF FAIL (crossings: 64 engine scan inputs unlisted, now listed; electrical: one pin 357.6 ps slew) and open ir slack clocks; TT setup +45.1 ps; output setup +36.0 ps; port skew 34.1 ps SS 41.0 TT 43.4 FF; IR 1.82% VDD 1.93% VSS; DRC and LVS pass; power 538.4 mW; flat -124.3 ps SS +1.5 ps FF hold

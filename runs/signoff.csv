@@ -15,16 +15,16 @@ tlstx_engine,timed_endpoints,70528
 tlstx_engine,wire_length_um,617124
 tlstx_top,bench_latency_cycles,4
 tlstx_top,bench_throughput_gbps,214.2
-tlstx_top,cell_area_um2,13258.6
+tlstx_top,cell_area_um2,13205.7
 tlstx_top,core_area_um2,168145
 tlstx_top,die_area_um2,168145
-tlstx_top,excepted_endpoints,2404
-tlstx_top,exceptions,16
-tlstx_top,hold_slack_ns,0.005599
+tlstx_top,excepted_endpoints,2548
+tlstx_top,exceptions,18
+tlstx_top,hold_slack_ns,0.001641
 tlstx_top,max_delays_ns,10.678
 tlstx_top,period_ns,0.678
-tlstx_top,power_mw,538.872
-tlstx_top,setup_slack_ns,-0.215501
-tlstx_top,synth_cells,53701
-tlstx_top,timed_endpoints,63515
-tlstx_top,wire_length_um,1.61464e+06
+tlstx_top,power_mw,538.407
+tlstx_top,setup_slack_ns,-0.124352
+tlstx_top,synth_cells,56160
+tlstx_top,timed_endpoints,63371
+tlstx_top,wire_length_um,1.62822e+06

@@ -84,6 +84,14 @@ to     = ["u_apb_core_reset.stage1_q", "u_core_reset.stage1_q"]
 modes  = ["func"]
 reason = "rst_n asserts asynchronously and reaches only reset_sync chains (specification section 7.3)"
 
+# Scan inputs into the engines' chains, unread in functional mode
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_engine*.scan_in"]
+modes  = ["func"]
+reason = "scan_in reaches only SI pins of flops whose SE follows scan_en, held low in this mode, so no register captures it (make scan-isolation, specification section 8); its setup is checked in shift mode"
+
 # Held command words, loaded in clk when the synchronized request toggle changes
 [[crossing]]
 scheme = "qualified"

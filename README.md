@@ -14,7 +14,7 @@ tables, dispatch, APB and MBIST.
 The four engines stand stacked on the east; the west column holds the
 sixteen SRAMs in three lanes stacked from both edges, the keep-out, the top
 logic between the RAM stacks and a corridor beside the engines, with each
-engine's interface stages beside its pins (top run 33). The routed engine
+engine's interface stages beside its pins (top run 36). The routed engine
 is shown in [runs/engine_routed.png](runs/engine_routed.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
@@ -27,26 +27,27 @@ RTL freeze is declared on the RTL of commit 26d9716, unchanged since; the
 outline figures it fixes are in the specification, section 10.6. The
 engine is signed off on its own (`SIGNOFF PASS tlstx_engine`,
 `engine_signoff_08`, commit 2e11e81). The top level is routed to a GDS and
-its last recorded whole sign-off run is `top_signoff_33` (commit 52a55cd):
-`SIGNOFF FAIL tlstx_top: 26 passed; failed: ir; open: slack, clocks`.
-Setup at SS and TT, port skew and the static drop miss, and each stands in
-[signoff/pending](signoff/pending), so the design as a whole is not signed
-off. DRC passes at the top. Top runs 34 and 35 tried M8 and M9 straps
-inside the monitor hole, moving the clock tree's branch buffers off weak
-rails, and delay chains before the early error-stage registers' clocks.
-The straps and the moves cost more than they gave and stay behind
-switches that are off; with the chains, the routed repair twice ended on
-shorts that no reroute cleared, so they were taken out again
-([runs/top_route_34.rst](runs/top_route_34.rst),
-[runs/top_route_35.rst](runs/top_route_35.rst)). The flow as landed builds
-run 33's layout again: rerun here from the floorplan, it wrote run 33's
-top GDS bit for bit. The top's causes and trials are in
+its last recorded whole sign-off run is `top_signoff_36` (commit
+b3ed83c): `SIGNOFF FAIL tlstx_top: 24 passed; failed: crossings, electrical; open: ir, slack, clocks`. The crossings failure is the 64 engine scan inputs, now listed in
+`signoff/tlstx_top.toml` (a crossings-only run then passes); the
+electrical failure is one pin's slew (357.6 ps against 320 ps). Setup at
+SS, port skew, that slew and the static drop on VSS miss, and each stands
+in [signoff/pending](signoff/pending), so the
+design as a whole is not signed off. Top run 36 sets the engines' and the
+error stages' clocks apart from the tree to a lead before the registers'
+mean, leaves the scan ports' setup to shift mode and keeps cells 1 um from
+the keep-out ([runs/top_route_36.rst](runs/top_route_36.rst)). Against
+run 33, setup at SS went from -215.5 to -124.4 ps, TT and the outputs now
+meet setup, the port skew went from 127.8 to 34.1 ps at SS (43.4 ps at FF),
+and the drop from 2.03% on VDD and 2.09% on VSS to 1.82% and 1.93%. The
+top's causes and trials are in
 [runs/top_route_27.rst](runs/top_route_27.rst),
 [runs/top_route_28.rst](runs/top_route_28.rst),
 [runs/top_route_32.rst](runs/top_route_32.rst),
 [runs/top_route_33.rst](runs/top_route_33.rst),
-[runs/top_route_34.rst](runs/top_route_34.rst) and
-[runs/top_route_35.rst](runs/top_route_35.rst). The figures below come from
+[runs/top_route_34.rst](runs/top_route_34.rst),
+[runs/top_route_35.rst](runs/top_route_35.rst) and
+[runs/top_route_36.rst](runs/top_route_36.rst). The figures below come from
 the runs named in the table, each recorded in [runs/](runs/) with the
 commit it started from (runs made on a working tree name the commit that
 then took in that tree).
@@ -61,43 +62,42 @@ then took in that tree).
 | Engine static IR drop at peak workload | at most 0.5% | 0.41% VDD, 0.49% VSS ([map](runs/engine_ir_vdd.png) of `engine_signoff_03`) | `engine_signoff_08` | 2e11e81 |
 | Engine clock-pin slew at TT | at most 60 ps | 33.4 ps | `engine_signoff_02` | 287f53b |
 | Engine placed WNS at SS | at least -34 ps | +9.3 ps | `engine_place_06` | 8769e76 |
-| Top synthesized cells | at most 58,000 (plan 29,000) | 53,701 | `top_signoff_33` | 52a55cd |
-| Top placed WNS at SS | at least -34 ps | -83.0 ps (open) | `top_route_33` | 16f9a97 |
-| Top setup / hold slack, extracted | at least 0 | -215.5 ps (SS), -35.0 ps (TT) / +5.6 ps (setup open) | `top_signoff_33` | 52a55cd |
-| Top and engines flat, setup / hold | at least 0 | -173.0 ps (SS) / -15.2 ps (FF) on descriptor inputs (open) | `make flat-timing` on `top_signoff_33` | 52a55cd |
-| Top routing | no router violations | passes sign-off; the router reports 18 between the engines' abstracts | `top_signoff_33` | 52a55cd |
-| Top LVS | no fault | passes | `top_signoff_33` | 52a55cd |
-| Top DRC, 343 of 1,711 windows | no marker beyond a stock block's | passes | `top_signoff_33` | 52a55cd |
-| Top static IR drop at peak workload | at most 1.9% | 2.03% VDD, 2.09% VSS ([map](runs/top_ir_vss.png)) (failed, now open) | `top_signoff_33` | 52a55cd |
-| Top port-register skew at SS | at most 33.9 ps | 127.8 ps, 4 of 473 registers (open) | `top_signoff_33` | 52a55cd |
-| SLVT share of cells | at most 32% | engine 3.2%, top 13.5% | `engine_place_06`, `top_route_33` | 16f9a97 |
+| Top synthesized cells | at most 58,000 (plan 29,000) | 56,160 | `top_signoff_36` | b3ed83c |
+| Top placed WNS at SS | at least -34 ps | -53.9 ps (open) | `top_route_36` | b3ed83c |
+| Top setup / hold slack, extracted | at least 0 | -124.4 ps (SS), +45.1 ps (TT) / +1.6 ps (setup open) | `top_signoff_36` | b3ed83c |
+| Top and engines flat, setup / hold | at least 0 | -124.3 ps (SS) / +1.5 ps (FF) (setup open) | `make flat-timing` on `top_signoff_36` | b3ed83c |
+| Top routing | no router violations | passes sign-off; the router reports 18 between the engines' abstracts | `top_signoff_36` | b3ed83c |
+| Top LVS | no fault | passes | `top_signoff_36` | b3ed83c |
+| Top DRC, 343 of 1,711 windows | no marker beyond a stock block's | passes | `top_signoff_36` | b3ed83c |
+| Top static IR drop at peak workload | at most 1.9% | 1.82% VDD, 1.93% VSS ([map](runs/top_ir_vss.png)) (VSS open) | `top_signoff_36` | b3ed83c |
+| Top port-register skew | at most 33.9 ps | 34.1 ps at SS, 41.0 ps at TT, 43.4 ps at FF, 4 of 461 registers (open) | `top_signoff_36` | b3ed83c |
+| SLVT share of cells | at most 32% | engine 3.2%, top 11.9% | `engine_place_06`, `top_route_36` | b3ed83c |
 | Line / branch coverage | at least 90% | engine 100% / 99.8%, top 99.9% / 99.8% | sign-off coverage | 4d3dc72 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 28 / 17, top 29 / 19 | sign-off mutants in CI | 804cf64 |
 
 Closed: both levels' bench, coverage and mutants (the survivors left in
 each draw are shown in the specification, section 12, to be invisible at
 the top's ports), the engine's whole sign-off, and at the top the checks
-of structure, placement, size, design, grid, equivalence, crossings, RTL,
-parasitics, electrical, corners, power, bench, coverage, mutants, LVS,
-DRC, macros, exceptions, constraints, SDC, gate-level simulation and
-routing on the routed layout of run 33, and its levels check against
-`engine_signoff_08`. The project's own checks are written and seen to fail
-on bad inputs: both routed netlists are proven equal to the RTL, a shift
-through every chain passes on both routed levels (16 engine chains, 72 at
-the top), and the flat timing of the top with its four engines runs on the
-sign-off runs' netlists and parasitics. A clean clone of commit 6817a8f ran
-`.ci/run` in 55 minutes (18 passed, 0 failed). A clean clone of commit
-16f9a97 ran `.ci/run` through the top's flow and rebuilt the engine's and
-the top's GDS of run 33 bit for bit; it was stopped in its top routing
-check to give the sign-off run the memory, so its later steps ran on the
-main build instead and passed (runs/top_route_33.rst). Open: the top's setup at SS
-and TT, its port skew and the flat timing's setup miss, which the tree's
-path to the engines' clock pins, the scan, plaintext and descriptor port
-paths and the combiner's wires across the column set; and the static drop
-at single clock buffers in the channels between the RAM lanes beside the
-keep-out, which the drop analysis of run 33's layout in
-[runs/top_route_34.rst](runs/top_route_34.rst) takes apart. Each open item stands in [signoff/pending](signoff/pending)
-with its figure.
+of lock, size, placement, structure, grid, equivalence, design, bench,
+parasitics, RTL, corners, macros, coverage, LVS, power, gate-level
+simulation, exceptions, constraints, SDC, routing, mutants, DRC, levels and
+goals on the routed layout of run 36d (`top_signoff_36`). Setup at TT and
+FF, output setup and hold at every corner now pass there. The project's
+own checks are written and seen to fail on bad inputs: both routed
+netlists are proven equal to the RTL, a shift through every chain passes
+on both routed levels (16 engine chains, 72 at the top), every scan input
+of the routed top reaches only scan-select pins, and the flat timing of
+the top with its four engines runs on the sign-off runs' netlists and
+parasitics (-124.3 ps of setup at SS; FF and hold met). A clean clone of
+commit 6817a8f ran `.ci/run` in 55 minutes (18 passed, 0 failed), and the
+last landing's CI passed in 78 minutes; CI has not yet run on this
+commit. Open: the top's setup at SS, spread over the dispatcher, the
+combiner, the part and context feeds and the port paths; the port skew,
+where sign-off's extraction reads the error stages' branch of the tree
+28 ps later than the flow's; one pin's slew; and the static drop on VSS at
+a clock buffer beside the keep-out's south-west corner
+([runs/top_route_36.rst](runs/top_route_36.rst)). Each open item stands in
+[signoff/pending](signoff/pending) with its figure.
 
 ## Building and testing
 
