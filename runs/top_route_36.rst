@@ -172,5 +172,9 @@ scan-isolation``) and the floorplan check passes.
 A repair of the error stages' chains on the same routing, with a lead of
 45 ps in the flow's terms (run 36e, not signed off), ended the routed
 repair at -82.5 ps of setup with no slew or capacitance miss in the flow's
-view. Setup at SS is now spread over the dispatcher, the combiner and the
+view. Extracted as sign-off extracts (OpenROAD with the cut resistances)
+and read midway between early and late at SS, its error stages stand 11 to
+14 ps before the mean, and ``u_seg_dispatch.g_descriptor[3].held[72]``
+34.7 ps before it, so that register alone would still miss by 0.8 ps; a
+chain for port registers more than about 25 ps early would mend it. Setup at SS is now spread over the dispatcher, the combiner and the
 port paths, between -60 and -124 ps.
