@@ -971,6 +971,8 @@ parked. The limit applies to the most over all runs.
 The project's own scripts cover what the sign-off command does not measure.
 
 * A scan shift simulation through every chain of both levels.
+* A walk of the routed netlists from every scan input, which must reach only
+  SI pins of flops whose SE follows ``scan_en`` (section 8).
 * A four-state simulation in which no control output is unknown after reset.
 * Flat timing across the hierarchy, on each level's final netlist and
   parasitics.
