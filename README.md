@@ -110,7 +110,8 @@ both levels, the reference model's vectors, the four-state reset check, the
 engine from synthesis to its routed layout with the slack and routing checks
 on it, the top level from synthesis to its routed layout and GDS with the
 slack and routing checks on it, the equivalence of both routed netlists
-with the RTL, a shift through every chain of both routed levels, the early
+with the RTL, a shift through every chain of both routed levels, a walk of
+every scan input of the routed top to the scan-select pins it reaches, the early
 sign-off of each placed level, the floorplan and scan check and the
 self-tests of the own checks, and prints a pass count. `.ci/run` calls it.
 `make signoff` rebuilds every level and runs the whole sign-off and the own
