@@ -72,6 +72,7 @@ proc clock_balance::set_offsets {leads} {
   }
   set steps [lsort -real $steps]
   set median [lindex $steps [expr {[llength $steps] / 2}]]
+  variable step $median
 
   set changed 0
   foreach entry $entries {
@@ -97,4 +98,81 @@ proc clock_balance::set_offsets {leads} {
       $name $arrival $target $want $n]
   }
   return $changed
+}
+
+# Registers on the clk paths from and to the data ports, engines included,
+# with their late arrival at SS (an engine's counts its view's insertion).
+# The flow leaves scan_en and test_mode free, so the test and reset ports
+# are left out by name.
+proc clock_balance::port_arrivals {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(scan_en|test_mode|scan_in|rst_n|presetn)} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set registers [all_registers -clock clk -edge_triggered]
+  set cells [concat \
+    [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
+  set names {}
+  foreach cell $registers {
+    dict set names [get_full_name $cell] 0
+  }
+  set arrivals [dict create]
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {![dict exists $names $name] || [dict exists $arrivals $name]} {
+      continue
+    }
+    set pin [get_pins -of_objects $cell -filter "is_clock"]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      set arrival [expr {$arrival + $::engine_insertion}]
+    }
+    dict set arrivals $name [list [get_full_name $pin] $arrival]
+  }
+  return $arrivals
+}
+
+# Sign-off holds every port register within 5% of the period (33.9 ps) of
+# those registers' mean arrival at every corner, and its extraction reads
+# some branches up to 28 ps later than the flow's (top run 36). Registers
+# more than window ps before the mean get a chain to aim ps before it, at
+# most limit of them. Returns the number of buffers added.
+proc clock_balance::port_window {window aim limit} {
+  variable step
+  set arrivals [port_arrivals]
+  set mean [mean [lmap {name entry} $arrivals {lindex $entry 1}]]
+  utl::info FLW 982 [format "%d port registers, mean clock %.1f ps at SS." [dict size $arrivals] $mean]
+
+  set early {}
+  dict for {name entry} $arrivals {
+    lassign $entry pin arrival
+    set iterm [pin_iterm $pin]
+    if {$arrival < $mean - $window && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend early [list $pin $arrival]
+    }
+  }
+  set early [lrange [lsort -real -index 1 $early] 0 [expr {$limit - 1}]]
+
+  set added 0
+  foreach entry $early {
+    lassign $entry pin arrival
+    set n [expr {max(1, round(($mean - $aim - $arrival) / $step))}]
+    insert_chain [pin_iterm $pin] $n
+    incr added $n
+    utl::info FLW 983 [format "Port register clock %s %.1f ps, %.1f ps before the mean: %d chain buffers." \
+      $pin $arrival [expr {$mean - $arrival}] $n]
+  }
+  return $added
 }

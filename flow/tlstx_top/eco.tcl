@@ -206,7 +206,11 @@ set ::engine_insertion [clock_balance::view_insertion \
 if {[llength $::env(CLOCK_LEADS)] && "SS" in $::corners} {
   set before [snapshot]
   global_route -start_incremental
-  if {[clock_balance::set_offsets $::env(CLOCK_LEADS)] > 0} {
+  set changed [clock_balance::set_offsets $::env(CLOCK_LEADS)]
+  if {[llength $::env(CLOCK_PORT_WINDOW)]} {
+    incr changed [clock_balance::port_window {*}$::env(CLOCK_PORT_WINDOW)]
+  }
+  if {$changed > 0} {
     detailed_placement
     check_placement
     reroute_changed $before offsets
@@ -272,6 +276,25 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     extract_both repair$round
     slack_line "After repair round $round"
   }
+}
+
+# Slew after the last reroute. On top run 36d the short clearing's 10 um
+# neighbourhood left one pin at 372 ps of slew, which the timing repair
+# does not mend.
+set slews 0
+if {$::env(ECO_REPAIR) ne "hold"} {
+  extract_both rounds
+  slack_line "After the repair rounds"
+  set slews [sta::max_slew_violation_count]
+  utl::info FLW 984 "$slews slew violations after the repair rounds."
+}
+if {$slews > 0} {
+  set before [snapshot]
+  global_route -start_incremental
+  repair_design -verbose
+  detailed_placement
+  check_placement
+  reroute_changed $before slew
 }
 
 filler_placement $fill_masters
