@@ -158,19 +158,22 @@ CLOCK_BALANCE_PASSES ?= 0
 ECO_ROUNDS ?= 2
 # Leads (ps) before the registers' mean to which the routed repair sets the
 # clock offset chains (clock_offsets.tcl); an engine counts its insertion
-CLOCK_LEADS ?= u_engine*/clk 25 u_error_stage*.q*/CLK 15
+CLOCK_LEADS ?= u_engine*/clk 25 u_error_stage*.q*/CLK 45
+# Port registers more than the first figure (ps) before their mean get a
+# chain to the second figure before it, at most the third figure of them
+CLOCK_PORT_WINDOW ?= 22 8 24
 TOP_ECO_DIR = $(TOP_BUILD)/eco
 TOP_ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_SDC=$(TOP_SDC) TOP_FLOW=$(TOP_FLOW) \
   SDC_SCAN_FREE=1 SDC_TEST_FREE=1 HOLD_SLACK_MARGIN=5 SETUP_SLACK_MARGIN=0 \
   DETAILED_ROUTE_END_ITERATION=20 DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   ENGINE_MASTER=tlstx_engine CLOCK_BALANCE_PASSES=$(CLOCK_BALANCE_PASSES) CLOCK_BALANCE_DELAY=40 \
-  ECO_ROUNDS=$(ECO_ROUNDS) CLOCK_LEADS="$(CLOCK_LEADS)" \
+  ECO_ROUNDS=$(ECO_ROUNDS) CLOCK_LEADS="$(CLOCK_LEADS)" CLOCK_PORT_WINDOW="$(CLOCK_PORT_WINDOW)" \
   ECO_LIBS_SS="$(LIBS_SS) $(call macro_libs,$(TOP_MACROS)) $(TOP_ENGINE_LIB_SS)" \
   ECO_LIBS_FF="$(LIBS_FF) $(call macro_libs,$(TOP_MACROS)) $(TOP_ENGINE_LIB_FF)" \
   ECO_DIR=$(TOP_ECO_DIR)
 
 $(TOP_BUILD)/eco.inputs: $(TOP_ROUTE_DB) FORCE
-	@$(call content_stamp,$@,$(TOP_ROUTE_DB) $(TOP_SDC) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/clock_offsets.tcl $(TOP_FLOW)/engine_straps.tcl $(PROJECT_ROOT)/flow/common/macro_pins.tcl,$(LAYOUT_DONT_USE) $(CLOCK_BALANCE_PASSES) $(ECO_ROUNDS) $(CLOCK_LEADS))
+	@$(call content_stamp,$@,$(TOP_ROUTE_DB) $(TOP_SDC) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/clock_offsets.tcl $(TOP_FLOW)/engine_straps.tcl $(PROJECT_ROOT)/flow/common/macro_pins.tcl,$(LAYOUT_DONT_USE) $(CLOCK_BALANCE_PASSES) $(ECO_ROUNDS) $(CLOCK_LEADS) $(CLOCK_PORT_WINDOW))
 
 $(TOP_ECO_DB): $(TOP_BUILD)/eco.inputs
 	@mkdir -p $(TOP_ECO_DIR)
