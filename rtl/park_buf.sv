@@ -68,7 +68,6 @@ module park_buf #(
   localparam logic [2:0] ENTRY_ARMED    = 3'd3;
   localparam logic [2:0] ENTRY_READY    = 3'd4;
   localparam logic [2:0] ENTRY_SENDING  = 3'd5;
-  localparam logic [2:0] ENTRY_DONE     = 3'd6;
 
   // ------------------------------------------------------------------------
   // Entry table
@@ -83,20 +82,29 @@ module park_buf #(
   logic [3:0]   tail_bytes_q [ENTRIES];
   logic [127:0] tag_q        [ENTRIES];
   logic         fail_q       [ENTRIES];
+  logic [9:0]   span_q       [ENTRIES];
 
-  // Entries are retired in allocation order, because the space is circular.
+  // older_q[e][j] is set when entry j was allocated before entry e
+  logic [ENTRIES-1:0] older_q [ENTRIES];
+  logic [ENTRIES-1:0] taken;
+
+  // fill order
   logic [ENTRY_BITS-1:0] order_q [ENTRIES];
-  logic [ENTRY_BITS-1:0] order_head_q;
   logic [ENTRY_BITS-1:0] order_tail_q;
   logic [ENTRY_BITS-1:0] order_fill_q;
-  logic [ENTRY_BITS:0]   order_count_q;
 
   logic [8:0]  alloc_pointer_q;
   logic [8:0]  write_pointer_q;
-  logic        retire;
-  logic [ENTRY_BITS-1:0] retire_entry;
-  logic        retire_q;
-  logic [9:0]  retire_beats_q;
+  logic        leave;
+  logic [ENTRIES-1:0] leave_older;
+  logic [ENTRIES-1:0] leave_heir;
+  logic [ENTRIES-1:0] heir_q;
+  logic        reclaim_q;
+  logic [9:0]  leave_span_q;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : taken_flag
+    assign taken[e] = state_q[e] != ENTRY_FREE;
+  end
 
   always_comb begin
     entry_free  = 1'b0;
@@ -109,29 +117,22 @@ module park_buf #(
     end
   end
 
-  assign retire_entry = order_q[order_head_q];
-  assign retire       = (order_count_q != '0) && (state_q[retire_entry] == ENTRY_DONE);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      order_head_q    <= '0;
       order_tail_q    <= '0;
       order_fill_q    <= '0;
-      order_count_q   <= '0;
       alloc_pointer_q <= '0;
       write_pointer_q <= '0;
       free_beats      <= 10'd512;
-      retire_q        <= 1'b0;
+      reclaim_q       <= 1'b0;
+      heir_q          <= '0;
     end else begin
-      order_count_q <= order_count_q + (ENTRY_BITS+1)'(alloc) - (ENTRY_BITS+1)'(retire);
-      retire_q      <= retire;
-      free_beats    <= free_beats - (alloc ? seg_beats[9:0] : 10'd0) + (retire_q ? retire_beats_q : 10'd0);
+      reclaim_q  <= leave && (leave_older == '0);
+      heir_q     <= leave ? leave_heir : '0;
+      free_beats <= free_beats - (alloc ? seg_beats[9:0] : 10'd0) + (reclaim_q ? leave_span_q : 10'd0);
       if (alloc) begin
         order_tail_q    <= order_tail_q + 1'b1;
         alloc_pointer_q <= alloc_pointer_q + seg_beats[8:0];
-      end
-      if (retire) begin
-        order_head_q <= order_head_q + 1'b1;
       end
       if (write) begin
         write_pointer_q <= write_pointer_q + 9'd1;
@@ -148,7 +149,7 @@ module park_buf #(
     if (alloc) begin
       order_q[order_tail_q] <= alloc_entry;
     end
-    retire_beats_q <= beats_q[retire_entry];
+    leave_span_q <= span_q[read_entry_q];
   end
 
   // ------------------------------------------------------------------------
@@ -185,7 +186,13 @@ module park_buf #(
   logic [14:0]           send_offset_q;
   logic                  send_tag_q;
   logic                  send_pick;
+  logic [ENTRIES-1:0]    ready;
+  logic [ENTRIES-1:0]    pick;
   logic [ENTRY_BITS-1:0] pick_entry;
+  logic [8:0]            pick_start;
+  logic [9:0]            pick_beats;
+  logic [14:0]           pick_offset;
+  logic                  pick_fail;
 
   logic                  read_valid_q;
   logic                  read_tag_q;
@@ -203,13 +210,27 @@ module park_buf #(
   logic                  credit;
   logic                  write_bank;
 
+  // oldest ready entry
+  for (genvar e = 0; e < ENTRIES; e++) begin : ready_flag
+    assign ready[e] = state_q[e] == ENTRY_READY;
+    assign pick[e]  = ready[e] && ((ready & older_q[e]) == '0);
+  end
+
+  assign send_pick = (ready != '0) && !sending_q;
+
   always_comb begin
-    send_pick  = 1'b0;
-    pick_entry = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (state_q[e] == ENTRY_READY) begin
-        send_pick  = !sending_q;
-        pick_entry = ENTRY_BITS'(e);
+    pick_entry  = '0;
+    pick_start  = '0;
+    pick_beats  = '0;
+    pick_offset = '0;
+    pick_fail   = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (pick[e]) begin
+        pick_entry  = pick_entry | ENTRY_BITS'(e);
+        pick_start  = pick_start | start_q[e];
+        pick_beats  = pick_beats | beats_q[e];
+        pick_offset = pick_offset | offset_q[e];
+        pick_fail   = pick_fail | fail_q[e];
       end
     end
   end
@@ -233,10 +254,10 @@ module park_buf #(
     end else if (send_pick) begin
       sending_q      <= 1'b1;
       send_entry_q   <= pick_entry;
-      send_address_q <= start_q[pick_entry];
-      send_left_q    <= beats_q[pick_entry];
-      send_offset_q  <= offset_q[pick_entry];
-      send_tag_q     <= !fail_q[pick_entry];
+      send_address_q <= pick_start;
+      send_left_q    <= pick_beats;
+      send_offset_q  <= pick_offset;
+      send_tag_q     <= !pick_fail;
     end else if (issue) begin
       if (issue_final) begin
         sending_q <= 1'b0;
@@ -283,6 +304,38 @@ module park_buf #(
   // Entry states
   // ------------------------------------------------------------------------
 
+  // Beat space is a ring. span_q of a taken entry runs from its start to
+  // the start of the next younger taken entry, or to the allocation
+  // pointer. A leaving entry hands its span to the next older taken entry,
+  // and the oldest one returns it to free_beats. The hand-over is applied a
+  // cycle later, which is safe because two entries leave at least two
+  // cycles apart.
+  assign leave       = read_valid_q && read_final_q;
+  assign leave_older = older_q[read_entry_q] & taken;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      leave_heir[e] = leave_older[e] && ((leave_older & ~older_q[e] & ~(ENTRIES'(1) << e)) == '0);
+    end
+  end
+
+  // age order
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (alloc && (alloc_entry == ENTRY_BITS'(e))) begin
+        older_q[e] <= ~(ENTRIES'(1) << e);
+        span_q[e]  <= seg_beats[9:0];
+      end else begin
+        if (alloc) begin
+          older_q[e][alloc_entry] <= 1'b0;
+        end
+        if (heir_q[e]) begin
+          span_q[e] <= span_q[e] + leave_span_q;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int e = 0; e < ENTRIES; e++) begin
@@ -298,11 +351,9 @@ module park_buf #(
           state_q[e] <= ENTRY_ARMED;
         end else if (tag_valid_q && (state_q[e] == ENTRY_ARMED) && (slot_q[e] == tag_slot_q)) begin
           state_q[e] <= ENTRY_READY;
-        end else if (send_pick && (pick_entry == ENTRY_BITS'(e))) begin
+        end else if (send_pick && pick[e]) begin
           state_q[e] <= ENTRY_SENDING;
-        end else if (read_valid_q && read_final_q && (read_entry_q == ENTRY_BITS'(e))) begin
-          state_q[e] <= ENTRY_DONE;
-        end else if (retire && (retire_entry == ENTRY_BITS'(e))) begin
+        end else if (leave && (read_entry_q == ENTRY_BITS'(e))) begin
           state_q[e] <= ENTRY_FREE;
         end
       end
@@ -408,7 +459,7 @@ module park_buf #(
   end
 
   always_comb begin
-    idle = !sending_q && !read_valid_q && (queue_count_q == '0) && (order_count_q == '0);
+    idle = !sending_q && !read_valid_q && (queue_count_q == '0) && (taken == '0);
   end
 
 endmodule
