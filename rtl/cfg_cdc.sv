@@ -8,6 +8,7 @@ module cfg_cdc (
   input  logic         apb_core_rst_n,
   input  logic         request_start,
   output logic         request_busy,
+  output logic         core_in_reset,
   output logic         status_bist_busy,
   output logic         status_bist_done,
   output logic         status_bist_fail,
@@ -56,6 +57,7 @@ module cfg_cdc (
   logic acknowledge_sync;
   logic mirror_toggle_sync;
   logic mirror_seen;
+  logic mirror_valid;
   logic [STATUS_WIDTH-1:0] status_hold;
   logic [STATUS_WIDTH-1:0] status_mirror;
 
@@ -70,15 +72,21 @@ module cfg_cdc (
   assign request_busy = request_toggle != acknowledge_sync;
 
   // Status mirror
+  // A reset of either domain clears this side, and the core counts as in
+  // reset until a status word taken after it has arrived.
   always_ff @(posedge pclk) begin
     if (!pclk_side_rst_n) begin
       mirror_seen   <= 1'b0;
+      mirror_valid  <= 1'b0;
       status_mirror <= '0;
     end else if (mirror_toggle_sync != mirror_seen) begin
       mirror_seen   <= mirror_toggle_sync;
+      mirror_valid  <= 1'b1;
       status_mirror <= status_hold;
     end
   end
+
+  assign core_in_reset = !apb_core_rst_n || !mirror_valid;
 
   assign {status_bist_busy,
           status_bist_done,

@@ -22,6 +22,11 @@ module combiner (
   input  logic [127:0]  open_aad,
   input  logic [127:0]  open_length_block,
   output logic          open_done,
+  output logic          open_deferred,
+  input  logic          open_hold,
+
+  input  logic          message_issued,
+  input  logic [1:0]    message_identity,
 
   input  logic          power_busy,
   output logic          power_hold,
@@ -130,7 +135,7 @@ module combiner (
   logic [14:0]  op_length;
   logic [127:0] op_data;
   logic         op_failed;
-  logic [31:0]  op_sequence;
+  logic [1:0]   op_identity;
   logic [75:0]  source_info;
 
   assign source_info = part_info[76*source[1:0] +: 76];
@@ -164,7 +169,7 @@ module combiner (
         op_length     <= open_length;
         op_data       <= open_aad;
         op_failed     <= open_failed;
-        op_sequence   <= open_sequence;
+        op_identity   <= '0;
       end else begin
         op_slot       <= source_info[9:2];
         op_session    <= source_info[17:10];
@@ -172,7 +177,7 @@ module combiner (
         op_length     <= source_info[43:29];
         op_data       <= part_data[128*source[1:0] +: 128];
         op_failed     <= 1'b0;
-        op_sequence   <= source_info[75:44];
+        op_identity   <= source_info[45:44];
       end
     end
   end
@@ -180,7 +185,8 @@ module combiner (
   // --------------------------------------------------------------------------
   // Accumulator and record control macros
   // --------------------------------------------------------------------------
-  // Record control word: [63:32] seq_lo, [30:16] len, [14:0] bytes covered.
+  // Record control word: [63:32] seq_lo, [31] and [15] the identity of the
+  // slot's opening, [30:16] len, [14:0] bytes covered.
 
   logic         uses_power;
   logic         read_go;
@@ -282,6 +288,7 @@ module combiner (
   // --------------------------------------------------------------------------
 
   logic [31:0]  record_sequence;
+  logic [1:0]   record_identity;
   logic [14:0]  record_length;
   logic [14:0]  record_bytes;
   logic [10:0]  block_count;
@@ -301,6 +308,7 @@ module combiner (
   always_ff @(posedge clk) begin
     if (state == STATE_CAPTURE) begin
       record_sequence <= control_rdata[63:32];
+      record_identity <= {control_rdata[31], control_rdata[15]};
       record_length   <= control_rdata[30:16];
       record_bytes    <= control_rdata[14:0];
       if (op_code == OP_OPEN) begin
@@ -338,6 +346,79 @@ module combiner (
   end
 
   // --------------------------------------------------------------------------
+  // Opening identity
+  // --------------------------------------------------------------------------
+  // An OPEN takes the era as the slot's identity, and steps the era first
+  // when the slot is open with that identity already. A step is allowed only
+  // onto a value that no segment owing a HASH or REJECT carries, so a late
+  // message never meets its identity in a later opening. A refused step, or
+  // open_hold, defers the OPEN without a write and rec_open sends it again.
+
+  logic       open_clash;
+  logic       open_defer;
+  logic       identity_busy;
+  logic [1:0] era;
+  logic [1:0] era_next;
+  logic [1:0] open_identity;
+  logic [5:0] outstanding [4];
+  logic [3:0] outstanding_zero;
+  logic       taken;
+  logic       retire;
+  logic [1:0] retire_identity;
+
+  assign era_next   = era + 2'd1;
+  assign open_clash = flag_open && record_identity == era;
+  assign open_defer = op_code == OP_OPEN && (open_hold || (open_clash && identity_busy));
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      era           <= '0;
+      open_deferred <= 1'b0;
+    end else begin
+      if (state == STATE_DECIDE && op_code == OP_OPEN && !open_defer && open_clash) begin
+        era <= era_next;
+      end
+      open_deferred <= state == STATE_DECIDE && open_defer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_DECIDE) begin
+      open_identity <= open_clash ? era_next : era;
+    end
+  end
+
+  // Counts by identity
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      taken         <= 1'b0;
+      retire        <= 1'b0;
+      identity_busy <= 1'b0;
+      for (int v = 0; v < 4; v++) begin
+        outstanding[v] <= '0;
+      end
+    end else begin
+      taken  <= take && source != 3'd4;
+      retire <= taken && (op_code == OP_HASH || op_code == OP_REJECT);
+      for (int v = 0; v < 4; v++) begin
+        outstanding[v] <= outstanding[v] + 6'(message_issued && message_identity == 2'(v))
+                                         - 6'(retire && retire_identity == 2'(v));
+      end
+      identity_busy <= !outstanding_zero[era_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retire_identity <= op_identity;
+  end
+
+  always_comb begin
+    for (int v = 0; v < 4; v++) begin
+      outstanding_zero[v] = outstanding[v] == '0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Exponent
   // --------------------------------------------------------------------------
   // OPEN computes (A H^(n+1) xor L) H, so its chain runs to n + 1 and one
@@ -352,10 +433,10 @@ module combiner (
   logic        decide_ends;
   logic        no_multiply;
 
-  // J0, HASH and REJECT carry the slot's seq_lo as read at dispatch. A
-  // mismatch means the slot was opened again for another record since, so
-  // the message is dropped.
-  assign stale     = op_sequence != record_sequence;
+  // J0, HASH and REJECT carry the identity of the slot's opening as read at
+  // dispatch. A mismatch means the slot was opened again since, so the
+  // message is dropped.
+  assign stale     = op_identity != record_identity;
   assign hash_live = flag_open && !flag_failed && !flag_done && !stale;
   assign drop      = (op_code == OP_HASH || op_code == OP_J0) && !hash_live;
 
@@ -372,7 +453,7 @@ module combiner (
     end
   end
 
-  assign decide_ends = op_code == OP_TAGREQ || op_code == OP_REJECT || drop;
+  assign decide_ends = op_code == OP_TAGREQ || op_code == OP_REJECT || drop || open_defer;
   assign no_multiply = op_code == OP_J0 || (op_code == OP_HASH && exponent == '0) || (op_code == OP_OPEN && op_failed);
 
   // --------------------------------------------------------------------------
@@ -515,9 +596,9 @@ module combiner (
         accumulator_new <= base ^ addend;
       end
       if (op_code == OP_OPEN) begin
-        control_wdata <= {open_sequence, 1'b0, op_length, 16'b0};
+        control_wdata <= {open_sequence, open_identity[1], op_length, open_identity[0], 15'b0};
       end else begin
-        control_wdata <= {record_sequence, 1'b0, record_length, 1'b0, bytes_new};
+        control_wdata <= {record_sequence, record_identity[1], record_length, record_identity[0], bytes_new};
       end
     end
   end
@@ -599,8 +680,10 @@ module combiner (
   logic       write_open;
   logic       write_tag;
   logic       open_fail;
+  logic       defer_fail;
   logic [7:0] update_slot;
   logic       update_pending;
+  logic       update_answered;
   logic       update_reject;
   logic       update_open;
   logic       update_failed;
@@ -611,7 +694,7 @@ module combiner (
   assign decide_reject  = state == STATE_DECIDE && op_code == OP_REJECT && flag_open && !flag_done && !stale;
   assign decide_tag     = state == STATE_DECIDE && op_code == OP_TAGREQ && flag_done;
   assign decide_fail    = (state == STATE_DECIDE && op_code == OP_TAGREQ && !flag_done && (flag_failed || !flag_open))
-                       || (decide_reject && flag_pending);
+                       || (decide_reject && flag_pending) || defer_fail;
   assign write_open     = write_go && op_code == OP_OPEN;
   assign write_tag      = write_go && completes && flag_pending;
 
@@ -621,13 +704,16 @@ module combiner (
   assign flag_write_slot   = update_slot;
 
   // A reopened slot may still owe an answer to a parked segment of its old
-  // record. That segment is released with the failure rather than left parked.
+  // record. That segment is released with the failure rather than left parked,
+  // already when the OPEN is deferred.
   assign open_fail      = write_open && flag_pending;
+  assign defer_fail     = state == STATE_DECIDE && open_defer && flag_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       update_slot     <= '0;
       update_pending  <= 1'b0;
+      update_answered <= 1'b0;
       update_reject   <= 1'b0;
       update_open     <= 1'b0;
       update_failed   <= 1'b0;
@@ -635,6 +721,7 @@ module combiner (
     end else begin
       update_slot     <= op_slot;
       update_pending  <= decide_pending;
+      update_answered <= defer_fail;
       update_reject   <= decide_reject;
       update_open     <= write_open;
       update_failed   <= op_failed;
@@ -656,6 +743,9 @@ module combiner (
     end else begin
       if (update_pending) begin
         slot_pending[update_slot] <= 1'b1;
+      end
+      if (update_answered) begin
+        slot_pending[update_slot] <= 1'b0;
       end
       if (update_reject) begin
         slot_failed[update_slot]  <= 1'b1;

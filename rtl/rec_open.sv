@@ -23,6 +23,7 @@ module rec_open (
   output logic [127:0] open_aad,
   output logic [127:0] open_length_block,
   input  logic         open_done,
+  input  logic         open_deferred,
 
   output logic         opening,
   output logic         idle
@@ -60,6 +61,8 @@ module rec_open (
   assign rd_ready = !not_ready;
   assign accept   = rd_valid && rd_ready;
 
+  // A deferred OPEN is sent again at once. Each attempt answers a held tag
+  // request of the slot, so an old parked segment never waits for the OPEN.
   always_comb begin
     state_next = state;
     case (state)
@@ -79,6 +82,8 @@ module rec_open (
       default: begin
         if (open_done) begin
           state_next = STATE_IDLE;
+        end else if (open_deferred) begin
+          state_next = STATE_SEND;
         end
       end
     endcase

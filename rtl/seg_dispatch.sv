@@ -10,6 +10,7 @@ module seg_dispatch (
 
   input  logic         opening,
   input  logic [7:0]   opening_slot,
+  output logic         open_hold,
 
   input  logic [3:0]   sd_valid,
   output logic [3:0]   sd_ready,
@@ -38,6 +39,9 @@ module seg_dispatch (
   input  logic [3:0]   ctx_ready,
   output logic [511:0] ctx_data,
 
+  output logic         message_issued,
+  output logic [1:0]   message_identity,
+
   output logic         idle
 );
 
@@ -62,9 +66,9 @@ module seg_dispatch (
   // Slot flag copy
   // --------------------------------------------------------------------------
   // The combiner owns the open and failed flags. This copy follows its
-  // updates one cycle later. That is safe because a segment of a slot with a
-  // pending OPEN is issued no earlier than three cycles after OPEN's write
-  // and reads the copy a cycle after that.
+  // updates one cycle later. That is safe because a segment that waits for
+  // its record's OPEN is issued no earlier than three cycles after OPEN's
+  // write and reads the copy a cycle after that.
 
   logic         copy_open;
   logic         copy_reject;
@@ -148,21 +152,40 @@ module seg_dispatch (
   logic        f_valid;
   logic        c_valid;
 
-  // A segment of a record whose OPEN is still running waits, because the
-  // slot would read as closed and the segment be rejected. The slot compare
+  // A descriptor accepted while a record descriptor is on its way (later)
+  // belongs to that record if it names its slot, and waits for the OPEN.
+  // One of that slot accepted earlier belongs to the previous record and is
+  // checked against it, so the combiner defers the OPEN while one is still
+  // held (open_hold). A record descriptor is taken only in a cycle without
+  // opening, so the later flags are clear when it arrives. The slot compare
   // is registered, so a descriptor waits one cycle before it is considered.
   logic [3:0] settled;
   logic [3:0] blocked;
+  logic [3:0] later;
+  logic [3:0] owed;
+  logic [3:0] opening_match;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      opening_match[e] = descriptor[e][7:0] == opening_slot;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      settled <= '0;
-      blocked <= '0;
+      settled   <= '0;
+      blocked   <= '0;
+      later     <= '0;
+      owed      <= '0;
+      open_hold <= 1'b0;
     end else begin
       for (int e = 0; e < 4; e++) begin
         settled[e] <= descriptor_full[e] && !(c_valid && c_engine == 2'(e));
-        blocked[e] <= opening && descriptor[e][7:0] == opening_slot;
+        later[e]   <= opening && (!descriptor_full[e] || later[e]);
+        blocked[e] <= opening && later[e] && opening_match[e];
+        owed[e]    <= opening && !later[e] && descriptor_full[e] && opening_match[e];
       end
+      open_hold <= |owed;
     end
   end
 
@@ -197,6 +220,7 @@ module seg_dispatch (
   logic [1:0]  f_engine;
   logic [95:0] b_descriptor;
   logic [31:0] record_sequence;
+  logic [1:0]  record_identity;
   logic [14:0] record_length;
   logic [15:0] segment_end;
   logic [15:0] open_group;
@@ -240,6 +264,7 @@ module seg_dispatch (
     end
     if (b_valid) begin
       record_sequence <= control_rdata[63:32];
+      record_identity <= {control_rdata[31], control_rdata[15]};
       record_length   <= control_rdata[30:16];
       segment_end     <= 16'(b_descriptor[30:16]) + 16'(b_descriptor[45:31]);
       for (int group = 0; group < 16; group++) begin
@@ -304,7 +329,8 @@ module seg_dispatch (
   logic [127:0] c_hash_key;
   logic [95:0]  c_nonce;
   logic         c_quiet;
-  logic [83:0]  c_info;
+  logic         c_message;
+  logic [53:0]  c_info;
 
   assign reject = !open_q || check_fail_q;
 
@@ -315,13 +341,13 @@ module seg_dispatch (
   assign c_nonce    = (table_valid ? table_salt : '0) ^ {48'b0, c_sequence};
 
   // A segment of a closed slot sends no REJECT, because the slot may already
-  // hold a newer record. The slot's seq_lo as read here (not the segment's)
-  // goes with every segment, so the combiner drops messages of a record that
-  // has since been replaced but still fails a record on a foreign sequence.
+  // hold a newer record. The identity of the slot's opening as read here goes
+  // with every segment, so the combiner drops messages of a record that has
+  // since been replaced.
   assign c_quiet = !open_q;
 
   assign c_info = {c_quiet,
-                   record_sequence,
+                   record_identity,
                    failed_q && open_q,
                    reject,
                    c_end_of_record,
@@ -331,6 +357,21 @@ module seg_dispatch (
                    c_offset,
                    b_descriptor[15:8],
                    b_descriptor[7:0]};
+
+  // Segments that will send HASH or REJECT, counted by the combiner
+  assign c_message = open_q && !c_retransmit && (check_fail_q || !failed_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      message_issued <= 1'b0;
+    end else begin
+      message_issued <= c_valid && c_message;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    message_identity <= record_identity;
+  end
 
   // --------------------------------------------------------------------------
   // Context banks and beats
@@ -342,7 +383,7 @@ module seg_dispatch (
     logic [255:0] key;
     logic [127:0] hash_key;
     logic [95:0]  nonce;
-    logic [83:0]  info;
+    logic [53:0]  info;
     logic [2:0]   beat;
     logic         beat_done;
     logic         full;
@@ -420,7 +461,7 @@ module seg_dispatch (
         3'd1:    ctx_data[128*e +: 128] = key[127:0];
         3'd2:    ctx_data[128*e +: 128] = hash_key;
         3'd3:    ctx_data[128*e +: 128] = {nonce, 32'b0};
-        default: ctx_data[128*e +: 128] = {44'b0, info};
+        default: ctx_data[128*e +: 128] = {44'b0, info[53], 30'b0, info[52:0]};
       endcase
     end
   end

@@ -155,6 +155,7 @@ module tlstx_top (
   logic [31:0]  mirror_bist_result;
   logic [31:0]  mirror_error_count;
   logic [31:0]  mirror_record_count;
+  logic         core_in_reset;
 
   apb_regs u_apb_regs (
     .pclk                (pclk),
@@ -168,7 +169,7 @@ module tlstx_top (
     .apb_prdata          (apb_prdata),
     .apb_pready          (apb_pready),
     .apb_pslverr         (apb_pslverr),
-    .core_in_reset       (!apb_core_rst_n),
+    .core_in_reset       (core_in_reset),
     .request_busy        (request_busy),
     .request_start       (request_start),
     .request_bist        (request_bist),
@@ -285,6 +286,7 @@ module tlstx_top (
     .apb_core_rst_n      (apb_core_rst_n),
     .request_start       (request_start),
     .request_busy        (request_busy),
+    .core_in_reset       (core_in_reset),
     .status_bist_busy    (mirror_bist_busy),
     .status_bist_done    (mirror_bist_done),
     .status_bist_fail    (mirror_bist_fail),
@@ -406,6 +408,10 @@ module tlstx_top (
   logic         opening;
   logic         record_opening;
   logic [7:0]   record_opening_slot;
+  logic         open_hold;
+  logic         open_deferred;
+  logic         message_issued;
+  logic [1:0]   message_identity;
 
   logic         control_request;
   logic [7:0]   control_slot;
@@ -427,6 +433,7 @@ module tlstx_top (
     .bist_hold         (bist_hold),
     .opening           (record_opening),
     .opening_slot      (record_opening_slot),
+    .open_hold         (open_hold),
     .sd_valid          ({sd3_valid, sd2_valid, sd1_valid, sd0_valid}),
     .sd_ready          ({sd3_ready, sd2_ready, sd1_ready, sd0_ready}),
     .sd_data           ({sd3_data, sd2_data, sd1_data, sd0_data}),
@@ -450,6 +457,8 @@ module tlstx_top (
     .ctx_valid         (ctx_valid),
     .ctx_ready         (ctx_ready),
     .ctx_data          (ctx_data),
+    .message_issued    (message_issued),
+    .message_identity  (message_identity),
     .idle              (dispatch_idle)
   );
 
@@ -519,6 +528,7 @@ module tlstx_top (
     .open_aad          (open_aad),
     .open_length_block (open_length_block),
     .open_done         (open_done),
+    .open_deferred     (open_deferred),
     .opening           (opening),
     .idle              (rec_open_idle)
   );
@@ -554,6 +564,10 @@ module tlstx_top (
     .open_aad           (open_aad),
     .open_length_block  (open_length_block),
     .open_done          (open_done),
+    .open_deferred      (open_deferred),
+    .open_hold          (open_hold),
+    .message_issued     (message_issued),
+    .message_identity   (message_identity),
     .power_busy         (power_busy),
     .power_hold         (power_hold),
     .power_read         (power_read),

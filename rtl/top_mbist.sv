@@ -37,10 +37,12 @@ module top_mbist (
   localparam logic [1:0] STATE_IDLE   = 2'd0;
   localparam logic [1:0] STATE_SETTLE = 2'd1;
   localparam logic [1:0] STATE_RUN    = 2'd2;
+  localparam logic [1:0] STATE_CHECK  = 2'd3;
 
   logic [1:0] state;
   logic [2:0] settle_count;
   logic       all_done;
+  logic       check_due;
   logic       accept;
   logic       rst_q;
 
@@ -54,12 +56,18 @@ module top_mbist (
   // of eight cycles.
   assign all_done = session_done && power_done && record_done && (&engine_done)
                  && !session_busy && !power_busy && !record_busy;
-  assign accept   = command_valid && state == STATE_IDLE && quiet && !records_open;
+
+  // Start check
+  // The readies fall from the cycle after the start arrives. The check is
+  // made two cycles after the start, because quiet is registered and shows a
+  // descriptor taken in the start's own cycle only then.
+  assign check_due = state == STATE_CHECK && settle_count == 3'd1;
+  assign accept    = check_due && quiet && !records_open;
 
   assign unit_start   = accept;
   assign engine_start = accept;
-  assign bist_active  = state != STATE_IDLE;
-  assign bist_hold    = accept || bist_active;
+  assign bist_active  = state == STATE_SETTLE || state == STATE_RUN;
+  assign bist_hold    = command_valid || state != STATE_IDLE;
   assign bist_fail    = |bist_result;
 
   always_ff @(posedge clk) begin
@@ -76,12 +84,20 @@ module top_mbist (
       case (state)
         STATE_IDLE: begin
           if (command_valid) begin
-            bist_done   <= 1'b0;
-            bist_result <= '0;
+            state        <= STATE_CHECK;
+            settle_count <= '0;
+            bist_done    <= 1'b0;
+            bist_result  <= '0;
+          end
+        end
+        STATE_CHECK: begin
+          settle_count <= settle_count + 3'd1;
+          if (check_due) begin
+            settle_count <= '0;
             if (accept) begin
-              state        <= STATE_SETTLE;
-              settle_count <= '0;
+              state <= STATE_SETTLE;
             end else begin
+              state        <= STATE_IDLE;
               command_done <= 1'b1;
             end
           end
