@@ -241,6 +241,8 @@ package tlstx_model;
     endfunction
   endclass
 
+  typedef class Packet;
+
   class Record;
     int           id;
     int           slot;
@@ -262,6 +264,8 @@ package tlstx_model;
     bit           retransmit_later;
     bit           overlap;
     longint       rd_cycle;
+    Packet        rd_after;
+    int           rd_after_cycles;
 
     // ciphertext of the whole record under the record's keys
     function void encrypt();
@@ -303,6 +307,8 @@ package tlstx_model;
     bit           early;
     bit           hold;
     bit           tight;
+    bit           sd_hold;
+    bit           fresh_plain;
     int           gap_percent;
     int           pre_delay;
     byte_array    plain;
@@ -313,6 +319,7 @@ package tlstx_model;
     longint       beat_cycle[$];
     bit           pt_done;
     bit           emitted;
+    longint       emit_cycle;
 
     function int beats();
       return (length + 15) / 16;

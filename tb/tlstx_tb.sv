@@ -682,6 +682,18 @@ module tlstx_tb;
           @(posedge clk);
         rec      = rd_queue[0];
         my_epoch = epoch;
+        if (rec.rd_after != null) begin
+          // The record follows a given segment's transfer by a set number
+          // of cycles, so that segment's port is watched.
+          while (epoch == my_epoch && !(sd_valid[rec.rd_after.engine]
+                                        && sd_ready[rec.rd_after.engine] === 1'b1
+                                        && sd_data[rec.rd_after.engine] == rec.rd_after.descriptor()))
+            @(posedge clk);
+          repeat (rec.rd_after_cycles - 1)
+            @(posedge clk);
+          if (epoch != my_epoch)
+            continue;
+        end
         rd_valid <= 1;
         rd_data  <= {rec.seq[31:0], 1'b0, 15'(rec.length), 8'(rec.session), 8'(rec.slot)};
         forever begin
@@ -716,6 +728,8 @@ module tlstx_tb;
         end
         while (epoch == my_epoch && p.rec != null
                && (!p.rec.rd_accepted || (p.wait_last && p.rec.first_send_waiting > 0)))
+          @(posedge clk);
+        while (epoch == my_epoch && p.sd_hold)
           @(posedge clk);
         if (epoch != my_epoch)
           continue;
@@ -831,22 +845,38 @@ module tlstx_tb;
       return 1;
     endfunction
 
+    function automatic bit first_beat_matches(Packet p, bit [127:0] data, bit [15:0] keep);
+      foreach (p.choices[i])
+        if (beat_matches(p, p.choices[i], data, keep))
+          return 1;
+      return 0;
+    endfunction
+
     // First beat of a packet: the next direct segment, or a parked one of this
-    // slot and offset whose tag or failure has come back.
-    function automatic Packet select_packet(int e, int slot, int offset);
+    // slot and offset whose tag or failure has come back. Parked copies of one
+    // range with different plaintext are told apart by their data.
+    function automatic Packet select_packet(int e, int slot, int offset, bit [127:0] data, bit [15:0] keep);
       Packet head;
+      int    found;
       head = (direct_expect[e].size() > 0) ? direct_expect[e][0] : null;
       if (head != null && head.slot == slot && head.offset == offset) begin
         void'(direct_expect[e].pop_front());
         return head;
       end
-      for (int i = 0; i < parked_expect[e].size(); i++) begin
+      found = -1;
+      for (int i = 0; i < parked_expect[e].size(); i++)
         if (parked_expect[e][i].slot == slot && parked_expect[e][i].offset == offset) begin
-          Packet p;
-          p = parked_expect[e][i];
-          parked_expect[e].delete(i);
-          return p;
+          if (found < 0)
+            found = i;
+          else if (first_beat_matches(parked_expect[e][i], data, keep)
+                   && !first_beat_matches(parked_expect[e][found], data, keep))
+            found = i;
         end
+      if (found >= 0) begin
+        Packet p;
+        p = parked_expect[e][found];
+        parked_expect[e].delete(found);
+        return p;
       end
       if (head != null)
         void'(direct_expect[e].pop_front());
@@ -855,7 +885,7 @@ module tlstx_tb;
 
     function automatic void start_packet(int e, bit [127:0] data, bit [15:0] keep, bit [24:0] user);
       Packet p;
-      p = select_packet(e, user[7:0], user[22:8]);
+      p = select_packet(e, user[7:0], user[22:8], data, keep);
       current[e]    = p;
       beat_index[e] = 0;
       chosen[e]     = null;
@@ -965,7 +995,7 @@ module tlstx_tb;
               p.rec.observed[p.offset + 16 * k + j]     = data[8 * j +: 8];
               p.rec.observed_set[p.offset + 16 * k + j] = 1;
             end
-        end else if (p.rec != null && p.check_data) begin
+        end else if (p.rec != null && p.check_data && !p.fresh_plain) begin
           for (int j = 0; j < bytes; j++) begin
             int at;
             at = p.offset + 16 * k + j;
@@ -1011,7 +1041,8 @@ module tlstx_tb;
       if (last || beat_index[e] == total) begin
         if (beat_index[e] < total)
           fail($sformatf("%s: packet ended %0d beats early", where, total - beat_index[e]));
-        p.emitted = 1;
+        p.emitted    = 1;
+        p.emit_cycle = cycle;
         packets_checked++;
         if (expect_error[e])
           error_packets++;
@@ -1673,6 +1704,168 @@ module tlstx_tb;
       end
     endtask
 
+    // Segments of one record whose plaintext is held, so that the next
+    // descriptor for the engine waits in the dispatcher. The first is longer
+    // than the 64-entry keystream FIFO, so its context stays in the engine,
+    // and the two 16-byte ones behind it fill the engine's second context
+    // register and the context stages. The last segment goes to another engine.
+    function automatic void hold_engine(int session, int engine, ref Packet held [$]);
+      Record rec;
+      int    bounds [4];
+      rec = make_record(session, 1264);
+      open_record(rec);
+      bounds = '{0, 1200, 1216, 1232};
+      for (int i = 0; i < 3; i++) begin
+        Packet p;
+        p = make_segment(rec, engine, bounds[i], bounds[i + 1] - bounds[i]);
+        p.hold = 1;
+        submit(p);
+        held.push_back(p);
+      end
+      void'(send(rec, (engine + 3) % 4, 1232, 32));
+    endfunction
+
+    task automatic wait_rd(Record rec);
+      for (int i = 0; i < 20000 && !rec.rd_accepted; i++)
+        @(posedge clk);
+      if (!rec.rd_accepted)
+        fail($sformatf("record descriptor of slot %0d never accepted", rec.slot));
+    endtask
+
+    // A retransmission waits in the dispatcher, and its slot is opened for
+    // the next record k cycles after the retransmission was accepted. It must
+    // still be checked against its own record, which is done.
+    task automatic retransmit_before_open(int session);
+      for (int k = 1; k <= 8; k++) begin
+        Record  first;
+        Record  next;
+        Packet  last;
+        Packet  again;
+        Packet  held [$];
+        int     errors_before;
+        longint distance;
+        drain();
+        errors_before = errors;
+        first = make_record(session, 100);
+        open_record(first);
+        void'(send(first, 1, 0, 9));
+        last = send(first, 2, 9, 91);
+        wait_emitted(last, 0);
+
+        hold_engine(session, 0, held);
+        wait_accepted(held[2]);
+        again = make_segment(first, 0, 0, 9, 1);
+        submit(again);
+        next = make_record(session, 100, first.slot);
+        next.rd_after        = again;
+        next.rd_after_cycles = k;
+        open_record(next);
+        void'(send(next, 1, 0, 40));
+        void'(send(next, 2, 40, 60));
+        wait_rd(next);
+        distance = next.rd_cycle - again.accept_cycle;
+        clk_cycles(100);
+        foreach (held[i])
+          held[i].hold = 0;
+        drain();
+        release_done_slots();
+        if (distance < 1)
+          fail($sformatf("reopen case %0d: rd came %0d cycles after the retransmission", k, distance));
+        else
+          note_case($sformatf("OPEN_AFTER_WAITING_SEGMENT (%0d cycles)", distance));
+        if (errors != errors_before)
+          fail($sformatf("retransmission accepted %0d cycles before its slot was opened again was not checked against its own record",
+                         distance));
+      end
+    endtask
+
+    // A first send accepted after its record's rd waits in the dispatcher
+    // while the record fails and its slot is opened again. It must be checked
+    // against the failed record and must not fail the new one.
+    task automatic failed_before_open(int session);
+      Record first;
+      Record next;
+      Packet early;
+      Packet bad;
+      Packet last;
+      Packet held [$];
+      int    errors_before;
+      drain();
+      errors_before = errors;
+      hold_engine(session, 0, held);
+      first = make_record(session, 3000);
+      open_record(first);
+      early = send(first, 0, 0, 1000);
+      bad   = make_segment(first, 1, 1000, 1000);
+      bad.seq[31:0] = bad.seq[31:0] ^ 32'h1;
+      submit(bad);
+      last = send(first, 2, 2000, 1000);
+      wait_emitted(last, 50);
+
+      next = make_record(session, 600, first.slot);
+      open_record(next);
+      void'(send(next, 0, 0, 300));
+      void'(send(next, 3, 300, 300));
+      wait_rd(next);
+      clk_cycles(100);
+      foreach (held[i])
+        held[i].hold = 0;
+      drain();
+      release_done_slots();
+      if (errors != errors_before)
+        fail("first send accepted before its failed slot was opened again was checked against the new record");
+      else
+        note_case("OPEN_AFTER_WAITING_SEGMENT (failed record)");
+    endtask
+
+    // A hashed segment of a record that then fails waits on engine 0 while
+    // the slot is opened for another session's record with the same seq_lo.
+    // Its J0 and HASH must be dropped, so the new record's tag is right.
+    task automatic same_sequence_reopen(int first_session, int second_session);
+      Record stop;
+      Record first;
+      Record next;
+      Packet held;
+      Packet early;
+      Packet bad;
+      Packet last;
+      int    errors_before;
+      drain();
+      errors_before = errors;
+      stop = make_record(first_session, 160);
+      open_record(stop);
+      held = make_segment(stop, 0, 0, 160);
+      held.hold = 1;
+      submit(held);
+      first = make_record(first_session, 3000);
+      open_record(first);
+      early = send(first, 0, 0, 1000);
+      wait_accepted(early);
+      clk_cycles(60);
+      bad = make_segment(first, 1, 1000, 1000);
+      bad.seq[31:0] = bad.seq[31:0] ^ 32'h1;
+      submit(bad);
+      last = send(first, 2, 2000, 1000);
+      wait_emitted(last, 50);
+
+      next = make_record(second_session, 600, first.slot);
+      next.seq = first.seq;
+      next.encrypt();
+      open_record(next);
+      void'(send(next, 0, 0, 200));
+      void'(send(next, 3, 200, 400));
+      wait_rd(next);
+      clk_cycles(100);
+      held.hold = 0;
+      drain();
+      release_done_slots();
+      if (errors != errors_before)
+        fail($sformatf("slot %0d opened again with the same seq_lo: the new record's tag took the failed record's partials",
+                       next.slot));
+      else
+        note_case("MESSAGE_SEQUENCE_CHECK (same seq_lo)");
+    endtask
+
     // A 2,048-byte segment whose plaintext is held until the keystream FIFO
     // is full. The limits are the release-to-last-beat times of the current
     // ring. The ring must resume in the cycle the FIFO has room again,
@@ -1707,11 +1900,13 @@ module tlstx_tb;
     // ========================================================================
 
     task automatic test_workload();
-      longint start;
-      longint warm;
-      longint span;
-      int     spray;
-      real    gbps;
+      longint  start;
+      longint  warm;
+      longint  span;
+      int      spray;
+      real     gbps;
+      realtime from_ns;
+      realtime to_ns;
 
       commit_session(1, random_session(1));
       commit_session(2, random_session(1));
@@ -1741,15 +1936,19 @@ module tlstx_tb;
             send_record(rec, 1024, lowest, 0, 0);
           end
         end
-        if (cycle == start + warm)
+        if (cycle == start + warm) begin
           window_open = 1;
+          from_ns     = $realtime;
+        end
         @(posedge clk);
         release_done_slots();
       end
       window_open = 0;
+      to_ns       = $realtime;
       drain();
 
       gbps = 8.0 * window_bytes / (window_cycles * period_ns);
+      $display("tb: workload window %0.3f ns to %0.3f ns", from_ns, to_ns);
       $display("tb: workload window %0d cycles, %0d payload bytes on pt", window_cycles, window_bytes);
       $display("FIGURE throughput_gbps %0.1f", gbps);
       if (gbps < 188.5)
@@ -1905,6 +2104,96 @@ module tlstx_tb;
     // Test: park
     // ========================================================================
 
+    // R's last segment A and a retransmission B of it park on engine 0, B in
+    // the entry that X's segment freed. One answer releases both, and A must
+    // leave first. B carries other plaintext so that the two can be told apart.
+    task automatic park_release_order(int session);
+      Record r;
+      Record x;
+      Packet head;
+      Packet only;
+      Packet a;
+      Packet b;
+      drain();
+      r = make_record(session, 400);
+      x = make_record(session, 64);
+      open_record(r);
+      open_record(x);
+      head = make_segment(r, 1, 0, 200);
+      head.hold = 1;
+      submit(head);
+      only = send(x, 0, 0, 64);
+      a    = send(r, 0, 200, 200);
+      wait_emitted(only, 0);
+      wait_plaintext(a);
+
+      b = make_segment(r, 0, 200, 200, 1);
+      for (int j = 0; j < 200; j++)
+        b.plain[j] = 8'(rand32());
+      b.fresh_plain = 1;
+      submit(b);
+      wait_plaintext(b);
+      clk_cycles(100);
+      if (a.emitted || b.emitted)
+        fail("park order case: a segment of the incomplete record left before its answer");
+      head.hold = 0;
+      drain();
+      release_done_slots();
+      if (a.emitted && b.emitted && b.emit_cycle < a.emit_cycle)
+        fail($sformatf("engine 0: retransmission of slot %0d offset 200 left at cycle %0d, before the segment accepted ahead of it (cycle %0d), though one answer released both",
+                       r.slot, b.emit_cycle, a.emit_cycle));
+      else
+        note_case("RELEASE_IN_ACCEPTANCE_ORDER");
+    endtask
+
+    // Four last segments park on engine 0 while their records' heads are held
+    // on the other engines. Once the youngest of them has left, a fifth
+    // segment finds three segments parked and must park at once. The
+    // youngest head goes first on engine 1, so that it can be let go alone.
+    task automatic park_entry_free(int session);
+      Record  records [4];
+      Packet  heads [4];
+      Packet  lasts [4];
+      Record  fifth;
+      Packet  p;
+      longint start;
+      drain();
+      for (int k = 0; k < 4; k++) begin
+        records[k] = make_record(session, 128);
+        open_record(records[k]);
+      end
+      foreach (heads[i]) begin
+        int k;
+        k = (i + 3) % 4;
+        heads[k] = make_segment(records[k], 1 + k % 3, 0, 64);
+        heads[k].hold = 1;
+        submit(heads[k]);
+      end
+      for (int k = 0; k < 4; k++)
+        lasts[k] = send(records[k], 0, 64, 64);
+      foreach (lasts[k])
+        wait_plaintext(lasts[k]);
+      clk_cycles(100);
+      heads[3].hold = 0;
+      wait_emitted(lasts[3], 20);
+
+      fifth = make_record(session, 64);
+      open_record(fifth);
+      p = send(fifth, 0, 0, 64);
+      start = cycle;
+      while (!p.pt_done && cycle < start + 400)
+        @(posedge clk);
+      if (!p.pt_done)
+        fail($sformatf("engine 0: a segment to be parked took no plaintext for %0d cycles with three segments parked",
+                       cycle - start));
+      else
+        note_case("PARK_ENTRY_FREE_ON_LEAVING");
+      for (int k = 0; k < 3; k++)
+        heads[k].hold = 0;
+      drain();
+      release_done_slots();
+    endtask
+
     task automatic test_park();
       Record a;
       Record b;
@@ -1973,6 +2262,10 @@ module tlstx_tb;
       pending_against_completion(2);
       partials_back_to_back(1);
       open_against_partials(2);
+
+      // release order and entry reuse
+      park_release_order(1);
+      park_entry_free(1);
     endtask
 
     // ========================================================================
@@ -2017,6 +2310,78 @@ module tlstx_tb;
       apb_read(ADDR_BIST_RESULT, data);
       if (data != bist_expected)
         fail($sformatf("BIST_RESULT 0x%08x, expected 0x%08x", data, bist_expected));
+    endtask
+
+    // A descriptor for a closed slot is presented on sd0 around the cycle in
+    // which a BIST start reaches the core, one clk cycle later on each try,
+    // until a test runs. A descriptor accepted before the readies fall must
+    // make the core refuse the start, so a test that runs must have taken the
+    // descriptor only after its end. Session 77 is never committed, so the
+    // segment's data is not judged whichever way the start goes.
+    task automatic start_against_descriptor();
+      Record rec;
+      int    refusals;
+      bit    ran;
+      pulse_reset(1);
+      clk_cycles(2 * RESET_GRACE);
+      wait_core_out_of_reset();
+      forget_sessions();
+      rec = new;
+      rec.slot    = 250;
+      rec.session = 77;
+      rec.length  = 64;
+      rec.seq     = 48'({rand32(), rand32()});
+      rec.plain   = new[64];
+      for (int i = 0; i < 64; i++)
+        rec.plain[i] = 8'(rand32());
+      rec.rd_accepted  = 1;
+      rec.observed     = new[64];
+      rec.observed_set = new[64];
+      refusals = 0;
+      ran      = 0;
+      for (int offset = 12; offset <= 28 && !ran; offset++) begin
+        Packet     p;
+        bit        slverr;
+        bit [31:0] status;
+        longint    written;
+        wait_status((1 << ST_IDLE) | (1 << ST_OPEN) | (1 << ST_BIST_BUSY), 1 << ST_IDLE, 100,
+                    "idle before a start against a descriptor");
+        p = make_segment(rec, 0, 0, 64);
+        p.sd_hold = 1;
+        submit(p);
+        fork
+          apb_write(ADDR_BIST_CTRL, 1, slverr);
+          begin
+            do
+              @(posedge pclk);
+            while (!(apb_psel && !apb_penable));
+            clk_cycles(offset);
+            p.sd_hold = 0;
+          end
+        join
+        written = cycle;
+        if (!slverr) begin
+          wait_status(1 << ST_BIST_BUSY, 0, 2000, "bist_busy after a start against a descriptor");
+          read_status(status);
+          if (status[ST_BIST_DONE]) begin
+            ran = 1;
+            if (p.accepted && p.accept_cycle < written + 1000)
+              fail($sformatf("BIST ran although sd0 took a descriptor %0d clk cycles after the start write (try %0d)",
+                             p.accept_cycle - written, offset));
+          end else begin
+            refusals++;
+            if (status[ST_BIST_FAIL])
+              fail($sformatf("STATUS 0x%02x after a start refused for a descriptor", status));
+          end
+        end
+        drain();
+        clk_cycles(50);
+      end
+      if (refusals == 0 || !ran)
+        fail($sformatf("start against a descriptor: %0d refusals and %0s test run over the sweep",
+                       refusals, ran ? "a" : "no"));
+      else
+        note_case($sformatf("BIST start against a descriptor (%0d refusals)", refusals));
     endtask
 
     task automatic test_bist();
@@ -2154,6 +2519,8 @@ module tlstx_tb;
         send_record(rec, 600, i % 4, 0, 1);
       end
       drain();
+
+      start_against_descriptor();
     endtask
 
     // ========================================================================
@@ -2289,6 +2656,10 @@ module tlstx_tb;
         send_record(rec, urange(100, 600), urange(0, 3), 0, 1);
       end
       drain();
+      release_done_slots();
+
+      // two records of one slot on two sessions with one seq_lo
+      same_sequence_reopen(1, 3);
     endtask
 
     // ========================================================================
@@ -2452,6 +2823,10 @@ module tlstx_tb;
       overlapping_sends(1);
       empty_segment(2);
       quiet_reject(1);
+
+      // segments accepted before their slot is opened again
+      retransmit_before_open(1);
+      failed_before_open(1);
     endtask
 
     // ========================================================================
@@ -2606,6 +2981,50 @@ module tlstx_tb;
       end
     endtask
 
+    // A COMMIT in each of the first pclk cycles after presetn alone, while a
+    // BIST started before it runs on. STATUS reads core_in_reset until the
+    // first status word and bist_busy after it, so each COMMIT is refused.
+    // Two tests cover the seven offsets, one presetn pulse for each.
+    task automatic commit_after_presetn_in_bist();
+      bit        slverr;
+      bit        aborted;
+      bit [31:0] unused;
+      bit [31:0] status;
+      drain();
+      pulse_reset(1);
+      forget_sessions();
+      clk_cycles(2 * RESET_GRACE);
+      wait_core_out_of_reset();
+      for (int first = 0; first < 7; first += 4) begin
+        wait_status((1 << ST_IDLE) | (1 << ST_OPEN) | (1 << ST_BIST_BUSY) | (1 << ST_COMMIT_BUSY),
+                    1 << ST_IDLE, 100, "idle before BIST");
+        start_bist_expect(0, "before presetn");
+        clk_cycles(urange(100, 600));
+        for (int offset = first; offset < first + 4 && offset < 7; offset++) begin
+          pulse_reset(0);
+          @(posedge pclk);
+          repeat (offset)
+            @(posedge pclk);
+          apb_transfer(1, ADDR_COMMIT, commit_word(20, 1, 1), unused, slverr, aborted, 1);
+          read_status(status);
+          if (!slverr)
+            fail($sformatf("COMMIT %0d pclk cycles after presetn was accepted while BIST ran, STATUS 0x%02x",
+                           offset, status));
+        end
+
+        // the test must still be running, or the last offsets were missed
+        wait_status(1 << ST_CORE_RESET, 0, 100, "first status word after presetn");
+        read_status(status);
+        if (!status[ST_BIST_BUSY])
+          fail($sformatf("bist_busy 0 after the last presetn while BIST should run, STATUS 0x%02x", status));
+        wait_status((1 << ST_BIST_BUSY) | (1 << ST_COMMIT_BUSY), 0, 2000, "BIST end after presetn");
+        read_status(status);
+        if (!status[ST_BIST_DONE])
+          fail($sformatf("BIST did not run to its end after presetn, STATUS 0x%02x", status));
+      end
+      note_case("COMMIT_REFUSED_AFTER_PRESETN");
+    endtask
+
     task automatic test_reset(int kind);
       int      used [$];
       longint  stop_cycle;
@@ -2717,6 +3136,9 @@ module tlstx_tb;
         release_done_slots();
         test_mode = 0;
       end
+
+      if (kind == 0)
+        commit_after_presetn_in_bist();
     endtask
 
     // ========================================================================
@@ -2736,11 +3158,13 @@ module tlstx_tb;
         $display("FIGURE latency_cycles %0d", probe_latency_max);
       if (probe_latency_max > 8)
         fail($sformatf("latency %0d cycles is above 8", probe_latency_max));
-      if (errors == 0)
+      if (errors == 0) begin
         $display("BENCH PASS");
-      else
+        $finish;
+      end else begin
         $display("BENCH FAIL (%0d errors)", errors);
-      $finish;
+        $fatal(1, "bench failed");
+      end
     endtask
 
   endclass
