@@ -200,6 +200,9 @@ bound covers every segment that is not parked. A parked segment's beats reach
 the park buffer within 8 cycles of acceptance. Its first beat is valid on
 ``ct{n}`` at most 6 cycles after the answer that releases it when no other packet
 is in progress and ``ct{n}_tready`` is 1, and its beats then follow one a cycle.
+A release that starts while another segment's beats are being written into the
+park buffer can take one idle cycle more, before its first beat or between two
+of its beats.
 
 5 Registers
 ===========
@@ -244,8 +247,14 @@ bit  name           meaning
 3    bist_fail      OR of BIST_RESULT
 4    core_in_reset  the core is in reset, or no status word has arrived since a
                     reset of either domain
-5    engines_idle   every engine and the dispatcher are empty
-6    records_open   at least one record slot is open
+5    engines_idle   every engine with its register stages, the dispatcher and
+                    the combiner are idle, and no record descriptor is waiting
+                    or being opened. Reads 0 in the first status word after a
+                    core reset.
+6    records_open   a slot has been opened since the last core reset or test. A
+                    slot stays open when its record completes or fails, so once
+                    a record has been opened a BIST start needs a core reset
+                    first.
 ===  =============  ===========================================================
 
 Bits 2, 3, 5 and 6, BIST_RESULT, ERR_COUNT and REC_COUNT are copies of core
@@ -355,11 +364,14 @@ accumulator then holds the tag, which stays until the slot is opened again.
 Opening a slot whose tag request is still held answers that request with the
 failure first.
 
-Every J0, HASH and REJECT carries the slot's seq_lo as read when its segment
-was checked. The combiner drops one whose seq_lo differs from the slot's
-current seq_lo, because it belongs to a record that has since been replaced.
-It drops J0 and HASH of a slot that is closed, failed or done, and REJECT of
-a slot that is closed or done.
+Every opening of a slot has an identity, and every J0, HASH and REJECT
+carries the identity of the opening that its segment was checked against.
+The combiner drops one whose identity differs from the slot's current one,
+because it belongs to a record that has since been replaced. A slot never
+gets an identity again while a message of an earlier opening that carries it
+can still arrive, so two records of one slot are told apart even when their
+seq_lo is the same. The combiner also drops J0 and HASH of a slot that is
+closed, failed or done, and REJECT of a slot that is closed or done.
 
 REC_COUNT counts answers that carry a tag, so a record whose tag answers two
 requests (its last segment and a retransmission) counts twice. ERR_COUNT
@@ -369,8 +381,8 @@ counts segments emitted with the error flag, over all four engines.
 ===================
 
 The DPU must keep the rules below. The table gives the outcome when one is
-broken. No broken rule hangs the design while the DPU keeps to the
-valid/ready rules and keeps draining ``ct``.
+broken. No broken rule except rule 5 hangs the design while the DPU keeps to
+the valid/ready rules and keeps draining ``ct``.
 
 ===  ============================================  ==================================================
 no.  rule                                          outcome when broken
@@ -427,9 +439,11 @@ both           8 ``pclk``  Everything is cleared.
                periods
 =============  ==========  ==========================================================================
 
-A ``clk`` domain transfer completed after ``rst_n`` falls but before the core
-enters reset, at most 4 ``clk`` cycles later, is lost with the rest of the core
-state. Software must commit its sessions again after any reset, because it
+A transfer on ``rd``, ``sd{n}`` or ``pt{n}`` at one of the first five rising
+``clk`` edges that sample ``rst_n`` low is lost with the rest of the core
+state, and from the sixth such edge no ``clk`` domain ready and no
+``ct{n}_tvalid`` is 1.
+Software must commit its sessions again after any reset, because it
 cannot tell whether a commit in flight ran.
 
 8.2 First cycle after a reset
@@ -437,10 +451,11 @@ cannot tell whether a commit in flight ran.
 
 An access in the first cycle after a reset ends is legal. After ``rst_n`` rises,
 ``rd_ready`` and every ``sd{n}_ready`` rise within 8 ``clk`` cycles, and a
-descriptor presented earlier is taken then. After ``presetn`` rises, an APB
-access that starts in the first ``pclk`` cycle is held with ``apb_pready`` = 0
-until the synchronized reset ends, at most 3 ``pclk`` cycles, and then
-completes normally. STATUS reads core_in_reset = 1 until the first status word
+descriptor presented earlier is taken then. After ``presetn`` rises,
+``apb_pready`` is 0 at the first four rising ``pclk`` edges that sample
+``presetn`` high, so an access whose setup phase starts at one of them gets at
+most two wait states and then completes normally.
+STATUS reads core_in_reset = 1 until the first status word
 from the core arrives, so a COMMIT in that window is refused.
 
 9 BIST
@@ -495,12 +510,18 @@ commit and record open       The session's valid flop is read at the ``rd`` tran
 partials of one record       The combiner runs one read-modify-write at a time, taking engines
                              round-robin and each engine's messages in order. Addition in GF(2^128)
                              commutes, so the order is free.
-record open and partials     A segment of a slot whose opening is still in progress waits in the
+record open and partials     A segment of the slot accepted after the ``rd`` transfer waits in the
                              dispatcher until the header and length terms are written, so every
-                             partial is added after them. Partials of the slot's previous record
-                             that are still queued carry its seq_lo and are dropped.
-record open and tag request  An OPEN of a slot whose tag request is held answers it with the
-                             failure in the same operation, and the new record starts with no held
+                             partial is added after them. One accepted in the cycle of the transfer
+                             or earlier is checked against the previous record, and OPEN waits for
+                             that check. Partials of the previous record that are still queued carry
+                             the identity of its opening and are dropped. OPEN can also wait until
+                             the engines have delivered a HASH or REJECT of an older record, but only
+                             one that has stayed queued while slots were opened again at least three
+                             times (specification section 4.3). ``rd_ready`` stays 0 while OPEN
+                             waits.
+record open and tag request  An OPEN of a slot whose tag request is held answers it with the failure,
+                             also while the OPEN waits, and the new record starts with no held
                              request.
 tag request and completion   Either order gives the same answer. A request that arrives first is held
                              and answered at completion, and one that arrives later is answered at
@@ -568,7 +589,10 @@ the engine's port timing is unchanged by it.
 
 The dispatcher sends 5 context beats for every segment, in the order below and
 never interleaved with another segment's. ``ctx_ready`` is 1 while the engine
-has a free context register (two segments deep).
+has a free context register (two segments deep). A register is freed once all
+its segment's counter blocks, E_K(J0) included, have entered the AES ring and
+the segment has been handed to the data path. ``ctx_ready`` is 0 from the
+cycle after a ``bist_start`` pulse up to the cycle before ``bist_done`` rises.
 
 ====  =========================================================================
 beat  content
@@ -578,12 +602,12 @@ beat  content
 2     H
 3     [127:32] nonce (salt XOR seq), [31:0] zero
 4     [7:0] slot, [15:8] session, [30:16] offset, [45:31] length, [46] aes256,
-      [47] retransmit, [48] eor, [49] reject, [50] failed, [82:51] seq_lo,
-      [83] quiet, [127:84] zero
+      [47] retransmit, [48] eor, [49] reject, [50] failed, [82:51] identity
+      ([52:51], the rest zero), [83] quiet, [127:84] zero
 ====  =========================================================================
 
-The seq_lo field is the slot's seq_lo as the dispatcher read it from record
-control, not the segment's own sequence number. The quiet bit marks a segment
+The identity field is the identity of the slot's opening (section 6.3) as the
+dispatcher read it from record control. The quiet bit marks a segment
 rejected because its slot is not open. The failed bit marks a segment of a
 slot that has already failed.
 
@@ -597,10 +621,9 @@ and quiet = 0.
 
 Each engine sends its messages in order on ``part_*``. ``part_info`` holds
 [1:0] type, [9:2] slot, [17:10] session, [28:18] b (record index of the
-segment's last block, 1 to 1,025), [43:29] length in bytes and [75:44] seq_lo
-from context beat 4. The combiner drops J0, HASH and REJECT whose seq_lo
-differs from the slot's record control seq_lo. The message types are listed
-below.
+segment's last block, 1 to 1,025), [43:29] length in bytes and [75:44] the
+identity field of context beat 4. On REJECT, b and length can be out of range
+and are ignored. The message types are listed below.
 
 ====  ======  =========  ======================================================
 type  name    part_data  sent

@@ -256,14 +256,18 @@ cycles of AES-256 keystream, so the fold never limits the rate.
 The park buffer holds 512 beats in two ``fakeram_256x128`` and up to four
 parked segments. A segment to be parked waits, before any of its plaintext is
 taken, until the buffer has room for all its beats and a free entry, and until
-the engine's message queue has room for its messages. Space is allocated as a
-ring of beats, and space that a release frees is reused once every older
-parked segment has left too. Each parked segment keeps its slot, beat range,
+the engine's message queue has room for its messages. An entry is free as soon
+as its segment has left. Space is allocated as a ring of beats, and space that
+a release frees is reused once every older parked segment has left too, so a
+segment can wait for space that a younger segment has already given up. Each
+parked segment keeps its slot, beat range,
 TUSER fields, a request-sent flag and, after its answer, the tag or the
 failure in its own register. ``ct_out`` sends a released segment at the next
-packet boundary, once every direct beat already taken in has left, oldest
-first, ahead of the next segment in order, and appends the tag beat or sets
-the error flag.
+packet boundary, once every direct beat already taken in has left, ahead of
+the next segment in order, and appends the tag beat or sets the error flag.
+Segments released by one answer leave in acceptance order. Those of different
+answers can leave in either order, because the buffer starts reading a
+released segment as soon as its reader is free, before the packet boundary.
 
 The park buffers cannot deadlock while the DPU presents a record's last
 first-send segment only after all its other first-send segments were accepted.
@@ -318,7 +322,7 @@ take the reset through a flop beside their macro.
 
 ``rec_open`` accepts a record descriptor, reads the session's valid flop
 (the record opens failed when the session is invalid) and queues OPEN for the
-combiner with the AAD and length blocks. OPEN writes {seq_lo, len,
+combiner with the AAD and length blocks. OPEN writes {seq_lo, identity, len,
 bytes_covered = 0} into the record control macro and the initial value into
 the accumulator, and the combiner sets the slot's flops one cycle later.
 ``rd_ready`` stays 0 until OPEN has written the accumulator. The length field
@@ -331,17 +335,32 @@ free, and checks the rules of section 6.1 of the interface specification. It
 keeps its own copy of the open and failed flags, which follows the combiner's
 updates one cycle later, and selects a slot's flags in two steps, sixteen by
 the low slot bits and then one by the high bits. It then sends the five
-context beats. Beat 4 carries the reject and failed flags, the slot's seq_lo
-as read from record control, and a quiet flag for a segment rejected because
-its slot is not open, which then sends no REJECT. A segment of an invalid
-session gets an all-zero key, H and salt at AES-128.
+context beats. Beat 4 carries the reject and failed flags, the identity of
+the slot's opening as read from record control (section 4.3), and a quiet flag
+for a segment rejected because its slot is not open, which then sends no
+REJECT. A segment of an invalid session gets an all-zero key, H and salt at
+AES-128.
 
-A segment whose slot equals the slot of the pending OPEN waits in the
-dispatcher until OPEN's write, so no partial of a record can reach the
-combiner before its header and length terms, and no segment is checked
-against the slot's previous record. Such a segment is issued no earlier than
+An OPEN is pending from the cycle after its ``rd`` transfer until it has
+finished, and a record descriptor is taken only while none is. Each
+descriptor register has a flag that is set when its descriptor is accepted
+while an OPEN is pending and cleared when the OPEN finishes, so it marks the
+descriptors accepted after the ``rd`` transfer. A flagged descriptor whose
+slot equals the slot of the pending OPEN belongs to the new record and waits
+in the dispatcher until OPEN's write, so no partial of a record can reach the
+combiner before its header and length terms. It is issued no earlier than
 three cycles after OPEN's write, so the dispatcher's flag copy is current
 when it is read.
+
+An unflagged descriptor of that slot was accepted in the cycle of the
+transfer or earlier and is checked against the previous record, as the
+interface specification requires in section 3.3. While one is still in its
+register, the dispatcher raises ``open_hold`` and the combiner defers the OPEN
+(section 4.3). The slot compares and ``open_hold`` are registered, and
+``open_hold`` is current three cycles after the transfer, well before OPEN
+can reach the combiner's decide step. A descriptor leaves its register only
+after it has read record control and the flags, so it has read them before
+OPEN's write.
 
 4.3 Combiner
 ------------
@@ -375,16 +394,48 @@ Flag updates are registered and applied one cycle after the write, and the
 next operation reads the flags no earlier than three cycles later.
 
 The rules are as follows. J0 and HASH are dropped when the slot is closed,
-failed or done, or when the seq_lo they carry differs from the slot's (a
+failed or done, or when the identity they carry differs from the slot's (a
 message of a record that has since been replaced). REJECT of an open slot that
-is not done and carries the slot's seq_lo sets failed and answers a held tag
+is not done and carries the slot's identity sets failed and answers a held tag
 request with the failure, and is dropped otherwise. TAGREQ of a done slot is
 answered with the tag at once, of a failed or closed slot with the failure at
 once, and otherwise sets tag_pending. Completion is bytes_covered >= len, so
 overlapping first sends cannot hang a record, and it sets done and answers a
 held request. OPEN of a slot whose tag_pending is set broadcasts the failure
-for it and clears the bit, so a parked segment of the replaced record is not
-left waiting.
+for it and clears the bit, also when the OPEN is deferred, so a parked segment
+of the replaced record never waits for the OPEN.
+
+Every opening of a slot has a two-bit identity, held in bits [31] and [15] of
+the record control word. The dispatcher sends it in context beat 4, and the
+engine returns it with every message of the segment. The combiner keeps an
+era counter and gives each OPEN the current era as its identity. If the slot
+is open and already holds that identity, the era is advanced first. For each
+of the four values the combiner also counts the segments that carry it and
+still owe a HASH or REJECT. The dispatcher reports such a segment one cycle
+after its verdict, and the combiner counts the message off two cycles after
+taking it. The era may only advance to a value whose count is zero. An OPEN
+that needs a step it may not take, or that meets ``open_hold`` (section 4.2),
+ends at the decide step without a write and is deferred. ``rec_open`` sends it
+again at once, and the retries take their turn in the round-robin with the
+engines.
+
+A message's identity therefore never equals that of a later opening of its
+slot. Count the era's steps without wrapping, and take a message of an
+opening made at step x. The next opening of the slot has another identity,
+so it is made at a later step, and a later opening with the message's
+identity is made at step x + 4 or later. Between these two openings the era
+steps onto the message's identity, and only while the count for it is zero.
+The message's segment was checked before the next opening's write and
+counted within six cycles of its check, and that step comes at the decide
+step of a later OPEN, at least twelve cycles after the write, so the message
+has been taken by then. J0 needs no count, because the
+engine sends it before its segment's HASH, and TAGREQ carries no identity
+check. The OPEN of a closed slot takes the era without the compare, because
+a closed slot has no earlier opening with messages in flight. At most eleven
+counted segments can be on their way per engine (the dispatcher's bank, the
+context stages, two engine context registers, four in the message queue and
+three whose messages are in the message register or the part stage), so six
+bits hold the 44 of four engines and the one being counted off.
 
 4.4 Session commit and key powers
 ---------------------------------
