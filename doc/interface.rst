@@ -463,9 +463,10 @@ from the core arrives, so a COMMIT in that window is refused.
 
 A start runs March C- on all 32 macros: the 16 top macros, and the 4 macros of
 each engine through the engine's own controller. The start is refused as in
-section 5.3. From the cycle after the start reaches the core, no ready output
-is 1, and the core checks again that no slot is open and every engine and the
-dispatcher are empty. A descriptor accepted up to that cycle counts. If the
+section 5.3. From the cycle after the start reaches the core, ``rd_ready`` and
+every ``sd{n}_ready`` are 0, and the core checks again that no slot is open and
+every engine and the dispatcher are empty. A descriptor accepted up to that
+cycle counts. An engine that still takes plaintext is not empty. If the
 check fails, the core reports a refusal (bist_busy clears, bist_done and
 BIST_RESULT read 0) and the readies rise again.
 
@@ -530,10 +531,13 @@ tag request and rejection    A rejection fails an open, incomplete slot and answ
                              with the failure.
 answer and tag request       An answer releases only segments whose request was transferred in an
                              earlier cycle. A request in the same cycle gets its own answer.
-BIST start and traffic       Decided in the cycle the start reaches the core (section 9).
+BIST start and traffic       Decided on the descriptors accepted up to the cycle the start reaches
+                             the core (section 9).
 full park buffer             The buffer holds 512 beats and at most 4 parked segments. A segment to
                              be parked waits, before any of its plaintext is taken, until the buffer
-                             has room for all its beats and a free entry. Packets behind it on the
+                             has room for all its beats and a free entry. Beats are allocated as a
+                             ring, so the beats of a segment that leaves ahead of an older parked
+                             segment are free again once that one has left too. Packets behind it on the
                              same engine wait too. Packets already parked keep leaving as they are
                              answered, and rule 5 of section 7 keeps this free of deadlock.
 two ring exits, one write    Both blocks enter a seven-entry write buffer in front of the FIFO's
