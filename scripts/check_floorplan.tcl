@@ -1,10 +1,10 @@
 # ==========================================================================
-# check_floorplan.tcl  Placed design against floorplan and scan targets
+# check_floorplan.tcl  Layout against floorplan and scan targets
 # ==========================================================================
 
-# Settings come from the environment: CHECK_LEVEL, CHECK_DEF, CHECK_LEFS and
-# CHECK_CONFIG (the level's config.mk). Any failure, a file that cannot be
-# read included, ends with exit status 1.
+# Settings come from the environment: CHECK_LEVEL, CHECK_DEF, CHECK_LEFS,
+# CHECK_CONFIG (the level's config.mk) and CHECK_STAGE (placed or final).
+# Any failure, a file that cannot be read included, ends with exit status 1.
 
 # --------------------------------------------------------------------------
 # Targets
@@ -12,7 +12,8 @@
 
 # Utilization window (cells, taps and macros over the area open to them),
 # pin sides as pattern and edge (first match counts), chains, keep-out
-# square in um, highest signal and supply layers.
+# square in um, highest signal and supply layers, largest SLVT share of
+# cells in percent and widest channel between hard objects in um.
 set targets {
   tlstx_engine {
     utilization {58 72}
@@ -21,6 +22,8 @@ set targets {
     keepout     0
     signal_top  M6
     supply_top  M6
+    slvt_max    32
+    channel_max 12
   }
   tlstx_top {
     utilization {55 70}
@@ -29,13 +32,36 @@ set targets {
     keepout     40
     signal_top  M7
     supply_top  M9
+    slvt_max    32
+    channel_max 12
   }
 }
 
 set failures {}
 
-proc fail {message} {
-  global failures
+# A miss listed in CHECK_PENDING (signoff/pending) is printed as MISS and
+# does not fail the run: its row's key is the level's short name and the
+# check's (engine_channels), and the row names the item (the two objects
+# of a channel). Every other failure does.
+set listed [dict create]
+if {[info exists ::env(CHECK_PENDING)] && $::env(CHECK_PENDING) ne ""} {
+  set file [open $::env(CHECK_PENDING)]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^([A-Za-z0-9_]+)\s+(.*)$} $line -> key text]} {
+      dict set listed $key $text
+    }
+  }
+  close $file
+}
+
+proc fail {message {check {}} {item {}}} {
+  global failures listed
+  set key [string map {tlstx_ {}} $::env(CHECK_LEVEL)]_$check
+  if {$check ne "" && $item ne "" && [dict exists $listed $key] &&
+      [string first $item [dict get $listed $key]] >= 0} {
+    puts "MISS $message (listed as $key)"
+    return
+  }
   lappend failures $message
   puts "FAIL $message"
 }
@@ -246,6 +272,160 @@ proc check_macros {} {
 }
 
 # --------------------------------------------------------------------------
+# Threshold voltages
+# --------------------------------------------------------------------------
+
+# Logic cells only (LEF class CORE): fill, decap and taps are left out, as
+# in the placement report, so fill does not dilute the final layout's share.
+proc check_slvt {limit} {
+  set cells 0
+  set slvt 0
+  set other {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+      lappend other [$master getName]
+    } elseif {$vt eq "SL"} {
+      incr slvt
+    }
+  }
+  if {!$cells} {
+    fail "SLVT share: no logic cells"
+    return
+  }
+  if {[llength $other]} {
+    fail "SLVT share: [llength $other] cells of no known threshold voltage, such as [lindex $other 0]"
+  }
+  set percent [expr {100.0 * $slvt / $cells}]
+  set text [format "SLVT share %.1f%% (%d of %d cells, at most %s%%)" $percent $slvt $cells $limit]
+  if {$percent > $limit} {
+    fail $text
+  } else {
+    pass $text
+  }
+}
+
+# --------------------------------------------------------------------------
+# Channels
+# --------------------------------------------------------------------------
+
+# Hard objects are the macros, the hardened blocks and the hard placement
+# blockages (the keep-out and its halo), each as {name x1 y1 x2 y2} in um.
+proc hard_objects {} {
+  set block [ord::get_db_block]
+  set objects {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend objects [list [$inst getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      set name [format "placement blockage at (%.2f, %.2f)" [um [$box xMin]] [um [$box yMin]]]
+      lappend objects [list $name [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+  return $objects
+}
+
+# Longest piece of the span {low high} that the spans in cuts leave free
+proc longest_free {low high cuts} {
+  set longest 0.0
+  set start $low
+  foreach cut [lsort -real -index 0 $cuts] {
+    lassign $cut cut_low cut_high
+    if {$cut_high <= $start} {
+      continue
+    }
+    if {$cut_low >= $high} {
+      break
+    }
+    set longest [expr {max($longest, min($cut_low, $high) - $start)}]
+    set start [expr {max($start, $cut_high)}]
+  }
+  expr {max($longest, $high - $start)}
+}
+
+# Two hard objects bound a channel where their edges face each other with
+# no third object between them. The space counts as a channel only where
+# its free length along the edges is at least its width; a wider space is
+# an open area of logic (the middle of the top's RAM lanes), not a channel.
+# Returns {width length} in um, or {} where the two bound no channel.
+proc channel_between {first second objects axis} {
+  # axis 0 measures x gaps (objects side by side), axis 1 y gaps
+  set across [expr {$axis == 0 ? 1 : 2}]
+  set along  [expr {$axis == 0 ? 2 : 1}]
+  set near_end [lindex $first [expr {$across + 2}]]
+  set far_start [lindex $second $across]
+  set width [expr {$far_start - $near_end}]
+  if {$width <= 0} {
+    return {}
+  }
+  set low  [expr {max([lindex $first $along], [lindex $second $along])}]
+  set high [expr {min([lindex $first [expr {$along + 2}]], [lindex $second [expr {$along + 2}]])}]
+  if {$high <= $low} {
+    return {}
+  }
+  set cuts {}
+  foreach other $objects {
+    if {$other eq $first || $other eq $second} {
+      continue
+    }
+    if {[lindex $other $across] < $far_start && [lindex $other [expr {$across + 2}]] > $near_end} {
+      lappend cuts [list [lindex $other $along] [lindex $other [expr {$along + 2}]]]
+    }
+  }
+  set length [longest_free $low $high $cuts]
+  if {$length < $width} {
+    return {}
+  }
+  list $width $length
+}
+
+proc check_channels {limit} {
+  set objects [hard_objects]
+  set channels {}
+  foreach first $objects {
+    foreach second $objects {
+      if {$first eq $second} {
+        continue
+      }
+      foreach axis {0 1} {
+        set found [channel_between $first $second $objects $axis]
+        if {[llength $found]} {
+          lappend channels [list {*}$found [lindex $first 0] [lindex $second 0]]
+        }
+      }
+    }
+  }
+  if {![llength $channels]} {
+    pass "channels: none between [llength $objects] hard objects"
+    return
+  }
+  set channels [lsort -real -decreasing -index 0 $channels]
+  set over 0
+  foreach channel $channels {
+    lassign $channel width length first second
+    if {$width > $limit} {
+      incr over
+      fail [format "channel %.2f um between %s and %s over %.1f um, wider than %s um" \
+        $width $first $second $length $limit] channels "$first and $second"
+    }
+  }
+  if {!$over} {
+    lassign [lindex $channels 0] width length first second
+    pass [format "channels: %d, widest %.2f um between %s and %s (at most %s um)" \
+      [llength $channels] $width $first $second $limit]
+  }
+}
+
+# --------------------------------------------------------------------------
 # Scan chains
 # --------------------------------------------------------------------------
 
@@ -360,21 +540,45 @@ if {[catch {
     error "no targets for level $level"
   }
   set target [dict get $targets $level]
-  foreach lef $::env(CHECK_LEFS) {
-    if {![file readable $lef]} {
-      error "cannot read $lef"
+
+  # The final layout is read from the database, since the final DEF holds
+  # no routing blockages
+  if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
+    set source $::env(CHECK_DB)
+  } else {
+    set source $::env(CHECK_DEF)
+  }
+  if {![file readable $source]} {
+    error "cannot read $source"
+  }
+  if {[info exists ::env(CHECK_DB)] && $source eq $::env(CHECK_DB)} {
+    read_db $source
+  } else {
+    foreach lef $::env(CHECK_LEFS) {
+      if {![file readable $lef]} {
+        error "cannot read $lef"
+      }
+      read_lef $lef
     }
-    read_lef $lef
+    read_def $source
   }
-  if {![file readable $::env(CHECK_DEF)]} {
-    error "cannot read $::env(CHECK_DEF)"
-  }
-  read_def $::env(CHECK_DEF)
   if {[ord::get_db_block] eq "NULL"} {
-    error "no design in $::env(CHECK_DEF)"
+    error "no design in $source"
   }
 
-  check_utilization $level [dict get $target utilization] [dict get $target keepout]
+  set stage $::env(CHECK_STAGE)
+  if {$stage ni {placed final}} {
+    error "CHECK_STAGE is $stage, not placed or final"
+  }
+  puts "check_floorplan: $level, $stage layout $source"
+
+  # The window is a placement target. The final layout holds fill, and
+  # clock tree and repair buffers that the outline does not provide for.
+  if {$stage eq "placed"} {
+    check_utilization $level [dict get $target utilization] [dict get $target keepout]
+  } else {
+    puts "note utilization is judged on the placed layout only"
+  }
   if {[dict get $target keepout] > 0} {
     check_keepout [dict get $target keepout]
   }
@@ -383,6 +587,8 @@ if {[catch {
   check_config_layers $::env(CHECK_CONFIG) [dict get $target signal_top]
   check_macros
   check_chains [dict get $target chains]
+  check_slvt [dict get $target slvt_max]
+  check_channels [dict get $target channel_max]
 } message]} {
   puts "FAIL $message"
   exit 1

@@ -54,10 +54,13 @@ signoff_early() {
   verdict "$log"
 }
 
-# Function checks, one level after the other
+# Function checks, one level after the other, then the power window
+# against the workload logs that the bench runs left in build/signoff
 function_chain() {
-  step engine_bench signoff_only tlstx_engine lock,design,bench,mutants
-  step top_bench    signoff_only tlstx_top lock,design,bench,mutants
+  step engine_bench     signoff_only tlstx_engine lock,design,bench,mutants
+  step top_bench        signoff_only tlstx_top lock,design,bench,mutants
+  step workload_window  make workload-window WORKLOAD_FROM=.ci
+  step window_selftest  make workload-window-selftest
 }
 
 # Layout of both levels, then the checks that read it. The top follows the
@@ -78,6 +81,7 @@ layout_chain() {
   step equiv_selftest   make eqcheck-selftest
   step scan_selftest    make scan-shift-selftest
   step isolation_selftest make scan-isolation-selftest
+  step floorplan_selftest make floorplan-check-selftest
 }
 
 step lock   signoff lock

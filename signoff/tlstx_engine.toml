@@ -69,6 +69,17 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
 # --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+
+# Activity of the top's workload run, whose window make workload-window
+# holds to the full-rate span that the run prints
+[power]
+workload = "test=workload"
+from_ns  = 2424
+to_ns    = 6491
+
+# --------------------------------------------------------------------------
 # Unread inputs
 # --------------------------------------------------------------------------
 

@@ -60,6 +60,17 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
 
 # --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+
+# Activity of the top's workload run, whose window make workload-window
+# holds to the full-rate span that the run prints
+[power]
+workload = "test=workload"
+from_ns  = 2424
+to_ns    = 6491
+
+# --------------------------------------------------------------------------
 # Crossings
 # --------------------------------------------------------------------------
 
