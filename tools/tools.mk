@@ -267,8 +267,15 @@ $(ENGINE_IMAGE): $(ENGINE_BUILD)/final.def $(ENGINE_FLOW)/image.tcl
 # Engine floorplan check
 # --------------------------------------------------------------------------
 
-CHECK_CMD = $(PINNED) openroad -no_splash -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+CHECK_CMD = $(PINNED) $(LAYPNR) -threads 2 -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+ENGINE_CHECK_ENV = CHECK_LEVEL=tlstx_engine CHECK_CONFIG=$(ENGINE_CONFIG) \
+  CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(ENGINE_MACROS))"
+
+.PHONY: engine-check-final
 
 engine-check: $(ENGINE_DEF)
-	CHECK_LEVEL=tlstx_engine CHECK_DEF=$(ENGINE_DEF) CHECK_CONFIG=$(ENGINE_CONFIG) \
-	  CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(ENGINE_MACROS))" $(CHECK_CMD)
+	$(ENGINE_CHECK_ENV) CHECK_STAGE=placed CHECK_DEF=$(ENGINE_DEF) CHECK_PENDING=$(PROJECT_ROOT)/signoff/pending $(CHECK_CMD)
+
+engine-check-final: $(ENGINE_BUILD)/final.def
+	$(ENGINE_CHECK_ENV) CHECK_STAGE=final CHECK_DEF=$(ENGINE_BUILD)/final.def CHECK_DB=$(ENGINE_RESULTS)/6_final.odb \
+	  CHECK_PENDING=$(PROJECT_ROOT)/signoff/pending $(CHECK_CMD)

@@ -34,7 +34,7 @@ TOP_FINAL    = $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.
 TOP_CPU_LIST  ?= 0-3
 TOP_NUM_CORES ?= 4
 TOP_TARGETS = $(TOP_NETLIST) $(TOP_DEF) $(TOP_IMAGE) $(TOP_CTS_DB) $(TOP_GRT_DB) $(TOP_ROUTE_DB) \
-  $(TOP_ECO_DB) $(TOP_BUILD)/final.def top-check
+  $(TOP_ECO_DB) $(TOP_BUILD)/final.def top-check top-check-final
 $(TOP_TARGETS): CPU_LIST  = $(TOP_CPU_LIST)
 $(TOP_TARGETS): NUM_CORES = $(TOP_NUM_CORES)
 
@@ -175,13 +175,18 @@ TOP_ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_SDC=$(TOP_SDC) TOP_FLOW=$(TOP_FLO
 $(TOP_BUILD)/eco.inputs: $(TOP_ROUTE_DB) FORCE
 	@$(call content_stamp,$@,$(TOP_ROUTE_DB) $(TOP_SDC) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/clock_offsets.tcl $(TOP_FLOW)/engine_straps.tcl $(PROJECT_ROOT)/flow/common/macro_pins.tcl,$(LAYOUT_DONT_USE) $(CLOCK_BALANCE_PASSES) $(ECO_ROUNDS) $(CLOCK_LEADS) $(CLOCK_PORT_WINDOW))
 
+# The fast pass mends only the ends that miss hold, and aims them 1.5 ps
+# past it. By default the repair also pads ends that meet hold narrowly
+# (RSZ-9495): on top run 37b that put 1,683 buffers on paths that it cannot
+# time at SS, whose setup went from -162.5 to -310.9 ps. A margin just under
+# 0 (run 37c) pads none but left three ends at -0.1 to -0.3 ps.
 $(TOP_ECO_DB): $(TOP_BUILD)/eco.inputs
 	@mkdir -p $(TOP_ECO_DIR)
 	@echo "timing repair on the routed top, log in $(TOP_ECO_DIR)/eco.log"
 	$(TOP_ECO_ENV) ECO_CORNERS="SS FF" ECO_REPAIR=both ECO_INPUT=$(TOP_ROUTE_DB) ECO_OUTPUT=$(TOP_ECO_DIR)/both.odb \
 	  $(LAYPNR_CMD) $(TOP_FLOW)/eco.tcl > $(TOP_ECO_DIR)/eco.log 2>&1
 	grep -h 'FLW-097' $(TOP_ECO_DIR)/eco.log
-	$(TOP_ECO_ENV) ECO_CORNERS=FF ECO_REPAIR=hold ECO_ROUNDS=1 HOLD_SLACK_MARGIN=0 ECO_FINISH_TCL=$(TOP_FLOW)/engine_straps.tcl ECO_INPUT=$(TOP_ECO_DIR)/both.odb ECO_OUTPUT=$(TOP_ECO_DB) \
+	$(TOP_ECO_ENV) ECO_CORNERS=FF ECO_REPAIR=hold ECO_ROUNDS=1 HOLD_SLACK_MARGIN=0 ECO_HOLD_ARGS="-hold_missed_only -hold_beyond 1.5" ECO_FINISH_TCL=$(TOP_FLOW)/engine_straps.tcl ECO_INPUT=$(TOP_ECO_DIR)/both.odb ECO_OUTPUT=$(TOP_ECO_DB) \
 	  $(LAYPNR_CMD) $(TOP_FLOW)/eco.tcl > $(TOP_ECO_DIR)/eco_fast.log 2>&1
 	grep -h 'FLW-097' $(TOP_ECO_DIR)/eco_fast.log
 
@@ -211,10 +216,18 @@ $(TOP_IMAGE): $(TOP_DEF)
 	  IMAGE_DEF=$(TOP_DEF) IMAGE_PNG=$@ IMAGE_RESOLUTION=0.75 QT_QPA_PLATFORM=offscreen \
 	  $(PINNED) openroad -no_splash -exit $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/image.log 2>&1
 
-# Floorplan and scan targets of the placed top
+# Floorplan and scan targets of the placed and the final top
+TOP_CHECK_ENV = CHECK_LEVEL=tlstx_top CHECK_CONFIG=$(TOP_CONFIG) \
+  CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(TOP_ENGINE_LEF)"
+
+.PHONY: top-check-final
+
 top-check: $(TOP_DEF)
-	CHECK_LEVEL=tlstx_top CHECK_DEF=$(TOP_DEF) CHECK_CONFIG=$(TOP_CONFIG) \
-	  CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(TOP_ENGINE_LEF)" $(CHECK_CMD)
+	$(TOP_CHECK_ENV) CHECK_STAGE=placed CHECK_DEF=$(TOP_DEF) CHECK_PENDING=$(PROJECT_ROOT)/signoff/pending $(CHECK_CMD)
+
+top-check-final: $(TOP_BUILD)/final.def
+	$(TOP_CHECK_ENV) CHECK_STAGE=final CHECK_DEF=$(TOP_BUILD)/final.def CHECK_DB=$(TOP_RESULTS)/6_final.odb \
+	  CHECK_PENDING=$(PROJECT_ROOT)/signoff/pending $(CHECK_CMD)
 
 # --------------------------------------------------------------------------
 # Bump feed points
