@@ -74,6 +74,11 @@ if {$::env(TREE_CLEAR_RAILS)} {
     clock_balance::balance_clock clk $::env(TREE_BALANCE_DELAY)
   }
 }
+
+# The tree builder hung the four engines' leaves on the root net, 414 um
+# from the first engine to the last, and the root buffer drove it with a
+# slew of 903 ps estimated and 512 ps routed at SS (top run 37a).
+repair_clock_nets -max_wire_length 200
 detailed_placement
 
 # --------------------------------------------------------------------------

@@ -261,7 +261,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set before [snapshot]
   global_route -start_incremental
   if {$::env(ECO_REPAIR) eq "hold"} {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(ECO_HOLD_ARGS) -verbose
   } elseif {$round == 1} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
@@ -280,21 +280,48 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
 # Slew after the last reroute. On top run 36d the short clearing's 10 um
 # neighbourhood left one pin at 372 ps of slew, which the timing repair
-# does not mend.
-set slews 0
+# does not mend. Each signal net that breaks the limit gets a buffer after
+# its driver. repair_design there (top run 37a) also rebuffered 1,760 long
+# wires and 1,104 nets over the engines, rerouted 5,505 nets and took
+# setup at SS from -162.3 to -397.3 ps.
+proc slew_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        utl::warn FLW 986 "Slew at port $name left as it is."
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {[$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      } else {
+        utl::warn FLW 985 "Slew at $name on a [$net getSigType] net left as it is."
+      }
+    }
+  }
+  return $nets
+}
+
 if {$::env(ECO_REPAIR) ne "hold"} {
   extract_both rounds
   slack_line "After the repair rounds"
-  set slews [sta::max_slew_violation_count]
-  utl::info FLW 984 "$slews slew violations after the repair rounds."
-}
-if {$slews > 0} {
-  set before [snapshot]
-  global_route -start_incremental
-  repair_design -verbose
-  detailed_placement
-  check_placement
-  reroute_changed $before slew
+  set nets [slew_nets]
+  utl::info FLW 984 "[dict size $nets] signal nets break the slew limit after the repair rounds."
+  if {[dict size $nets]} {
+    set before [snapshot]
+    global_route -start_incremental
+    dict for {name net} $nets {
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets $name] -buffer_name slewbuf -net_name slewnet
+    }
+    detailed_placement
+    check_placement
+    reroute_changed $before slew
+  }
 }
 
 filler_placement $fill_masters
