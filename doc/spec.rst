@@ -722,8 +722,8 @@ reaches nothing but SI pins of flops whose SE follows ``scan_en``.
 The engine's chains snake over bands of four rows. Every top scan port lies
 on the south edge, so each top chain runs north through the west half of a
 vertical strip of the column and back south through its east half, and both
-of its ends lie at the ports. The chain lengths are 1,074 or 1,075 flops in
-the engine, 2,076 or 2,077 on the top's ``clk`` and 559 on ``pclk``.
+of its ends lie at the ports. The chain lengths are 1,077 or 1,078 flops in
+the engine, 2,020 or 2,021 on the top's ``clk`` and 559 or 560 on ``pclk``.
 
 MBIST runs March C- on all 32 macros through ``mbist_march`` sequencers, one a
 macro, all in parallel. The ten power tables use ``mbist_march_staged``, which

@@ -95,6 +95,14 @@ to     = ["u_apb_core_reset.stage1_q", "u_core_reset.stage1_q"]
 modes  = ["func"]
 reason = "rst_n asserts asynchronously and reaches only reset_sync chains (specification section 7.3)"
 
+# Raw resets through the synchronizers' test bypass
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+to     = ["u_cfg_cdc.pclk_side_rst_n", "u_apb_regs.rst_q", "u_apb_regs.prdata_q", "u_apb_regs.pslverr_q"]
+modes  = ["func"]
+reason = "only through the test_mode bypass of the pclk reset synchronizers (u_apb_core_reset, u_apb_reset), which test_mode = 0 closes in this mode; synthesis builds each bypass into a complex gate (OA222), whose test_mode input the structural search does not resolve (specification section 7.3)"
+
 # Scan inputs into the engines' chains, unread in functional mode
 [[crossing]]
 scheme = "other"
