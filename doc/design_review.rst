@@ -79,21 +79,27 @@ The findings are listed below.
 |      | written.                                       |          |                                          |                        |
 +------+------------------------------------------------+----------+------------------------------------------+------------------------+
 | S4   | A short record's partial reaches the combiner  | high     | rd_ready rises only after OPEN's         | test=errors            |
-|      | before its queued OPEN, so the record          |          | accumulator write, and a segment of a    |                        |
-|      | completes without its header and length terms. |          | slot being opened waits in the           |                        |
-|      |                                                |          | dispatcher.                              |                        |
+|      | before its queued OPEN, so the record          |          | accumulator write, and a segment of the  |                        |
+|      | completes without its header and length terms. |          | slot accepted after the rd transfer      |                        |
+|      |                                                |          | waits in the dispatcher.                 |                        |
 +------+------------------------------------------------+----------+------------------------------------------+------------------------+
-| M1   | A segment presented the cycle after its rd is  | high     | The dispatcher holds a segment whose     | test=errors,           |
-|      | checked before OPEN has run. It finds the slot |          | slot has a pending OPEN until OPEN's     | test=rekey, test=park  |
-|      | closed or the previous record's seq_lo, is     |          | write, and its flag copy is current when |                        |
-|      | rejected and fails a correct record            |          | the segment is read.                     |                        |
-|      | (DISPATCH_WAITS_FOR_OPEN).                     |          |                                          |                        |
+| M1   | A segment presented the cycle after its rd is  | high     | The dispatcher holds a segment of the    | test=errors (also rd 1 |
+|      | checked before OPEN has run. It finds the slot |          | slot accepted after the rd transfer      | to 8 cycles after a    |
+|      | closed or the previous record's seq_lo, is     |          | until OPEN's write, and its flag copy is | waiting segment),      |
+|      | rejected and fails a correct record            |          | current when the segment is read. One    | test=rekey, test=park  |
+|      | (DISPATCH_WAITS_FOR_OPEN).                     |          | accepted up to the transfer is checked   |                        |
+|      |                                                |          | against the previous record, and OPEN is |                        |
+|      |                                                |          | deferred until it has been.              |                        |
 +------+------------------------------------------------+----------+------------------------------------------+------------------------+
-| M2   | A record fails on an oversized last segment    | high     | part_info carries the slot's seq_lo as   | test=rekey,            |
-|      | and its slot is reopened. The J0, HASH or      |          | read at dispatch, and the combiner drops | test=errors            |
-|      | REJECT of the old record still queued in an    |          | J0, HASH and REJECT whose seq_lo         |                        |
-|      | engine reaches the new record                  |          | differs. A segment rejected because its  |                        |
-|      | (MESSAGE_SEQUENCE_CHECK).                      |          | slot is not open sends no REJECT.        |                        |
+| M2   | A record fails on an oversized last segment    | high     | part_info carries the identity of the    | test=rekey (also the   |
+|      | and its slot is reopened. The J0, HASH or      |          | slot's opening as read at dispatch, and  | same seq_lo),          |
+|      | REJECT of the old record still queued in an    |          | the combiner drops J0, HASH and REJECT   | test=errors            |
+|      | engine reaches the new record                  |          | whose identity differs. The slot never   |                        |
+|      | (MESSAGE_SEQUENCE_CHECK).                      |          | gets an identity again while a message   |                        |
+|      |                                                |          | that carries it can still arrive, so a   |                        |
+|      |                                                |          | reopen with the same seq_lo is told      |                        |
+|      |                                                |          | apart. A segment rejected because its    |                        |
+|      |                                                |          | slot is not open sends no REJECT.        |                        |
 +------+------------------------------------------------+----------+------------------------------------------+------------------------+
 | M3   | Overlapping first sends bring bytes_covered    | high     | Completion at bytes_covered >= len, and  | test=errors            |
 |      | past len. Completion on equality never fires   |          | J0, HASH and REJECT of a done slot are   |                        |

@@ -1075,17 +1075,24 @@ top, staged BIST read phase              repeats a compare of the same read
 -----------
 
 Two Murphi models in ``model/`` check the record protocol (``make model``,
-commit 368bfc0, described in ``model/README.rst``). ``messages.m`` follows
-every message between the DPU, the dispatcher, the engines and the combiner,
-with each combiner operation taken as one atomic step, which the
-one-operation-at-a-time rule makes exact. It checks slot ownership, the data
-added to each accumulator, the order of messages and answers, and deadlock, at
-two slots, two engines, up to three records and one injected fault a run.
+described in ``model/README.rst``). ``messages.m`` follows every message
+between the DPU, the dispatcher, the engines and the combiner, with each
+combiner operation taken as one atomic step, which the one-operation-at-a-time
+rule makes exact. It holds the identities of section 4.3 with their era and
+counts, and the deferral of OPEN. It checks slot ownership, the data added to
+each accumulator, the order of messages and answers, and deadlock, at two
+slots, two engines, up to three records (a slot opened up to three times) and
+one injected fault a run. Every record is opened with the same seq_lo, so only
+the identity tells two records of a slot apart, and the model has two
+identities instead of four, so that the era wraps within three records.
 ``combiner.m`` follows the combiner cycle by cycle with its tables and the
 record control port it shares with the dispatcher, over one record that is
-opened and then reopened. It checks that no update is lost, that the tag is
-complete and comes in the completing write, that every tag request is held
-and answered, and that the dispatcher never reads an old record control word.
+opened and then reopened, optionally while a descriptor of the first record
+accepted up to the ``rd`` transfer still waits for its check. It checks that no
+update is lost, that the tag is complete and comes in the completing write,
+that every tag request is held and answered, that every OPEN is written in the
+end, and that the dispatcher reads the record control word of the record each
+segment was accepted for.
 
 The models leave out session commits and key updates, BIST, resets, the
 plaintext and ciphertext beats, the session mismatch, an ``rd`` for an open
@@ -1093,15 +1100,20 @@ slot, and the segment checks on offset, eor and length other than the
 oversized last segment. Arbitration is free rather than round-robin, so
 starvation is not checked, and no size beyond the one above is checked. The
 combiner model takes a multiply chain as one cycle, since longer chains only
-add free cycles for the dispatcher. The results on the project machine are
-listed below.
+add free cycles for the dispatcher. The timing bounds of section 4.3 (a
+segment counted within six cycles of its check, the next decide step at least
+twelve cycles after an OPEN's write) are taken as given, and ``messages.m``
+takes each count at the latest point they allow. The width of the counts, the
+identities of more than two records of one slot in ``combiner.m``, and an
+OPEN deferred while its slot holds a tag request (which needs a broken DPU
+rule 2) are not checked. The results on the project machine are listed below.
 
 ===========================  ===========  ===========  ========
 model                        states       rules fired  time
 ===========================  ===========  ===========  ========
-``messages.m``               2,868,334    9,822,028    67 s
-``messages.m``, queue of 2   7,057,586                 183 s
-``combiner.m``               1,722,163    4,679,086    17 s
+``messages.m``               4,714,926    16,206,495   124 s
+``messages.m``, queue of 2   12,275,660   44,427,090   390 s
+``combiner.m``               1,726,975    4,692,674    17 s
 ===========================  ===========  ===========  ========
 
 13.2 Counterexamples
@@ -1112,56 +1124,79 @@ and ``make model`` passes only if it then stops on the error the rule
 prevents. The cases, the design's response and the bench run that repeats each
 case are listed below.
 
-+-------------------------+--------------------------------+--------------------------------------+------------------+
-| rule (model)            | case with the rule off         | response in the design               | bench run        |
-+=========================+================================+======================================+==================+
-| DISPATCH_WAITS_FOR_OPEN | A segment presented the cycle  | The dispatcher holds a segment whose | ``test=errors``, |
-| (messages, combiner)    | after its ``rd`` is checked    | slot has a pending OPEN until OPEN's | ``test=rekey``,  |
-|                         | before OPEN has run, finds the | write.                               | ``test=park``    |
-|                         | slot closed or the previous    |                                      |                  |
-|                         | seq_lo, and fails a correct    |                                      |                  |
-|                         | record.                        |                                      |                  |
-+-------------------------+--------------------------------+--------------------------------------+------------------+
-| LAST_AFTER_OTHERS       | An 8,192-byte last segment     | DPU rule 5 of the interface          | ``test=park``    |
-| (messages)              | presented first fills the park | specification, which the model       |                  |
-|                         | buffer, its retransmission     | confirms is sufficient.              |                  |
-|                         | waits behind it, and the other |                                      |                  |
-|                         | segment on the same engine is  |                                      |                  |
-|                         | never hashed.                  |                                      |                  |
-+-------------------------+--------------------------------+--------------------------------------+------------------+
-| REOPEN_AFTER_LAST_OUT   | A retransmission of the last   | DPU rule: a slot is reopened only    | ``test=rekey``   |
-| (messages)              | segment is still parked when   | after every record-ending segment of |                  |
-|                         | the slot is reopened, and      | its previous record that was         |                  |
-|                         | leaves with the new record's   | presented, retransmissions included, |                  |
-|                         | tag.                           | has left ``ct``. Reopening a slot    |                  |
-|                         |                                | with a held request answers it with  |                  |
-|                         |                                | the failure.                         |                  |
-+-------------------------+--------------------------------+--------------------------------------+------------------+
-| MESSAGE_SEQUENCE_CHECK  | A queued J0 or REJECT of a     | ``part_info`` carries the slot's     | ``test=rekey``,  |
-| (messages)              | record that failed and was     | seq_lo as read at dispatch, the      | ``test=errors``  |
-|                         | replaced is applied to the new | combiner drops J0, HASH and REJECT   |                  |
-|                         | record in the slot.            | whose seq_lo differs, and a segment  |                  |
-|                         |                                | of a closed slot sends no REJECT.    |                  |
-+-------------------------+--------------------------------+--------------------------------------+------------------+
-| COMPLETE_AT_OR_ABOVE    | Overlapping first sends push   | Completion at bytes_covered >= len,  | ``test=errors``  |
-| (messages)              | bytes_covered past len, the    | and J0, HASH and REJECT of a done    |                  |
-|                         | record never completes and its | slot are dropped.                    |                  |
-|                         | parked segments hang.          |                                      |                  |
-+-------------------------+--------------------------------+--------------------------------------+------------------+
-| ONE_OPERATION_AT_A_TIME | A J0 of a failed record issued | The combiner runs one operation at a | ``test=park``    |
-| (combiner)              | during the reopening OPEN      | time.                                |                  |
-|                         | writes back over OPEN's        |                                      |                  |
-|                         | initial value.                 |                                      |                  |
-+-------------------------+--------------------------------+--------------------------------------+------------------+
-| CAPTURE_IN_READ_CYCLE   | The combiner registers record  | The combiner registers record        | ``test=park``    |
-| (combiner)              | control a cycle late and takes | control and accumulator data in the  |                  |
-|                         | the word the dispatcher read   | cycle after its read.                |                  |
-|                         | for another slot.              |                                      |                  |
-+-------------------------+--------------------------------+--------------------------------------+------------------+
-| PENDING_BIT (combiner)  | A tag request that arrives     | tag_pending holds the request until  | ``test=park``,   |
-|                         | before completion is dropped   | the record completes or fails.       | ``test=rekey``   |
-|                         | and its segment stays parked.  |                                      |                  |
-+-------------------------+--------------------------------+--------------------------------------+------------------+
++----------------------------+----------------------------------+----------------------------------------+--------------------+
+| rule (model)               | case with the rule off           | response in the design                 | bench run          |
++============================+==================================+========================================+====================+
+| DISPATCH_WAITS_FOR_OPEN    | A segment presented the cycle    | The dispatcher holds a segment of the  | ``test=errors``,   |
+| (messages, combiner)       | after its ``rd`` is checked      | slot accepted after the ``rd``         | ``test=rekey``,    |
+|                            | before OPEN has run, finds the   | transfer until OPEN's write.           | ``test=park``      |
+|                            | slot closed or the previous      |                                        |                    |
+|                            | record, and fails a correct      |                                        |                    |
+|                            | record.                          |                                        |                    |
++----------------------------+----------------------------------+----------------------------------------+--------------------+
+| OPEN_AFTER_WAITING_SEGMENT | A first send of a failed record  | A segment accepted up to the ``rd``    | ``test=errors``    |
+| (messages, combiner)       | still waits in the dispatcher    | transfer is checked against the        | (rd 1 to 8 cycles  |
+|                            | when its slot is opened again.   | previous record, and the combiner      | after a            |
+|                            | With OPEN written first, it is   | defers OPEN while one is held          | retransmission,    |
+|                            | checked against the new record,  | (``open_hold``).                       | and a failed       |
+|                            | which it joins (same seq_lo) or  |                                        | record)            |
+|                            | fails.                           |                                        |                    |
++----------------------------+----------------------------------+----------------------------------------+--------------------+
+| LAST_AFTER_OTHERS          | An 8,192-byte last segment       | DPU rule 5 of the interface            | ``test=park``      |
+| (messages)                 | presented first fills the park   | specification, which the model         |                    |
+|                            | buffer, its retransmission waits | confirms is sufficient.                |                    |
+|                            | behind it, and the other segment |                                        |                    |
+|                            | on the same engine is never      |                                        |                    |
+|                            | hashed.                          |                                        |                    |
++----------------------------+----------------------------------+----------------------------------------+--------------------+
+| REOPEN_AFTER_LAST_OUT      | A retransmission of the last     | DPU rule: a slot is reopened only      | ``test=rekey``     |
+| (messages)                 | segment is still parked when the | after every record-ending segment of   |                    |
+|                            | slot is reopened, and leaves     | its previous record that was           |                    |
+|                            | with the new record's tag.       | presented, retransmissions included,   |                    |
+|                            |                                  | has left ``ct``. Reopening a slot with |                    |
+|                            |                                  | a held request answers it with the     |                    |
+|                            |                                  | failure.                               |                    |
++----------------------------+----------------------------------+----------------------------------------+--------------------+
+| MESSAGE_SEQUENCE_CHECK     | A queued J0 or REJECT of a       | ``part_info`` carries the identity of  | ``test=rekey``,    |
+| (messages)                 | record that failed and was       | the slot's opening as read at          | ``test=errors``    |
+|                            | replaced is applied to the new   | dispatch, the combiner drops J0, HASH  |                    |
+|                            | record in the slot.              | and REJECT whose identity differs, and |                    |
+|                            |                                  | a segment of a closed slot sends no    |                    |
+|                            |                                  | REJECT.                                |                    |
++----------------------------+----------------------------------+----------------------------------------+--------------------+
+| IDENTITY_NOT_SEQ_LO        | With seq_lo as the mark, a       | Messages are matched by the identity   | ``test=rekey``     |
+| (messages)                 | record opened in the slot with   | of the opening, which two openings of  | (same seq_lo)      |
+|                            | the same seq_lo takes the queued | a slot never share, not by seq_lo.     |                    |
+|                            | J0 and HASH of the failed one.   |                                        |                    |
++----------------------------+----------------------------------+----------------------------------------+--------------------+
+| IDENTITY_COUNT (messages)  | After two more openings of the   | The era steps only onto an identity    | none               |
+|                            | slot the era comes back to the   | whose count of segments owing HASH or  |                    |
+|                            | identity that a queued J0 of its | REJECT is zero, and an OPEN that needs |                    |
+|                            | failed record carries, and the   | a refused step is deferred.            |                    |
+|                            | J0 is added to the third record. |                                        |                    |
++----------------------------+----------------------------------+----------------------------------------+--------------------+
+| COUNT_BEFORE_NEXT_OPEN     | A segment is counted only when   | The dispatcher reports the segment one | none               |
+| (messages)                 | its engine starts it, after the  | cycle after its verdict, well before   |                    |
+|                            | OPEN that reuses its identity.   | the next decide step (section 4.3).    |                    |
++----------------------------+----------------------------------+----------------------------------------+--------------------+
+| COMPLETE_AT_OR_ABOVE       | Overlapping first sends push     | Completion at bytes_covered >= len,    | ``test=errors``    |
+| (messages)                 | bytes_covered past len, the      | and J0, HASH and REJECT of a done slot |                    |
+|                            | record never completes and its   | are dropped.                           |                    |
+|                            | parked segments hang.            |                                        |                    |
++----------------------------+----------------------------------+----------------------------------------+--------------------+
+| ONE_OPERATION_AT_A_TIME    | A J0 of a failed record issued   | The combiner runs one operation at a   | ``test=park``      |
+| (combiner)                 | during the reopening OPEN writes | time.                                  |                    |
+|                            | back over OPEN's initial value.  |                                        |                    |
++----------------------------+----------------------------------+----------------------------------------+--------------------+
+| CAPTURE_IN_READ_CYCLE      | The combiner registers record    | The combiner registers record control  | ``test=park``      |
+| (combiner)                 | control a cycle late and takes   | and accumulator data in the cycle      |                    |
+|                            | the word the dispatcher read for | after its read.                        |                    |
+|                            | another slot.                    |                                        |                    |
++----------------------------+----------------------------------+----------------------------------------+--------------------+
+| PENDING_BIT (combiner)     | A tag request that arrives       | tag_pending holds the request until    | ``test=park``,     |
+|                            | before completion is dropped and | the record completes or fails.         | ``test=rekey``     |
+|                            | its segment stays parked.        |                                        |                    |
++----------------------------+----------------------------------+----------------------------------------+--------------------+
 
 The model assumes that an engine marks a parked segment as requested when the
 combiner takes its tag request. With ``u_part_pipe<n>`` the engine marks it

@@ -6,23 +6,26 @@ const
   ENGINES         : 2;
   GENERATIONS     : 2;
   FAULTS          : 1;
+  IDENTITIES      : 2;
   OPERATIONS      : 2;
   MULTIPLY_CYCLES : 1;
   RECORD_UNITS    : 2;
 
   -- Rules under test. The checked setting is all true. Each false
   -- setting reproduces one case of README.rst section 4.
-  ONE_OPERATION_AT_A_TIME : true;
-  CAPTURE_IN_READ_CYCLE   : true;
-  DISPATCH_WAITS_FOR_OPEN : true;
-  PENDING_BIT             : true;
+  ONE_OPERATION_AT_A_TIME    : true;
+  CAPTURE_IN_READ_CYCLE      : true;
+  DISPATCH_WAITS_FOR_OPEN    : true;
+  OPEN_AFTER_WAITING_SEGMENT : true;
+  PENDING_BIT                : true;
 
 type
   engine_t   : 0..ENGINES-1;
   source_t   : 0..ENGINES;
   slot_t     : 0..1;
   gen_t      : 0..GENERATIONS-1;
-  seq_t      : 0..GENERATIONS;
+  owner_t    : 0..GENERATIONS;
+  identity_t : 0..IDENTITIES-1;
   count_t    : 0..3;
   operation_t : 0..OPERATIONS-1;
 
@@ -32,23 +35,26 @@ type
   phase_t       : enum { PHASE_IDLE, PHASE_READ, PHASE_MULTIPLY, PHASE_WRITE };
   kind_t        : enum { OP_OPEN, OP_J0, OP_HASH, OP_TAGREQ, OP_REJECT };
 
-  -- seq_lo and bytes_covered; len is RECORD_UNITS for every record
+  -- identity and bytes_covered; len is RECORD_UNITS and seq_lo the same
+  -- for every record, and owner is the scoreboard's record number
   control_t : record
-    seq   : seq_t;
-    bytes : count_t;
+    owner    : owner_t;
+    identity : identity_t;
+    bytes    : count_t;
   end;
 
   -- accumulator contents as the terms folded in
   accumulator_t : record
-    seq : seq_t;
+    owner : owner_t;
     a   : count_t;
     b   : count_t;
     j0  : count_t;
   end;
 
   message_t : record
-    token : token_t;
-    gen   : gen_t;
+    token    : token_t;
+    gen      : gen_t;
+    identity : identity_t;
   end;
 
   operation_state_t : record
@@ -56,6 +62,7 @@ type
     kind     : kind_t;
     token    : token_t;
     gen      : gen_t;
+    identity : identity_t;
     wait     : 0..MULTIPLY_CYCLES;
     captured : boolean;
     control  : control_t;
@@ -75,6 +82,7 @@ var
   failed       : boolean;
   done         : boolean;
   tag_pending  : boolean;
+  era          : identity_t;
 
   operations   : array [operation_t] of operation_state_t;
 
@@ -85,11 +93,15 @@ var
   part_valid   : array [engine_t] of boolean;
   part         : array [engine_t] of message_t;
 
-  -- seg_dispatch record control reads
+  -- seg_dispatch record control reads; owed marks a segment of the
+  -- previous record accepted up to the rd transfer and not yet read
   read_request : boolean;
   read_slot    : slot_t;
+  read_owed    : boolean;
   read_wait    : boolean;
   wait_slot    : slot_t;
+  wait_owed    : boolean;
+  owed         : boolean;
 
   -- DPU and scoreboard
   opened       : 0..GENERATIONS;
@@ -97,6 +109,7 @@ var
   dispatched   : array [gen_t] of boolean;
   faulty       : array [gen_t] of boolean;
   faults_used  : 0..FAULTS;
+  identities   : array [gen_t] of identity_t;
   tokens       : array [gen_t] of array [token_t] of token_state_t;
   token_engine : array [gen_t] of array [token_t] of engine_t;
 
@@ -143,7 +156,7 @@ end;
 
 function full_record(value : accumulator_t) : boolean;
 begin
-  return value.seq = current & value.a = 1 & value.b = 1 & value.j0 = 1;
+  return value.owner = current & value.a = 1 & value.b = 1 & value.j0 = 1;
 end;
 
 function kind_of(token : token_t) : kind_t;
@@ -176,7 +189,7 @@ begin
   for g : gen_t do
     for t : token_t do
       if (t = TOKEN_TAGREQ_B | t = TOKEN_TAGREQ_R) & tokens[g][t] = TAKEN then
-        if g != current | control[0].seq != current then
+        if g != current | control[0].owner != current then
           error "TAGREQ answered for another record";
         end;
         if fail then
@@ -205,14 +218,32 @@ begin
       case OP_OPEN:
         op.apply := true;
       case OP_J0, OP_HASH:
-        op.apply := op.control.seq = op.gen & open & !failed & !done;
+        op.apply := op.control.identity = op.identity & open & !failed & !done;
       case OP_REJECT:
-        op.apply := op.control.seq = op.gen & open & !done;
+        op.apply := op.control.identity = op.identity & open & !done;
       case OP_TAGREQ:
         op.apply := true;
-        if op.control.seq != op.gen then
+        if op.control.owner != op.gen then
           error "TAGREQ of a replaced record";
         end;
+    end;
+
+    -- open_hold: the OPEN ends here without a write and is sent again
+    if op.kind = OP_OPEN & OPEN_AFTER_WAITING_SEGMENT & owed then
+      undefine op;
+      op.phase := PHASE_IDLE;
+      open_request := true;
+      return;
+    end;
+
+    -- a slot that is open with the era's identity steps the era
+    if op.kind = OP_OPEN then
+      if open & !isundefined(op.control.identity) then
+        if op.control.identity = era then
+          era := (era + 1) % IDENTITIES;
+        end;
+      end;
+      op.identity := era;
     end;
 
     if op.apply & (op.kind = OP_OPEN | op.kind = OP_HASH) then
@@ -237,9 +268,11 @@ begin
 
     switch op.kind
       case OP_OPEN:
-        control[0].seq := op.gen;
+        control[0].owner := op.gen;
+        control[0].identity := op.identity;
         control[0].bytes := 0;
-        acc.seq := op.gen;
+        identities[op.gen] := op.identity;
+        acc.owner := op.gen;
         acc.a := 0;
         acc.b := 0;
         acc.j0 := 0;
@@ -325,20 +358,27 @@ ruleset pick : source_t do
       error "macro read and write in one cycle";
     end;
     grant := read_request & !read_wait & !issue & !write_ctl &
-             !(DISPATCH_WAITS_FOR_OPEN & open_pending & read_slot = 0);
+             !(DISPATCH_WAITS_FOR_OPEN & open_pending & read_slot = 0 &
+               !read_owed);
 
     -- captures of the previous cycle's read data
     if read_wait then
-      if wait_slot = 0 & !isundefined(control_data.seq) then
-        if control_data.seq != current | !open then
+      if wait_slot = 0 & isundefined(control_data.owner) then
+        error "dispatcher read data lost";
+      elsif wait_slot = 0 & wait_owed then
+        if control_data.owner != current - 1 then
+          error "dispatcher read the new record for a segment of the old one";
+        end;
+        owed := false;
+      elsif wait_slot = 0 then
+        if control_data.owner != current | !open then
           error "dispatcher read a stale record control word";
         end;
         dispatched[current] := true;
-      elsif wait_slot = 0 then
-        error "dispatcher read data lost";
       end;
       read_wait := false;
       undefine wait_slot;
+      undefine wait_owed;
     end;
 
     for i : operation_t do
@@ -411,6 +451,7 @@ ruleset pick : source_t do
           op.kind := kind_of(part[pick].token);
           op.token := part[pick].token;
           op.gen := part[pick].gen;
+          op.identity := part[pick].identity;
           if op.gen = current & open_pending then
             error "message issued before its record's OPEN";
           end;
@@ -428,8 +469,10 @@ ruleset pick : source_t do
       control_data := control[read_slot];
       read_wait := true;
       wait_slot := read_slot;
+      wait_owed := read_owed;
       read_request := false;
       undefine read_slot;
+      undefine read_owed;
     end;
   end;
 end;
@@ -438,31 +481,50 @@ end;
 -- Inputs between clock edges
 -- ====================================================================
 
-rule "rd accepted"
-  !open_pending & opened < GENERATIONS &
-  (opened = 0 |
-   ((tokens[current][TOKEN_TAGREQ_B] = ANSWERED |
-     (faulty[current] & tokens[current][TOKEN_HASH_B] = UNSENT)) &
-    tokens[current][TOKEN_TAGREQ_R] != LOADED &
-    tokens[current][TOKEN_TAGREQ_R] != TAKEN))
-==>
-begin
-  open_pending := true;
-  open_request := true;
-  open_gen := opened;
-  current := opened;
-  opened := opened + 1;
+-- with_owed: a descriptor of the previous record, accepted up to the
+-- transfer, still waits for its check
+ruleset with_owed : boolean do
+  rule "rd accepted"
+    !open_pending & opened < GENERATIONS & (!with_owed | opened > 0) &
+    (opened = 0 |
+     ((tokens[current][TOKEN_TAGREQ_B] = ANSWERED |
+       (faulty[current] & tokens[current][TOKEN_HASH_B] = UNSENT)) &
+      tokens[current][TOKEN_TAGREQ_R] != LOADED &
+      tokens[current][TOKEN_TAGREQ_R] != TAKEN))
+  ==>
+  begin
+    open_pending := true;
+    open_request := true;
+    open_gen := opened;
+    current := opened;
+    opened := opened + 1;
+    owed := with_owed;
+  end;
 end;
 
+-- A descriptor that waits for the pending OPEN is not a candidate, so it
+-- raises no request.
 ruleset slot : slot_t do
   rule "dispatcher asks for a record control read"
     !read_request & !read_wait &
-    (slot = 1 | (opened > 0 & !dispatched[current]))
+    (slot = 1 |
+     (opened > 0 & !dispatched[current] &
+      !(DISPATCH_WAITS_FOR_OPEN & open_pending)))
   ==>
   begin
     read_request := true;
     read_slot := slot;
+    read_owed := false;
   end;
+end;
+
+rule "dispatcher asks for a read for a segment of the previous record"
+  !read_request & !read_wait & owed
+==>
+begin
+  read_request := true;
+  read_slot := 0;
+  read_owed := true;
 end;
 
 ruleset e : engine_t; g : gen_t; t : token_t do
@@ -483,6 +545,7 @@ ruleset e : engine_t; g : gen_t; t : token_t do
     part_valid[e] := true;
     part[e].token := t;
     part[e].gen := g;
+    part[e].identity := identities[g];
     tokens[g][t] := LOADED;
     token_engine[g][t] := e;
   end;
@@ -494,9 +557,11 @@ end;
 
 startstate
 begin
-  control[0].seq := 0;
+  control[0].owner := 0;
+  control[0].identity := 0;
   control[0].bytes := 0;
-  control[1].seq := GENERATIONS;
+  control[1].owner := GENERATIONS;
+  control[1].identity := 1;
   control[1].bytes := 1;
   undefine control_data;
   undefine acc;
@@ -505,6 +570,7 @@ begin
   failed := false;
   done := false;
   tag_pending := false;
+  era := 0;
   for i : operation_t do
     undefine operations[i];
     operations[i].phase := PHASE_IDLE;
@@ -518,8 +584,11 @@ begin
   end;
   read_request := false;
   undefine read_slot;
+  undefine read_owed;
   read_wait := false;
   undefine wait_slot;
+  undefine wait_owed;
+  owed := false;
   opened := 0;
   current := 0;
   faults_used := 0;
@@ -531,6 +600,7 @@ begin
     end;
   end;
   undefine token_engine;
+  undefine identities;
 end;
 
 invariant "a waiting TAGREQ is held by the pending bit"
@@ -542,5 +612,5 @@ invariant "pending bit only on a record awaiting completion"
 invariant "rd_ready low until OPEN is written"
   open_pending -> (open_request | busy());
 
-liveness "every TAGREQ is answered"
-  !waiting();
+liveness "every TAGREQ is answered and every OPEN written"
+  !waiting() & !open_pending;

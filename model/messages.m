@@ -5,27 +5,38 @@
 const
   SLOTS          : 2;
   ENGINES        : 2;
-  GENERATIONS    : 2;
+  GENERATIONS    : 3;
   RECORDS        : 3;
   FAULTS         : 1;
+  IDENTITIES     : 2;
   QUEUE_DEPTH    : 1;
   FIFO_DEPTH     : 3;
   PARK_ENTRIES   : 2;
   PARK_UNITS     : 2;
   RECORD_UNITS   : 2;
+  COUNT_LIMIT    : 8;
 
   -- Rules under test. The checked setting is all true. Each false
   -- setting reproduces one case of README.rst section 4.
-  DISPATCH_WAITS_FOR_OPEN : true;
-  LAST_AFTER_OTHERS       : true;
-  REOPEN_AFTER_LAST_OUT   : true;
-  MESSAGE_SEQUENCE_CHECK  : true;
-  COMPLETE_AT_OR_ABOVE    : true;
+  DISPATCH_WAITS_FOR_OPEN    : true;
+  OPEN_AFTER_WAITING_SEGMENT : true;
+  LAST_AFTER_OTHERS          : true;
+  REOPEN_AFTER_LAST_OUT      : true;
+  MESSAGE_SEQUENCE_CHECK     : true;
+  IDENTITY_NOT_SEQ_LO        : true;
+  IDENTITY_COUNT             : true;
+  COUNT_BEFORE_NEXT_OPEN     : true;
+  COMPLETE_AT_OR_ABOVE       : true;
 
 type
   slot_t     : scalarset(SLOTS);
   engine_t   : scalarset(ENGINES);
-  seq_t      : 0..GENERATIONS;
+  record_t   : 0..GENERATIONS-1;
+  owner_t    : 0..GENERATIONS;
+  -- Every record is opened with seq_lo 0, so only the identity tells two
+  -- records of a slot apart. 1 is a foreign sequence number.
+  seq_t      : 0..1;
+  identity_t : 0..IDENTITIES-1;
   session_t  : 0..1;
   count_t    : 0..7;
   units_t    : 1..2;
@@ -35,36 +46,43 @@ type
   fault_t    : enum { FAULT_NONE, FAULT_REJECT, FAULT_OVERLAP };
   message_kind_t : enum { MSG_J0, MSG_HASH, MSG_TAGREQ, MSG_REJECT };
 
+  -- later: accepted while an OPEN was pending
   segment_t : record
     slot       : slot_t;
     session    : session_t;
     seq        : seq_t;
-    owner      : seq_t;
+    owner      : owner_t;
     span       : span_t;
     retransmit : boolean;
     large      : boolean;
     oversized  : boolean;
+    later      : boolean;
   end;
 
+  -- identity and seq_lo as read at dispatch; uncounted marks a segment
+  -- that owes HASH or REJECT and is not yet in the combiner's count
   context_t : record
-    segment : segment_t;
-    reject  : boolean;
-    failed  : boolean;
-    report  : boolean;
-    tag_seq : seq_t;
+    segment   : segment_t;
+    reject    : boolean;
+    failed    : boolean;
+    report    : boolean;
+    identity  : identity_t;
+    seq_lo    : seq_t;
+    uncounted : boolean;
   end;
 
   message_t : record
-    kind    : message_kind_t;
-    slot    : slot_t;
-    tag_seq : seq_t;
-    owner   : seq_t;
-    span    : span_t;
+    kind     : message_kind_t;
+    slot     : slot_t;
+    identity : identity_t;
+    seq_lo   : seq_t;
+    owner    : owner_t;
+    span     : span_t;
   end;
 
   parked_t : record
     slot       : slot_t;
-    owner      : seq_t;
+    owner      : owner_t;
     span       : span_t;
     retransmit : boolean;
     units      : units_t;
@@ -82,13 +100,16 @@ type
     park        : array [0..PARK_ENTRIES-1] of parked_t;
   end;
 
-  -- flops, record control and an abstract accumulator
+  -- flops, record control and an abstract accumulator; owner is the
+  -- scoreboard's record number, not a design field
   slot_state_t : record
     open        : boolean;
     failed      : boolean;
     done        : boolean;
     tag_pending : boolean;
     seq_lo      : seq_t;
+    identity    : identity_t;
+    owner       : record_t;
     bytes       : count_t;
     acc_a       : count_t;
     acc_b       : count_t;
@@ -99,7 +120,7 @@ type
   dpu_slot_t : record
     active      : boolean;
     generation  : 0..GENERATIONS;
-    seq         : seq_t;
+    owner       : record_t;
     session     : session_t;
     sent_a      : boolean;
     accepted_a  : boolean;
@@ -117,10 +138,12 @@ var
   engines        : array [engine_t] of engine_state_t;
   slots          : array [slot_t] of slot_state_t;
   dpu            : array [slot_t] of dpu_slot_t;
-  fault          : array [slot_t] of array [seq_t] of fault_t;
+  fault          : array [slot_t] of array [record_t] of fault_t;
+  era            : identity_t;
+  outstanding    : array [identity_t] of 0..COUNT_LIMIT;
   opening        : boolean;
   open_slot      : slot_t;
-  open_seq       : seq_t;
+  open_owner     : record_t;
   open_session   : session_t;
   records_opened : 0..RECORDS;
   faults_used    : 0..FAULTS;
@@ -154,11 +177,6 @@ begin
   return total;
 end;
 
-function sd_holds(s : slot_t) : boolean;
-begin
-  return exists e : engine_t do engines[e].sd_valid & engines[e].sd.slot = s end;
-end;
-
 function drained() : boolean;
 begin
   return !opening &
@@ -168,7 +186,36 @@ begin
          end;
 end;
 
-procedure present(e : engine_t; s : slot_t; seq : seq_t; owner : seq_t;
+-- open_hold: a segment of the slot accepted up to the rd transfer is
+-- still waiting for its check
+function open_hold() : boolean;
+begin
+  return opening &
+         exists e : engine_t do
+           engines[e].sd_valid & engines[e].sd.slot = open_slot &
+           !engines[e].sd.later
+         end;
+end;
+
+function next_identity(value : identity_t) : identity_t;
+begin
+  return (value + 1) % IDENTITIES;
+end;
+
+-- the OPEN would step the era onto an identity that segments still carry
+function identity_busy() : boolean;
+begin
+  return slots[open_slot].open & slots[open_slot].identity = era &
+         outstanding[next_identity(era)] > 0;
+end;
+
+function open_deferred() : boolean;
+begin
+  return (OPEN_AFTER_WAITING_SEGMENT & open_hold()) |
+         (IDENTITY_COUNT & identity_busy());
+end;
+
+procedure present(e : engine_t; s : slot_t; seq : seq_t; owner : owner_t;
                   span : span_t; retransmit : boolean; large : boolean;
                   oversized : boolean);
 begin
@@ -184,6 +231,10 @@ begin
   engines[e].sd.retransmit := retransmit;
   engines[e].sd.large := large;
   engines[e].sd.oversized := oversized;
+  engines[e].sd.later := opening & s = open_slot;
+  if dpu[s].active & owner = dpu[s].owner & ends_record(span) then
+    dpu[s].pending := dpu[s].pending + 1;
+  end;
 end;
 
 procedure push(e : engine_t; kind : message_kind_t; c : context_t);
@@ -192,16 +243,31 @@ begin
   n := engines[e].fifo_count;
   engines[e].fifo[n].kind := kind;
   engines[e].fifo[n].slot := c.segment.slot;
-  engines[e].fifo[n].tag_seq := c.tag_seq;
+  -- TAGREQ has no identity check
+  engines[e].fifo[n].identity := 0;
+  if kind != MSG_TAGREQ then
+    engines[e].fifo[n].identity := c.identity;
+  end;
+  if !IDENTITY_NOT_SEQ_LO then
+    engines[e].fifo[n].seq_lo := c.seq_lo;
+  end;
   engines[e].fifo[n].owner := c.segment.owner;
   engines[e].fifo[n].span := c.segment.span;
   engines[e].fifo_count := n + 1;
 end;
 
--- DPU bookkeeping when a segment leaves on ct
-procedure leaves(s : slot_t; owner : seq_t; span : span_t; retransmit : boolean);
+procedure count_segment(e : engine_t; i : 0..QUEUE_DEPTH-1);
 begin
-  if dpu[s].active & owner = dpu[s].seq then
+  alias c : engines[e].queue[i] do
+    c.uncounted := false;
+    outstanding[c.identity] := outstanding[c.identity] + 1;
+  end;
+end;
+
+-- DPU bookkeeping when a segment leaves on ct
+procedure leaves(s : slot_t; owner : owner_t; span : span_t; retransmit : boolean);
+begin
+  if dpu[s].active & owner = dpu[s].owner then
     if ends_record(span) then
       dpu[s].pending := dpu[s].pending - 1;
     end;
@@ -218,7 +284,7 @@ end;
 procedure release(e : engine_t; i : 0..PARK_ENTRIES-1; fail : boolean);
 begin
   alias p : engines[e].park[i]; st : slots[p.slot] do
-    if p.owner != st.seq_lo then
+    if p.owner != st.owner then
       error "parked segment released by the answer for another record";
     end;
     if fail then
@@ -266,6 +332,18 @@ end;
 -- Combiner operations
 -- ====================================================================
 
+-- a message of an earlier opening of the slot
+function stale(m : message_t) : boolean;
+begin
+  if !MESSAGE_SEQUENCE_CHECK then
+    return false;
+  end;
+  if IDENTITY_NOT_SEQ_LO then
+    return m.identity != slots[m.slot].identity;
+  end;
+  return m.seq_lo != slots[m.slot].seq_lo;
+end;
+
 procedure complete(s : slot_t);
 begin
   slots[s].done := true;
@@ -282,16 +360,13 @@ procedure add_partial(m : message_t);
 var complete_now : boolean;
 begin
   alias st : slots[m.slot] do
-    if MESSAGE_SEQUENCE_CHECK & m.tag_seq != st.seq_lo then
-      return;
-    end;
-    if !st.open | st.failed then
+    if !st.open | stale(m) | st.failed then
       return;
     end;
     if COMPLETE_AT_OR_ABOVE & st.done then
       return;
     end;
-    if m.owner != st.seq_lo then
+    if m.owner != st.owner then
       error "partial of a replaced record added to the new record";
     end;
 
@@ -338,7 +413,7 @@ begin
   end;
 
   alias st : slots[m.slot] do
-    if MESSAGE_SEQUENCE_CHECK & m.tag_seq != st.seq_lo then
+    if m.owner != st.owner then
       error "TAGREQ of a replaced record";
     end;
     if st.done then
@@ -354,10 +429,7 @@ end;
 procedure reject_record(m : message_t);
 begin
   alias st : slots[m.slot] do
-    if MESSAGE_SEQUENCE_CHECK & m.tag_seq != st.seq_lo then
-      return;
-    end;
-    if st.open & st.done then
+    if !st.open | stale(m) | st.done then
       return;
     end;
     st.failed := true;
@@ -382,7 +454,7 @@ begin
   undefine dpu[s];
   dpu[s].active := true;
   dpu[s].generation := generation + 1;
-  dpu[s].seq := generation;
+  dpu[s].owner := generation;
   dpu[s].session := session;
   dpu[s].sent_a := false;
   dpu[s].accepted_a := false;
@@ -397,13 +469,22 @@ begin
     fault[s][generation] := FAULT_REJECT;
   end;
 
+  -- every descriptor held now was accepted up to the transfer
+  for e : engine_t do
+    if engines[e].sd_valid then
+      engines[e].sd.later := false;
+    end;
+  end;
+
   opening := true;
   open_slot := s;
-  open_seq := generation;
+  open_owner := generation;
   open_session := session;
   records_opened := records_opened + 1;
 end;
 
+-- A slot may be reopened while first-send segments of its record that do
+-- not end it are still held in the dispatcher.
 function may_open(s : slot_t) : boolean;
 begin
   if opening | records_opened = RECORDS then
@@ -412,7 +493,7 @@ begin
   if !dpu[s].active then
     return true;
   end;
-  return dpu[s].generation < GENERATIONS & dpu[s].last_out & !sd_holds(s) &
+  return dpu[s].generation < GENERATIONS & dpu[s].last_out &
          (!REOPEN_AFTER_LAST_OUT | dpu[s].pending = 0);
 end;
 
@@ -440,7 +521,8 @@ ruleset s : slot_t do
     ==>
     begin
       dpu[s].sent_a := true;
-      present(e, s, dpu[s].seq, dpu[s].seq, SPAN_A, false, false, false);
+      dpu[s].accepted_a := true;
+      present(e, s, 0, dpu[s].owner, SPAN_A, false, false, false);
     end;
 
     rule "present first-send A with a foreign sequence number"
@@ -449,9 +531,10 @@ ruleset s : slot_t do
     ==>
     begin
       faults_used := faults_used + 1;
-      fault[s][dpu[s].seq] := FAULT_REJECT;
+      fault[s][dpu[s].owner] := FAULT_REJECT;
       dpu[s].sent_a := true;
-      present(e, s, GENERATIONS, dpu[s].seq, SPAN_A, false, false, false);
+      dpu[s].accepted_a := true;
+      present(e, s, 1, dpu[s].owner, SPAN_A, false, false, false);
     end;
 
     ruleset large : boolean do
@@ -463,7 +546,7 @@ ruleset s : slot_t do
         dpu[s].sent_b := true;
         dpu[s].large_b := large;
         dpu[s].oversized_b := false;
-        present(e, s, dpu[s].seq, dpu[s].seq, SPAN_B, false, large, false);
+        present(e, s, 0, dpu[s].owner, SPAN_B, false, large, false);
       end;
     end;
 
@@ -473,11 +556,11 @@ ruleset s : slot_t do
     ==>
     begin
       faults_used := faults_used + 1;
-      fault[s][dpu[s].seq] := FAULT_REJECT;
+      fault[s][dpu[s].owner] := FAULT_REJECT;
       dpu[s].sent_b := true;
       dpu[s].large_b := true;
       dpu[s].oversized_b := true;
-      present(e, s, dpu[s].seq, dpu[s].seq, SPAN_B, false, true, true);
+      present(e, s, 0, dpu[s].owner, SPAN_B, false, true, true);
     end;
 
     rule "present first-send W overlapping A and B"
@@ -486,9 +569,9 @@ ruleset s : slot_t do
     ==>
     begin
       faults_used := faults_used + 1;
-      fault[s][dpu[s].seq] := FAULT_OVERLAP;
+      fault[s][dpu[s].owner] := FAULT_OVERLAP;
       dpu[s].sent_w := true;
-      present(e, s, dpu[s].seq, dpu[s].seq, SPAN_W, false, true, false);
+      present(e, s, 0, dpu[s].owner, SPAN_W, false, true, false);
     end;
 
     rule "retransmit B"
@@ -497,7 +580,7 @@ ruleset s : slot_t do
     ==>
     begin
       dpu[s].retx_b := true;
-      present(e, s, dpu[s].seq, dpu[s].seq, SPAN_B, true,
+      present(e, s, 0, dpu[s].owner, SPAN_B, true,
               dpu[s].large_b, dpu[s].oversized_b);
     end;
 
@@ -506,7 +589,7 @@ ruleset s : slot_t do
     ==>
     begin
       faults_used := faults_used + 1;
-      present(e, s, GENERATIONS, GENERATIONS, SPAN_A, false, false, false);
+      present(e, s, 1, GENERATIONS, SPAN_A, false, false, false);
     end;
 
   end;
@@ -516,10 +599,14 @@ end;
 -- Dispatch
 -- ====================================================================
 
+-- A segment accepted after the rd transfer of its slot's pending OPEN
+-- waits for the OPEN. One accepted up to the transfer is checked against
+-- the record it was accepted for.
 ruleset e : engine_t do
   rule "dispatch"
     engines[e].sd_valid & engines[e].queue_count < QUEUE_DEPTH &
-    !(DISPATCH_WAITS_FOR_OPEN & opening & open_slot = engines[e].sd.slot)
+    !(DISPATCH_WAITS_FOR_OPEN & opening & open_slot = engines[e].sd.slot &
+      engines[e].sd.later)
   ==>
   var c : context_t;
   begin
@@ -530,31 +617,28 @@ ruleset e : engine_t do
       c.failed := st.open & st.failed;
       c.report := c.reject & !seg.retransmit &
                   (!MESSAGE_SEQUENCE_CHECK | st.open);
-      c.tag_seq := GENERATIONS;
+      c.identity := 0;
       if st.open then
-        c.tag_seq := st.seq_lo;
+        c.identity := st.identity;
+        if !IDENTITY_NOT_SEQ_LO then
+          c.seq_lo := st.seq_lo;
+        end;
       end;
+      c.uncounted := c.report | (!seg.retransmit & !c.reject & !c.failed);
 
-      if c.reject & seg.seq = seg.owner & seg.owner != GENERATIONS &
+      if c.reject & seg.seq = 0 & seg.owner != GENERATIONS &
          seg.session = 0 & !seg.oversized then
         error "segment of a correct record rejected at dispatch";
       end;
 
       -- a stray first-send segment fails the record it lands on
       if c.report & st.open & seg.owner = GENERATIONS then
-        fault[seg.slot][st.seq_lo] := FAULT_REJECT;
+        fault[seg.slot][st.owner] := FAULT_REJECT;
       end;
 
-      if dpu[seg.slot].active & seg.owner = dpu[seg.slot].seq then
-        if seg.span = SPAN_A & !seg.retransmit then
-          dpu[seg.slot].accepted_a := true;
-        end;
-        if seg.span = SPAN_B & !seg.retransmit then
-          dpu[seg.slot].accepted_b := true;
-        end;
-        if ends_record(seg.span) then
-          dpu[seg.slot].pending := dpu[seg.slot].pending + 1;
-        end;
+      if dpu[seg.slot].active & seg.owner = dpu[seg.slot].owner &
+         seg.span = SPAN_B & !seg.retransmit then
+        dpu[seg.slot].accepted_b := true;
       end;
     end;
 
@@ -631,6 +715,11 @@ ruleset e : engine_t do
   ==>
   var c : context_t;
   begin
+    -- The count is taken as late as the design allows, here or at the
+    -- next OPEN's write, so that the era steps whenever it can.
+    if engines[e].queue[0].uncounted then
+      count_segment(e, 0);
+    end;
     c := engines[e].queue[0];
 
     if c.report then
@@ -673,24 +762,62 @@ end;
 -- Combiner
 -- ====================================================================
 
+-- An OPEN that would step the era onto a busy identity, or that meets
+-- open_hold, ends without a write and is sent again. Each attempt
+-- answers a held tag request of the slot with the failure.
+rule "combiner defers OPEN"
+  opening & open_deferred() & slots[open_slot].tag_pending
+==>
+begin
+  slots[open_slot].tag_pending := false;
+  broadcast(open_slot, true);
+end;
+
 rule "combiner OPEN"
-  opening
+  opening & !open_deferred()
 ==>
 begin
   alias st : slots[open_slot] do
+    if st.tag_pending then
+      st.tag_pending := false;
+      broadcast(open_slot, true);
+    end;
+    if st.open & st.identity = era then
+      era := next_identity(era);
+    end;
     st.open := true;
     st.failed := open_session = 1;
     st.done := false;
-    st.tag_pending := false;
-    st.seq_lo := open_seq;
+    st.seq_lo := 0;
+    st.identity := era;
+    st.owner := open_owner;
     st.bytes := 0;
     st.acc_a := 0;
     st.acc_b := 0;
     st.acc_j0 := 0;
   end;
+
+  for e : engine_t do
+    if engines[e].sd_valid then
+      engines[e].sd.later := false;
+    end;
+  end;
+
+  -- every segment checked before this write is counted before the next
+  -- OPEN's decide step
+  if COUNT_BEFORE_NEXT_OPEN then
+    for e : engine_t do
+      for i : 0..QUEUE_DEPTH-1 do
+        if i < engines[e].queue_count & engines[e].queue[i].uncounted then
+          count_segment(e, i);
+        end;
+      end;
+    end;
+  end;
+
   opening := false;
   undefine open_slot;
-  undefine open_seq;
+  undefine open_owner;
   undefine open_session;
 end;
 
@@ -714,6 +841,9 @@ ruleset e : engine_t do
         tag_request(e, m);
       case MSG_REJECT:
         reject_record(m);
+    end;
+    if m.kind = MSG_HASH | m.kind = MSG_REJECT then
+      outstanding[m.identity] := outstanding[m.identity] - 1;
     end;
   end;
 end;
@@ -751,15 +881,20 @@ begin
     slots[s].done := false;
     slots[s].tag_pending := false;
     slots[s].seq_lo := 0;
+    slots[s].identity := 0;
     undefine dpu[s];
     dpu[s].active := false;
-    for g : seq_t do
+    for g : record_t do
       fault[s][g] := FAULT_NONE;
     end;
   end;
+  era := 0;
+  for v : identity_t do
+    outstanding[v] := 0;
+  end;
   opening := false;
   undefine open_slot;
-  undefine open_seq;
+  undefine open_owner;
   undefine open_session;
   records_opened := 0;
   faults_used := 0;
@@ -778,5 +913,5 @@ invariant "every requested parked segment is answered"
     end
   end;
 
-liveness "parked segments can always drain"
-  forall e : engine_t do engines[e].park_count = 0 end;
+liveness "parked segments can always drain and a pending OPEN be written"
+  !opening & forall e : engine_t do engines[e].park_count = 0 end;

@@ -42,24 +42,34 @@ $(MODEL_BUILD)/%.ok: $(MODEL_BUILD)/%.verifier
 
 MODEL_CASES := \
   messages.DISPATCH_WAITS_FOR_OPEN \
+  messages.OPEN_AFTER_WAITING_SEGMENT \
   messages.LAST_AFTER_OTHERS \
   messages.REOPEN_AFTER_LAST_OUT \
   messages.MESSAGE_SEQUENCE_CHECK \
+  messages.IDENTITY_NOT_SEQ_LO \
+  messages.IDENTITY_COUNT \
+  messages.COUNT_BEFORE_NEXT_OPEN \
   messages.COMPLETE_AT_OR_ABOVE \
   combiner.ONE_OPERATION_AT_A_TIME \
   combiner.CAPTURE_IN_READ_CYCLE \
   combiner.DISPATCH_WAITS_FOR_OPEN \
+  combiner.OPEN_AFTER_WAITING_SEGMENT \
   combiner.PENDING_BIT
 
-EXPECT_messages.DISPATCH_WAITS_FOR_OPEN := segment of a correct record rejected at dispatch
-EXPECT_messages.LAST_AFTER_OTHERS       := deadlock
-EXPECT_messages.REOPEN_AFTER_LAST_OUT   := TAGREQ of a replaced record
-EXPECT_messages.MESSAGE_SEQUENCE_CHECK  := partial of a replaced record added to the new record
-EXPECT_messages.COMPLETE_AT_OR_ABOVE    := deadlock
-EXPECT_combiner.ONE_OPERATION_AT_A_TIME := accumulator update lost
-EXPECT_combiner.CAPTURE_IN_READ_CYCLE   := TAGREQ of a replaced record
-EXPECT_combiner.DISPATCH_WAITS_FOR_OPEN := dispatcher read a stale record control word
-EXPECT_combiner.PENDING_BIT             := a waiting TAGREQ is held by the pending bit
+EXPECT_messages.DISPATCH_WAITS_FOR_OPEN    := segment of a correct record rejected at dispatch
+EXPECT_messages.OPEN_AFTER_WAITING_SEGMENT := partial of a replaced record added to the new record
+EXPECT_messages.LAST_AFTER_OTHERS          := deadlock
+EXPECT_messages.REOPEN_AFTER_LAST_OUT      := TAGREQ of a replaced record
+EXPECT_messages.MESSAGE_SEQUENCE_CHECK     := partial of a replaced record added to the new record
+EXPECT_messages.IDENTITY_NOT_SEQ_LO        := partial of a replaced record added to the new record
+EXPECT_messages.IDENTITY_COUNT             := partial of a replaced record added to the new record
+EXPECT_messages.COUNT_BEFORE_NEXT_OPEN     := partial of a replaced record added to the new record
+EXPECT_messages.COMPLETE_AT_OR_ABOVE       := deadlock
+EXPECT_combiner.ONE_OPERATION_AT_A_TIME    := accumulator update lost
+EXPECT_combiner.CAPTURE_IN_READ_CYCLE      := TAGREQ of a replaced record
+EXPECT_combiner.DISPATCH_WAITS_FOR_OPEN    := dispatcher read a stale record control word
+EXPECT_combiner.OPEN_AFTER_WAITING_SEGMENT := dispatcher read the new record for a segment of the old one
+EXPECT_combiner.PENDING_BIT                := a waiting TAGREQ is held by the pending bit
 
 model-cases: $(MODEL_CASES:%=$(MODEL_BUILD)/cases/%.ok)
 
