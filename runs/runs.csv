@@ -72,3 +72,10 @@ top_route_36b,tlstx_top,eco,-149.1,,0.7,,,,6abbb7b,scan port setup left out in t
 top_route_36c,tlstx_top,route,-172.6,-87390.0,-59.9,30076 tracks over,18,,45ede21,chains from 36b's stage report (CLOCK_OFFSETS); the same tree put the registers' mean at 742.0 ps against 818.7 ps on 36b and left the error stages 91 ps after their target
 top_route_36d,tlstx_top,final,-138.4,-93113.1,5.2,30076 tracks over,18,13205.7,b3ed83c,36c's routing with the chains set again from the extracted arrivals (21 buffers in or out); shorts after the first repair round cleared with the 10 um neighbourhood (5155 nets); repair -87.7 ps and +0.8 ps; engines' clock pins 409 to 421 ps against 413.3 ps; register clocks 705 to 831 ps at SS
 top_signoff_36,tlstx_top,final,-124.4,,1.6,,0,13205.7,b3ed83c,whole sign-off with record: SIGNOFF FAIL (crossings: 64 engine scan inputs unlisted, now listed; electrical: one pin 357.6 ps slew) and open ir slack clocks; TT setup +45.1 ps; output setup +36.0 ps; port skew 34.1 ps SS 41.0 TT 43.4 FF; IR 1.82% VDD 1.93% VSS; DRC and LVS pass; power 538.4 mW; flat -124.3 ps SS +1.5 ps FF hold
+engine_route_09,tlstx_engine,final,20.2,0,9.9,,0,14519.8,6ad99ec,mended park buffer (age-ordered release and entries freed as their segments leave); 91557 cells; hold +14.9 ps SS
+engine_signoff_09,tlstx_engine,final,18.9,0,11.5,,0,14525,6ad99ec,whole sign-off passed; power over the workload's full-rate window 2424 to 6491 ns: 104 mW; IR 0.476% VDD 0.451% VSS
+top_route_37a,tlstx_top,eco,-397.3,,0.9,,,,8bc01a1,mended RTL (55111 synthesized cells); routed -209.6 ps; repair rounds -162.3 ps; repair_design as slew pass rebuffered 1760 long wires and took setup to -397.3 ps; root clock slew 512 ps routed
+top_route_37b,tlstx_top,final,-310.9,-207136.2,5.5,,,13634.5,6afacae,slew misses mended by a buffer after each driver (as landed in 6afacae but with no repair_clock_nets and the fast pass at a margin of 0); repair -162.5 ps; the FF-only pass padded 644 narrow ends with 1683 hold buffers and took SS to -310.9 ps
+top_route_37c,tlstx_top,final,-139.3,-85769.3,-0.3,19442 tracks over,18,12952.8,6afacae,repair_clock_nets after the tree (root slew gone); routed -165.1 ps; repair -88.8 ps; FF pass with a margin just under 0 left three ends at -0.1 to -0.3 ps
+top_route_37d,tlstx_top,final,-100.0,-83473.3,-0.1,19442 tracks over,18,12950.5,6afacae,37c's routed repair with the FF pass on missed ends only (aimed 1.5 ps past hold); no slew miss; placement -96.6 ps in the clk group
+top_signoff_37,tlstx_top,final,-116.0,,6.2,,0,12951,6afacae,whole sign-off with record on run 37d: SIGNOFF FAIL on four stale pending rows (electrical slew, port skew, drop on VSS now pass), the crossings of the resets' test bypass (listed after) and levels (the engine run had not ended); only setup at SS open (-116.0 ps); TT +22.3 ps; hold +10.0 SS +6.2 FF; port skew 23.2 ps SS
