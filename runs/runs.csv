@@ -79,3 +79,4 @@ top_route_37b,tlstx_top,final,-310.9,-207136.2,5.5,,,13634.5,6afacae,slew misses
 top_route_37c,tlstx_top,final,-139.3,-85769.3,-0.3,19442 tracks over,18,12952.8,6afacae,repair_clock_nets after the tree (root slew gone); routed -165.1 ps; repair -88.8 ps; FF pass with a margin just under 0 left three ends at -0.1 to -0.3 ps
 top_route_37d,tlstx_top,final,-100.0,-83473.3,-0.1,19442 tracks over,18,12950.5,6afacae,37c's routed repair with the FF pass on missed ends only (aimed 1.5 ps past hold); no slew miss; placement -96.6 ps in the clk group
 top_signoff_37,tlstx_top,final,-116.0,,6.2,,0,12951,6afacae,whole sign-off with record on run 37d: SIGNOFF FAIL on four stale pending rows (electrical slew, port skew, drop on VSS now pass), the crossings of the resets' test bypass (listed after) and levels (the engine run had not ended); only setup at SS open (-116.0 ps); TT +22.3 ps; hold +10.0 SS +6.2 FF; port skew 23.2 ps SS
+top_recheck_37,tlstx_top,final,,,,,,,6afacae,levels crossings power ir clocks electrical alone on run 37d after engine_signoff_09 and without the stale pending rows: all pass; power 564.1 mW over the full-rate window; IR 1.82% VDD 1.77% VSS

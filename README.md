@@ -14,7 +14,7 @@ tables, dispatch, APB and MBIST.
 The four engines stand stacked on the east; the west column holds the
 sixteen SRAMs in three lanes stacked from both edges, the keep-out, the top
 logic between the RAM stacks and a corridor beside the engines, with each
-engine's interface stages beside its pins (top run 36). The routed engine
+engine's interface stages beside its pins (top run 37d). The routed engine
 is shown in [runs/engine_routed.png](runs/engine_routed.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
@@ -23,81 +23,79 @@ tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-RTL freeze is declared on the RTL of commit 26d9716, unchanged since; the
-outline figures it fixes are in the specification, section 10.6. The
-engine is signed off on its own (`SIGNOFF PASS tlstx_engine`,
-`engine_signoff_08`, commit 2e11e81). The top level is routed to a GDS and
-its last recorded whole sign-off run is `top_signoff_36` (commit
-b3ed83c): `SIGNOFF FAIL tlstx_top: 24 passed; failed: crossings, electrical; open: ir, slack, clocks`. The crossings failure is the 64 engine scan inputs, now listed in
-`signoff/tlstx_top.toml` (a crossings-only run then passes); the
-electrical failure is one pin's slew (357.6 ps against 320 ps). Setup at
-SS, port skew, that slew and the static drop on VSS miss, and each stands
-in [signoff/pending](signoff/pending), so the
-design as a whole is not signed off. Top run 36 sets the engines' and the
-error stages' clocks apart from the tree to a lead before the registers'
-mean, leaves the scan ports' setup to shift mode and keeps cells 1 um from
-the keep-out ([runs/top_route_36.rst](runs/top_route_36.rst)). Against
-run 33, setup at SS went from -215.5 to -124.4 ps, TT and the outputs now
-meet setup, the port skew went from 127.8 to 34.1 ps at SS (43.4 ps at FF),
-and the drop from 2.03% on VDD and 2.09% on VSS to 1.82% and 1.93%. The
-top's causes and trials are in
-[runs/top_route_27.rst](runs/top_route_27.rst),
-[runs/top_route_28.rst](runs/top_route_28.rst),
-[runs/top_route_32.rst](runs/top_route_32.rst),
-[runs/top_route_33.rst](runs/top_route_33.rst),
-[runs/top_route_34.rst](runs/top_route_34.rst),
-[runs/top_route_35.rst](runs/top_route_35.rst) and
-[runs/top_route_36.rst](runs/top_route_36.rst). The figures below come from
-the runs named in the table, each recorded in [runs/](runs/) with the
-commit it started from (runs made on a working tree name the commit that
-then took in that tree).
+The RTL of commit 6ad99ec mends six faults against the interface
+specification (park buffer release order and entries, segments accepted
+before a slot's next record, the record identity in the combiner, the BIST
+start check and core_in_reset after presetn), each with a bench case that
+fails on the RTL before it. Both levels were laid out again from it, with
+no ECO script or patch, and the figures below come from those layouts.
+
+The engine is signed off (`SIGNOFF PASS tlstx_engine`, `engine_signoff_09`).
+The top level's whole sign-off run `top_signoff_37` on top run 37d ended
+`SIGNOFF FAIL tlstx_top: 23 passed; failed: crossings, ir, clocks,
+electrical, levels; open: slack`. Of those, port skew, slew and the drop on
+VSS now pass and failed only on their stale pending rows, which are gone;
+the crossings of the pclk reset synchronizers' test bypass are now listed
+in `signoff/tlstx_top.toml`; and levels ran before the engine's run had
+ended. A run of levels, crossings, power, ir, clocks and electrical alone
+on the same layout afterwards (`top37_recheck`), with the engine's run in
+place and the pending rows removed, passed all six, the drop now with the
+engines' own power counted (564.1 mW in all). Setup at SS
+(-116.0 ps) is the one sign-off item open, and it stands in
+[signoff/pending](signoff/pending) with the project's own misses, so the
+design as a whole is not signed off. The causes and runs are in
+[runs/top_route_37.rst](runs/top_route_37.rst), and earlier top runs in
+[runs/top_route_36.rst](runs/top_route_36.rst) and the records before it.
+Each figure names its run, recorded in [runs/](runs/) with the commit it
+started from (runs made on a working tree name the commit that then took in
+that tree).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, four engines, AES-256, 1 KB segments | at least 188.5 Gb/s | 214.2 Gb/s | bench `test=workload` | 26d9716 |
-| Latency, pt beat to ct beat, keystream ready | at most 8 cycles | 4 cycles | bench, every run | 26d9716 |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS | `engine_signoff_08` | 2e11e81 |
-| Engine synthesized cells | at most 144,000 (plan 72,000) | 80,578 | `engine_signoff_08` | 2e11e81 |
-| Engine setup / hold slack, extracted | at least 0 | +18.0 ps (SS) / +8.2 ps (FF) | `engine_signoff_08` | 2e11e81 |
-| Engine static IR drop at peak workload | at most 0.5% | 0.41% VDD, 0.49% VSS ([map](runs/engine_ir_vdd.png) of `engine_signoff_03`) | `engine_signoff_08` | 2e11e81 |
-| Engine clock-pin slew at TT | at most 60 ps | 33.4 ps | `engine_signoff_02` | 287f53b |
-| Engine placed WNS at SS | at least -34 ps | +9.3 ps | `engine_place_06` | 8769e76 |
-| Top synthesized cells | at most 58,000 (plan 29,000) | 56,160 | `top_signoff_36` | b3ed83c |
-| Top placed WNS at SS | at least -34 ps | -53.9 ps (open) | `top_route_36` | b3ed83c |
-| Top setup / hold slack, extracted | at least 0 | -124.4 ps (SS), +45.1 ps (TT) / +1.6 ps (setup open) | `top_signoff_36` | b3ed83c |
-| Top and engines flat, setup / hold | at least 0 | -124.3 ps (SS) / +1.5 ps (FF) (setup open) | `make flat-timing` on `top_signoff_36` | b3ed83c |
-| Top routing | no router violations | passes sign-off; the router reports 18 between the engines' abstracts | `top_signoff_36` | b3ed83c |
-| Top LVS | no fault | passes | `top_signoff_36` | b3ed83c |
-| Top DRC, 343 of 1,711 windows | no marker beyond a stock block's | passes | `top_signoff_36` | b3ed83c |
-| Top static IR drop at peak workload | at most 1.9% | 1.82% VDD, 1.93% VSS ([map](runs/top_ir_vss.png)) (VSS open) | `top_signoff_36` | b3ed83c |
-| Top port-register skew | at most 33.9 ps | 34.1 ps at SS, 41.0 ps at TT, 43.4 ps at FF, 4 of 461 registers (open) | `top_signoff_36` | b3ed83c |
-| SLVT share of cells | at most 32% | engine 3.2%, top 11.9% | `engine_place_06`, `top_route_36` | b3ed83c |
-| Line / branch coverage | at least 90% | engine 100% / 99.8%, top 99.9% / 99.8% | sign-off coverage | 4d3dc72 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 28 / 17, top 29 / 19 | sign-off mutants in CI | 804cf64 |
+| Throughput, four engines, AES-256, random payload, 1 KB segments | at least 188.5 Gb/s | 214.2 Gb/s | bench `test=workload` in `top_signoff_37` | 6afacae |
+| Latency, pt beat to ct beat, keystream ready | at most 8 cycles | 4 cycles | bench, every run | 6afacae |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS | `engine_signoff_09` | 6ad99ec |
+| Engine synthesized cells | at most 144,000 (plan 72,000) | 80,923 | `engine_signoff_09` | 6ad99ec |
+| Engine setup / hold slack, extracted | at least 0 | +18.9 ps / +11.5 ps | `engine_signoff_09` | 6ad99ec |
+| Engine static IR drop, full-rate window (2424 to 6491 ns) | at most 0.5% | 0.476% VDD, 0.451% VSS ([map](runs/engine_ir_vdd.png)) | `engine_signoff_09` | 6ad99ec |
+| Engine clock-pin slew at TT | at most 60 ps | passes (clocks check) | `engine_signoff_09` | 6ad99ec |
+| Top synthesized cells | at most 58,000 (plan 29,000) | 55,111 | `top_signoff_37` | 6afacae |
+| Top placed WNS at SS, clk group | at least -34 ps | -96.6 ps (open) | `top_route_37d` | 6afacae |
+| Top setup / hold slack, extracted | at least 0 | -116.0 ps (SS), +22.3 ps (TT), +77.4 ps (FF) / +6.2 ps (setup open) | `top_signoff_37` | 6afacae |
+| Top and engines flat, setup / hold | at least 0 | -109.1 ps (SS) / +6.2 ps (FF) (setup open) | `make flat-timing` on `top_signoff_37` | 6afacae |
+| Top routing | no router violations | passes sign-off; the router reports 18 between the engines' abstracts | `top_signoff_37` | 6afacae |
+| Top LVS | no fault | passes | `top_signoff_37` | 6afacae |
+| Top DRC, 343 of 1,711 windows | no marker beyond a stock block's | passes | `top_signoff_37` | 6afacae |
+| Top static IR drop, full-rate window | at most 1.9% | 1.82% VDD, 1.77% VSS ([map](runs/top_ir_vdd.png)) | `top37_recheck` | 6afacae |
+| Top port-register skew | at most 33.9 ps | 23.2 ps at SS, 17.2 ps at TT, 22.2 ps at FF | `top_signoff_37` | 6afacae |
+| SLVT share of cells, placed / final | at most 32% | engine 3.4% / 4.9%, top 11.3% / 15.7% | `make floorplan-check` on runs 09 and 37d | 6afacae |
+| Channels between hard objects | at most 12 um | engine 30.00 um, top 27.86 um (open) | `make floorplan-check` on runs 09 and 37d | 6afacae |
+| Line / branch coverage | at least 90% | passes at both levels | `engine_signoff_09`, `top_signoff_37` | 6afacae |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | pass at both levels | `engine_signoff_09`, `top_signoff_37` | 6afacae |
 
-Closed: both levels' bench, coverage and mutants (the survivors left in
-each draw are shown in the specification, section 12, to be invisible at
-the top's ports), the engine's whole sign-off, and at the top the checks
-of lock, size, placement, structure, grid, equivalence, design, bench,
-parasitics, RTL, corners, macros, coverage, LVS, power, gate-level
-simulation, exceptions, constraints, SDC, routing, mutants, DRC, levels and
-goals on the routed layout of run 36d (`top_signoff_36`). Setup at TT and
-FF, output setup and hold at every corner now pass there. The project's
-own checks are written and seen to fail on bad inputs: both routed
+Power and drop are taken over the workload run's full-rate span, 2424 to
+6491 ns, which the run prints and `make workload-window` holds each
+level's window to.
+
+Closed: the engine's whole sign-off, and at the top every check but setup
+at SS: lock, size, placement, structure, grid, design, equivalence, bench,
+coverage, mutants, RTL, gate-level simulation, corners, parasitics, macros,
+power, drop, clocks, electrical, exceptions, constraints, SDC, routing,
+LVS and DRC. The project's own checks pass on both routed levels: both
 netlists are proven equal to the RTL, a shift through every chain passes
-on both routed levels (16 engine chains, 72 at the top), every scan input
-of the routed top reaches only scan-select pins, and the flat timing of
-the top with its four engines runs on the sign-off runs' netlists and
-parasitics (-124.3 ps of setup at SS; FF and hold met). A clean clone of
-commit 6817a8f ran `.ci/run` in 55 minutes (18 passed, 0 failed), and the
-last landing's CI passed in 78 minutes; CI has not yet run on this
-commit. Open: the top's setup at SS, spread over the dispatcher, the
-combiner, the part and context feeds and the port paths; the port skew,
-where sign-off's extraction reads the error stages' branch of the tree
-28 ps later than the flow's; one pin's slew; and the static drop on VSS at
-a clock buffer beside the keep-out's south-west corner
-([runs/top_route_36.rst](runs/top_route_36.rst)). Each open item stands in
-[signoff/pending](signoff/pending) with its figure.
+(16 engine chains, 72 at the top), every scan input of the routed top
+reaches only scan-select pins, the four-state reset check passes, and the
+Murphi models pass (`make model`, 14 cases). Open: setup at SS at the top,
+spread over the descriptor ports, whose registers carry up to six hold
+buffers for the fast corner, and the path from `rst_n` through the test
+bypass of the pclk reset synchronizer (-75.0 ps; functional mode holds
+`test_mode` at 0, so the path carries no transfer there); the flat timing
+at SS (-109.1 ps); the channels of both floorplans (the engine's 30 um
+band between its park RAMs, the top's 27.86 um corridor beside the engines
+and 24.09 um from the keep-out's halo to engine 1), listed as misses of
+the floorplan check; and the router's 18 spacing markers between the
+abutting engines' abstracts. CI has not run on this commit; the last
+landing's CI (commit 48f984d) passed in 94 minutes.
 
 ## Building and testing
 
@@ -112,8 +110,9 @@ on it, the top level from synthesis to its routed layout and GDS with the
 slack and routing checks on it, the equivalence of both routed netlists
 with the RTL, a shift through every chain of both routed levels, a walk of
 every scan input of the routed top to the scan-select pins it reaches, the early
-sign-off of each placed level, the floorplan and scan check and the
-self-tests of the own checks, and prints a pass count. `.ci/run` calls it.
+sign-off of each placed level, the floorplan and scan check of the placed
+and final layouts, the power window against the workload's full-rate span
+and the self-tests of the own checks, and prints a pass count. `.ci/run` calls it.
 `make signoff` rebuilds every level and runs the whole sign-off and the own
 checks (outside CI). `make model` runs the Murphi models (outside CI), `make help` lists the rest.
 
@@ -137,4 +136,4 @@ KLayout and rumur (for `make model`) are the open tools it uses.
 | `designs/` | the design descriptions that the sign-off command reads |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table and records |
-| `scripts/` | floorplan check, CI step runner, flat timing, scan shift bench, drop and congestion maps, netlist counts, clock arrival and channel reports |
+| `scripts/` | floorplan check, power window check, CI step runner, flat timing, scan shift bench, drop and congestion maps, netlist counts, clock arrival and channel reports |
