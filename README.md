@@ -94,8 +94,10 @@ at SS (-109.1 ps); the channels of both floorplans (the engine's 30 um
 band between its park RAMs, the top's 27.86 um corridor beside the engines
 and 24.09 um from the keep-out's halo to engine 1), listed as misses of
 the floorplan check; and the router's 18 spacing markers between the
-abutting engines' abstracts. CI has not run on this commit; the last
-landing's CI (commit 48f984d) passed in 94 minutes.
+abutting engines' abstracts. A clean clone of commit 4f6877d (the same
+files as this commit but for the README and run records) ran `.ci/run` in
+58 minutes: 23 passed, 0 failed, its top flow reproducing run 37d's final
+report.
 
 ## Building and testing
 
