@@ -382,7 +382,8 @@ counts segments emitted with the error flag, over all four engines.
 
 The DPU must keep the rules below. The table gives the outcome when one is
 broken. No broken rule except rule 5 hangs the design while the DPU keeps to
-the valid/ready rules and keeps draining ``ct``.
+the valid/ready rules, keeps draining ``ct`` and in the end presents the
+plaintext of every segment accepted.
 
 ===  ============================================  ==================================================
 no.  rule                                          outcome when broken
@@ -408,6 +409,11 @@ no.  rule                                          outcome when broken
      consistent, and a segment that ends a record  descriptor with len outside 1 to 16,385 is not
      is at most 8,192 bytes.                       checked, and that record's tag is not defined.
 7    A segment names its record's session.         Its ciphertext and the record's tag are wrong.
+8    A slot is opened the fourth time after a      The fourth opening waits until the engines have
+     record only once every first-send segment of  sent the HASH or REJECT of those segments.
+     that record that was accepted has had all     ``rd_ready`` stays 0 meanwhile, so no record of
+     its plaintext taken.                          any slot is accepted until that plaintext is
+                                                   taken.
 ===  ============================================  ==================================================
 
 8 Resets
@@ -516,11 +522,10 @@ record open and partials     A segment of the slot accepted after the ``rd`` tra
                              partial is added after them. One accepted in the cycle of the transfer
                              or earlier is checked against the previous record, and OPEN waits for
                              that check. Partials of the previous record that are still queued carry
-                             the identity of its opening and are dropped. OPEN can also wait until
-                             the engines have delivered a HASH or REJECT of an older record, but only
-                             one that has stayed queued while slots were opened again at least three
-                             times (specification section 4.3). ``rd_ready`` stays 0 while OPEN
-                             waits.
+                             the identity of its opening and are dropped. OPEN also waits for a
+                             HASH or REJECT of the record opened in the same slot four openings
+                             before, when rule 8 of section 7 is broken. ``rd_ready`` stays 0 while
+                             OPEN waits.
 record open and tag request  An OPEN of a slot whose tag request is held answers it with the failure,
                              also while the OPEN waits, and the new record starts with no held
                              request.

@@ -407,35 +407,41 @@ of the replaced record never waits for the OPEN.
 
 Every opening of a slot has a two-bit identity, held in bits [31] and [15] of
 the record control word. The dispatcher sends it in context beat 4, and the
-engine returns it with every message of the segment. The combiner keeps an
-era counter and gives each OPEN the current era as its identity. If the slot
-is open and already holds that identity, the era is advanced first. For each
-of the four values the combiner also counts the segments that carry it and
-still owe a HASH or REJECT. The dispatcher reports such a segment one cycle
-after its verdict, and the combiner counts the message off two cycles after
-taking it. The era may only advance to a value whose count is zero. An OPEN
-that needs a step it may not take, or that meets ``open_hold`` (section 4.2),
-ends at the decide step without a write and is deferred. ``rec_open`` sends it
-again at once, and the retries take their turn in the round-robin with the
-engines.
+engine returns it with every message of the segment. An OPEN of an open slot
+takes the slot's identity plus one, modulo four, and an OPEN of a closed slot
+takes identity 0.
+
+The combiner keeps a table of 48 entries, one for each segment that still owes
+a HASH or REJECT, holding the segment's slot and identity. The dispatcher
+reports such a segment one cycle after its verdict, and the combiner frees
+one entry of the message's slot and identity two cycles after taking it. In
+the capture step of every operation the table is searched for entries of the
+operation's slot, by identity. An OPEN whose new identity is held by an entry
+of its own slot, or that meets ``open_hold`` (section 4.2), ends at the
+decide step without a write and is deferred. ``rec_open`` sends it again at
+once, and the retries take their turn in the round-robin with the engines.
+Entries of other slots never defer an OPEN.
 
 A message's identity therefore never equals that of a later opening of its
-slot. Count the era's steps without wrapping, and take a message of an
-opening made at step x. The next opening of the slot has another identity,
-so it is made at a later step, and a later opening with the message's
-identity is made at step x + 4 or later. Between these two openings the era
-steps onto the message's identity, and only while the count for it is zero.
-The message's segment was checked before the next opening's write and
-counted within six cycles of its check, and that step comes at the decide
-step of a later OPEN, at least twelve cycles after the write, so the message
-has been taken by then. J0 needs no count, because the
-engine sends it before its segment's HASH, and TAGREQ carries no identity
-check. The OPEN of a closed slot takes the era without the compare, because
-a closed slot has no earlier opening with messages in flight. At most eleven
-counted segments can be on their way per engine (the dispatcher's bank, the
-context stages, two engine context registers, four in the message queue and
-three whose messages are in the message register or the part stage), so six
-bits hold the 44 of four engines and the one being counted off.
+slot. Take a message of opening k of a slot. Openings k + 1 to k + 3 take the
+other three identities, and opening k + 4 takes the message's identity again.
+The message's segment was checked before the write of opening k + 1 and
+counted within six cycles of its check, and the search of opening k + 4
+comes at least two whole OPEN operations later, so opening k + 4 is deferred
+until the message has been taken. A segment counted after a search carries
+the slot's present identity, never the new one. J0 needs no entry, because
+the engine sends it before its segment's HASH, and TAGREQ carries no identity
+check. An OPEN thus waits for a message only in this case, which rule 8 of
+interface section 7 lets the DPU avoid. Under rule 2 it arises only for a
+failed record whose other segments have not had their plaintext taken.
+
+At most eleven counted segments can be on their way per engine (the
+dispatcher's bank, the context stages, two engine context registers, four in
+the message queue and three whose messages are in the message register or the
+part stage), 44 for four engines. The dispatcher starts no segment check
+while more than 44 entries are taken, and at most two more segments are
+counted after that decision, so the table cannot overflow even if the bound
+did not hold.
 
 4.4 Session commit and key powers
 ---------------------------------

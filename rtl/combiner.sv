@@ -26,7 +26,9 @@ module combiner (
   input  logic          open_hold,
 
   input  logic          message_issued,
+  input  logic [7:0]    message_slot,
   input  logic [1:0]    message_identity,
+  output logic          message_room,
 
   input  logic          power_busy,
   output logic          power_hold,
@@ -348,73 +350,103 @@ module combiner (
   // --------------------------------------------------------------------------
   // Opening identity
   // --------------------------------------------------------------------------
-  // An OPEN takes the era as the slot's identity, and steps the era first
-  // when the slot is open with that identity already. A step is allowed only
-  // onto a value that no segment owing a HASH or REJECT carries, so a late
-  // message never meets its identity in a later opening. A refused step, or
-  // open_hold, defers the OPEN without a write and rec_open sends it again.
+  // An OPEN of an open slot takes the slot's identity plus one, and of a
+  // closed slot identity 0. The OPEN is deferred while a segment of its own
+  // slot that carries the new identity still owes a HASH or REJECT, so a late
+  // message never meets its identity in a later opening. A deferred OPEN ends
+  // at the decide step without a write, and rec_open sends it again.
 
-  logic       open_clash;
-  logic       open_defer;
-  logic       identity_busy;
-  logic [1:0] era;
-  logic [1:0] era_next;
-  logic [1:0] open_identity;
-  logic [5:0] outstanding [4];
-  logic [3:0] outstanding_zero;
-  logic       taken;
-  logic       retire;
-  logic [1:0] retire_identity;
+  localparam int MESSAGES = 48;
 
-  assign era_next   = era + 2'd1;
-  assign open_clash = flag_open && record_identity == era;
-  assign open_defer = op_code == OP_OPEN && (open_hold || (open_clash && identity_busy));
+  logic                message_valid [MESSAGES];
+  logic [7:0]          message_slots [MESSAGES];
+  logic [1:0]          message_ids   [MESSAGES];
+  logic [MESSAGES-1:0] message_free;
+  logic [MESSAGES-1:0] message_fill;
+  logic [MESSAGES-1:0] retire_match;
+  logic [MESSAGES-1:0] retire_pick;
+  logic [5:0]          message_count;
+  logic [3:0]          slot_busy;
+  logic [1:0]          open_target;
+  logic                open_defer;
+  logic [1:0]          open_identity;
+  logic                taken;
+  logic                retire;
+
+  assign open_target = flag_open ? record_identity + 2'd1 : 2'd0;
+  assign open_defer  = op_code == OP_OPEN && (open_hold || slot_busy[open_target]);
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      era           <= '0;
       open_deferred <= 1'b0;
     end else begin
-      if (state == STATE_DECIDE && op_code == OP_OPEN && !open_defer && open_clash) begin
-        era <= era_next;
-      end
       open_deferred <= state == STATE_DECIDE && open_defer;
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == STATE_DECIDE) begin
-      open_identity <= open_clash ? era_next : era;
+      open_identity <= open_target;
     end
   end
 
-  // Counts by identity
+  // Segments owing a message, one entry each
+  always_comb begin
+    for (int k = 0; k < MESSAGES; k++) begin
+      message_free[k] = !message_valid[k];
+    end
+    message_fill = message_free & ~(message_free - 1'b1);
+    retire_pick  = retire_match & ~(retire_match - 1'b1);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       taken         <= 1'b0;
       retire        <= 1'b0;
-      identity_busy <= 1'b0;
-      for (int v = 0; v < 4; v++) begin
-        outstanding[v] <= '0;
+      retire_match  <= '0;
+      message_count <= '0;
+      message_room  <= 1'b1;
+      for (int k = 0; k < MESSAGES; k++) begin
+        message_valid[k] <= 1'b0;
       end
     end else begin
       taken  <= take && source != 3'd4;
       retire <= taken && (op_code == OP_HASH || op_code == OP_REJECT);
-      for (int v = 0; v < 4; v++) begin
-        outstanding[v] <= outstanding[v] + 6'(message_issued && message_identity == 2'(v))
-                                         - 6'(retire && retire_identity == 2'(v));
+      for (int k = 0; k < MESSAGES; k++) begin
+        retire_match[k] <= message_valid[k] && message_slots[k] == op_slot && message_ids[k] == op_identity;
+        if (message_issued && message_fill[k]) begin
+          message_valid[k] <= 1'b1;
+        end
+        if (retire && retire_pick[k]) begin
+          message_valid[k] <= 1'b0;
+        end
       end
-      identity_busy <= !outstanding_zero[era_next];
+      message_count <= message_count + 6'(message_issued) - 6'(retire && (|retire_match));
+      message_room  <= message_count <= 6'(MESSAGES - 4);
     end
   end
 
   always_ff @(posedge clk) begin
-    retire_identity <= op_identity;
+    for (int k = 0; k < MESSAGES; k++) begin
+      if (message_issued && message_fill[k]) begin
+        message_slots[k] <= message_slot;
+        message_ids[k]   <= message_identity;
+      end
+    end
   end
 
-  always_comb begin
-    for (int v = 0; v < 4; v++) begin
-      outstanding_zero[v] = outstanding[v] == '0;
+  // The table is searched in CAPTURE for the slot of the operation. A segment
+  // counted after that carries the slot's present identity, never the target.
+  always_ff @(posedge clk) begin
+    if (state == STATE_CAPTURE) begin
+      for (int v = 0; v < 4; v++) begin
+        slot_busy[v] <= 1'b0;
+        for (int k = 0; k < MESSAGES; k++) begin
+          if (message_valid[k] && message_slots[k] == op_slot && message_ids[k] == 2'(v)) begin
+            slot_busy[v] <= 1'b1;
+          end
+        end
+      end
     end
   end
 

@@ -40,7 +40,9 @@ module seg_dispatch (
   output logic [511:0] ctx_data,
 
   output logic         message_issued,
+  output logic [7:0]   message_slot,
   output logic [1:0]   message_identity,
+  input  logic         message_room,
 
   output logic         idle
 );
@@ -202,7 +204,7 @@ module seg_dispatch (
     end
   end
 
-  assign control_request = any_candidate && table_free && !bist_hold && !b_valid && !f_valid && !c_valid;
+  assign control_request = any_candidate && table_free && message_room && !bist_hold && !b_valid && !f_valid && !c_valid;
   assign control_slot    = descriptor[pick][7:0];
   assign issue           = control_request && control_grant;
   assign table_read      = issue;
@@ -370,6 +372,7 @@ module seg_dispatch (
   end
 
   always_ff @(posedge clk) begin
+    message_slot     <= b_descriptor[7:0];
     message_identity <= record_identity;
   end
 

@@ -411,7 +411,9 @@ module tlstx_top (
   logic         open_hold;
   logic         open_deferred;
   logic         message_issued;
+  logic [7:0]   message_slot;
   logic [1:0]   message_identity;
+  logic         message_room;
 
   logic         control_request;
   logic [7:0]   control_slot;
@@ -458,7 +460,9 @@ module tlstx_top (
     .ctx_ready         (ctx_ready),
     .ctx_data          (ctx_data),
     .message_issued    (message_issued),
+    .message_slot      (message_slot),
     .message_identity  (message_identity),
+    .message_room      (message_room),
     .idle              (dispatch_idle)
   );
 
@@ -567,7 +571,9 @@ module tlstx_top (
     .open_deferred      (open_deferred),
     .open_hold          (open_hold),
     .message_issued     (message_issued),
+    .message_slot       (message_slot),
     .message_identity   (message_identity),
+    .message_room       (message_room),
     .power_busy         (power_busy),
     .power_hold         (power_hold),
     .power_read         (power_read),
