@@ -73,7 +73,9 @@
       "+test=reset_apb +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=reset_core +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=reset_both +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=bist_faults +seed=12 +stuck_cell=u_fifo,u_park,u_session_table,u_combiner,g_power[0],g_power[1],g_power[2],g_power[3],g_power[4],g_power[5],g_power[6],g_power[7],g_power[9] +bist_result=efffffff"
+      "+test=bist_faults +seed=12 +stuck_cell=u_fifo,u_park,u_session_table,u_combiner,g_power[0],g_power[1],g_power[2],g_power[3],g_power[4],g_power[5],g_power[6],g_power[7],g_power[9] +bist_result=efffffff",
+      "+test=held_plaintext +seed=13",
+      "+test=long_reuse +seed=14"
     ],
     "instance": "dut.u_engine0"
   },

@@ -15,6 +15,27 @@ module tlstx_tb;
   localparam int PCLK_NS     = 10;
   localparam int STALL_LIMIT = 40000;
 
+  // Bounds of the held_plaintext and long_reuse tests. An OPEN waits for at
+  // most one operation of each engine and then runs its own, each within
+  // seven steps and eleven 5-cycle multiplies, so rd_ready is back within
+  // about 5 x 64 cycles of a transfer. The other bounds are about three
+  // times the pace seen (140 cycles a record on one slot, 320 cycles for a
+  // held record after its release, 2,100 cycles for 30 records on ten slots).
+  localparam int RD_WAIT_BOUND      = 400;
+  localparam int REUSE_BOUND        = 3000;
+  localparam int MIX_BOUND          = 6000;
+  localparam int HELD_RELEASE_BOUND = 1500;
+  localparam int REUSE_DONE_BOUND   = 1000;
+
+  // Combiner message table. The bound is the 44 segments that can be on
+  // their way plus the two counted after the dispatcher's decision. The
+  // last HASHes can reach the combiner well after the last ct beat, so the
+  // table is read only after the core has been quiet for a few cycles.
+  localparam int TABLE_ENTRIES = 48;
+  localparam int TABLE_BOUND   = 46;
+  localparam int QUIET_BOUND   = 10000;
+  localparam int QUIET_CYCLES  = 4;
+
   localparam bit [11:0] ADDR_ID          = 12'h000;
   localparam bit [11:0] ADDR_STATUS      = 12'h004;
   localparam bit [11:0] ADDR_KEY0        = 12'h010;
@@ -216,6 +237,16 @@ module tlstx_tb;
   bit        window_open;
   longint    window_bytes;
   longint    window_cycles;
+
+  // combiner message table
+  logic       table_valid [TABLE_ENTRIES];
+  logic [7:0] table_slot  [TABLE_ENTRIES];
+  logic [1:0] table_id    [TABLE_ENTRIES];
+  logic [5:0] table_count;
+  logic       core_quiet;
+  bit         table_known;
+  bit         table_over;
+  int         table_peak;
 
   // ========================================================================
   // Bench procedures
@@ -2912,6 +2943,312 @@ module tlstx_tb;
     endtask
 
     // ========================================================================
+    // Test: held_plaintext
+    // ========================================================================
+
+    // Twelve 64-byte segments on engine 0 whose plaintext is held, so the
+    // ones already dispatched owe their HASH until the hold is let go.
+    function automatic Record held_record(int session, int slot, ref Packet held [$]);
+      Record rec;
+      rec = make_record(session, 768, slot);
+      open_record(rec);
+      for (int i = 0; i < 12; i++) begin
+        Packet p;
+        p = make_segment(rec, 0, 64 * i, 64);
+        p.hold = 1;
+        submit(p);
+        held.push_back(p);
+      end
+      return rec;
+    endfunction
+
+    // One 64-byte segment on `engine` for a new record of `slot`, with a
+    // seq_lo not in `used`
+    function automatic Packet reuse_slot(int session, int slot, int engine, ref bit [31:0] used [$]);
+      Record rec;
+      Packet p;
+      bit    clash;
+      rec = make_record(session, 64, slot);
+      do begin
+        clash = 0;
+        foreach (used[i])
+          if (used[i] == rec.seq[31:0])
+            clash = 1;
+        if (clash)
+          rec.seq[31:0] = rec.seq[31:0] + 1;
+      end while (clash);
+      rec.encrypt();
+      used.push_back(rec.seq[31:0]);
+      open_record(rec);
+      p = make_segment(rec, engine, 0, 64);
+      p.early = 1;
+      submit(p);
+      return p;
+    endfunction
+
+    // A record of 1 to 600 bytes in one to three segments on engines 1 to 3.
+    // The record-ending segment is returned.
+    function automatic Packet spread_record(int session, int slot);
+      Record rec;
+      Packet p;
+      int    offset;
+      rec = make_record(session, urange(1, 600), slot);
+      open_record(rec);
+      offset = 0;
+      for (int i = 0; i < 3 && offset < rec.length; i++) begin
+        int length;
+        length = rec.length - offset;
+        if (i < 2 && length > 1 && chance(60))
+          length = urange(1, length - 1);
+        p = make_segment(rec, urange(1, 3), offset, length);
+        p.early = chance(50);
+        submit(p);
+        offset += length;
+      end
+      return p;
+    endfunction
+
+    task automatic wait_left(Packet p, longint deadline);
+      while (!p.emitted && cycle < deadline)
+        @(posedge clk);
+    endtask
+
+    // where an unfinished record stands
+    function automatic string progress(Packet p);
+      if (!p.rec.rd_accepted)
+        return "its record descriptor is not accepted";
+      if (rd_ready !== 1'b1 && rd_queue.size() == 0)
+        return $sformatf("rd_ready has stayed 0 for the %0d cycles since its record descriptor was taken",
+                         cycle - p.rec.rd_cycle);
+      if (!p.accepted)
+        return "its segment descriptor is not accepted";
+      if (!p.pt_done)
+        return "its plaintext is not taken";
+      return "its segment has not left ct";
+    endfunction
+
+    // The OPEN of a record has written once rd_ready rises after its transfer.
+    task automatic wait_opened(Record rec, longint deadline, output bit opened);
+      opened = 0;
+      while (!rec.rd_accepted && cycle < deadline)
+        @(posedge clk);
+      while (rec.rd_accepted && !opened && cycle < deadline) begin
+        @(posedge clk);
+        opened = (rd_ready === 1'b1);
+      end
+    endtask
+
+    // The run ends here, because the records behind a missed deadline would
+    // only wait for the watchdog.
+    task automatic give_up(string message);
+      fail(message);
+      finish_run();
+    endtask
+
+    // A held record shows nothing unless some of its segments were
+    // dispatched and so owe a HASH.
+    task automatic held_dispatched(Packet held [$], string name);
+      for (int i = 0; i < 1000 && !held[0].accepted; i++)
+        @(posedge clk);
+      if (!held[0].accepted)
+        give_up($sformatf("held_plaintext: no segment of %s was dispatched to engine 0", name));
+    endtask
+
+    task automatic held_untaken(Packet held [$], string name);
+      foreach (held[i])
+        if (held[i].pt_done || held[i].emitted)
+          give_up($sformatf("held_plaintext: segment offset %0d of %s went through while its plaintext was held",
+                            held[i].offset, name));
+    endtask
+
+    task automatic release_held(Packet held [$], string name, output longint took);
+      longint start;
+      start = cycle;
+      foreach (held[i])
+        held[i].hold = 0;
+      wait_left(held[11], start + HELD_RELEASE_BOUND);
+      if (!held[11].emitted)
+        give_up($sformatf("held_plaintext: %s (slot %0d) not done %0d cycles after its plaintext was let go, %s",
+                          name, held[11].slot, cycle - start, progress(held[11])));
+      took = held[11].emit_cycle - start;
+    endtask
+
+    task automatic test_held_plaintext();
+      Record     held;
+      Packet     parts [$];
+      Packet     last;
+      bit [31:0] used [$];
+      bit        taken [256];
+      int        slots [10];
+      Packet     tails [10];
+      int        opened;
+      int        finished;
+      longint    start;
+      longint    reuse_cycles;
+      longint    mix_cycles;
+      longint    first_release;
+      longint    second_release;
+
+      commit_session(1, random_session(1));
+      latency_probe(1);
+
+      // R0 held on engine 0, slot 5 reused on engine 1
+      held = held_record(1, 0, parts);
+      clk_cycles(500);
+      held_dispatched(parts, "R0");
+      start = cycle;
+      for (int k = 1; k <= 8; k++) begin
+        last = reuse_slot(1, 5, 1, used);
+        wait_left(last, start + REUSE_BOUND);
+        if (!last.emitted)
+          give_up($sformatf("held_plaintext: A%0d (slot 5) not done %0d cycles after A1 was presented (bound %0d), %s, while R0's plaintext is held on engine 0",
+                            k, cycle - start, REUSE_BOUND, progress(last)));
+      end
+      reuse_cycles = last.emit_cycle - start;
+      held_untaken(parts, "R0");
+      release_held(parts, "R0", first_release);
+      drain();
+
+      // A fresh slot held on engine 0 and ten random slots on engines 1 to 3,
+      // with at most four records open. The first of the ten is picked half
+      // the time, like the slot of a busy connection, so that it is reopened
+      // soon after each record ends.
+      taken[0] = 1;
+      taken[5] = 1;
+      for (int k = -1; k < 10; k++) begin
+        int slot;
+        do
+          slot = urange(1, 255);
+        while (taken[slot]);
+        taken[slot] = 1;
+        if (k < 0) begin
+          parts.delete();
+          held = held_record(1, slot, parts);
+        end else begin
+          slots[k] = slot;
+        end
+      end
+      clk_cycles(500);
+      held_dispatched(parts, "the second held record");
+      start    = cycle;
+      opened   = 0;
+      finished = 0;
+      while (finished < 30) begin
+        int k;
+        if (cycle >= start + MIX_BOUND)
+          give_up($sformatf("held_plaintext: %0d of 30 records on ten slots done after %0d cycles (bound %0d) while slot %0d is held on engine 0",
+                            finished, cycle - start, MIX_BOUND, held.slot));
+        k = chance(50) ? 0 : urange(0, 9);
+        if (opened < 30 && opened - finished < 4 && (tails[k] == null || tails[k].emitted)) begin
+          tails[k] = spread_record(1, slots[k]);
+          opened++;
+        end
+        @(posedge clk);
+        finished = opened;
+        foreach (tails[i])
+          if (tails[i] != null && !tails[i].emitted)
+            finished--;
+      end
+      mix_cycles = cycle - start;
+      held_untaken(parts, "the second held record");
+      release_held(parts, "the second held record", second_release);
+      drain();
+      release_done_slots();
+
+      $display("tb: held_plaintext: A1 to A8 in %0d cycles (bound %0d), R0 done %0d cycles after release; 30 records on ten slots in %0d cycles (bound %0d), held record done %0d cycles after release",
+               reuse_cycles, REUSE_BOUND, first_release, mix_cycles, MIX_BOUND, second_release);
+    endtask
+
+    // ========================================================================
+    // Test: long_reuse
+    // ========================================================================
+
+    task automatic test_long_reuse();
+      Record     b;
+      Record     q;
+      Packet     long_part;
+      Packet     b_last;
+      Packet     q_first;
+      Packet     q_last;
+      Packet     p;
+      bit [31:0] used [$];
+      int        count;
+      int        in_window;
+      int        longest;
+      int        longest_record;
+      bit        opened;
+      longint    queued_at;
+      longint    start;
+
+      commit_session(1, random_session(1));
+      latency_probe(1);
+
+      // B with a 16,000-byte first segment on engine 0, Q split behind it
+      b = make_record(1, 16385, 200);
+      open_record(b);
+      long_part = make_segment(b, 0, 0, 16000);
+      b_last    = make_segment(b, 1, 16000, 385);
+      q = make_record(1, 64, 201);
+      open_record(q);
+      q_first = make_segment(q, 0, 0, 32);
+      q_last  = make_segment(q, 2, 32, 32);
+      long_part.early = 1;
+      b_last.early    = 1;
+      q_first.early   = 1;
+      q_last.early    = 1;
+      submit(long_part);
+      submit(b_last);
+      submit(q_first);
+      submit(q_last);
+      wait_rd(q);
+
+      // slot 5 reused on engines 1 to 3 while B's long segment is under way
+      start          = cycle;
+      count          = 0;
+      in_window      = 0;
+      longest        = 0;
+      longest_record = 0;
+      while (count < 12 || !long_part.emitted) begin
+        if (count == 60)
+          give_up("long_reuse: B's long segment still under way after 60 records on slot 5");
+        count++;
+        queued_at = cycle;
+        p = reuse_slot(1, 5, 1 + (count - 1) % 3, used);
+        wait_opened(p.rec, queued_at + RD_WAIT_BOUND, opened);
+        if (!opened)
+          give_up($sformatf("long_reuse: record %0d of slot 5 (engine %0d) not accepted %0d cycles after its rd was presented (bound %0d), %s, B's long segment %s",
+                            count, p.engine, cycle - queued_at, RD_WAIT_BOUND,
+                            p.rec.rd_accepted ? "rd_ready has not risen since its transfer" : "rd has not taken it",
+                            long_part.emitted ? "has left" : "is still under way"));
+        if (cycle - queued_at > longest) begin
+          longest        = int'(cycle - queued_at);
+          longest_record = count;
+        end
+        if (!long_part.emitted)
+          in_window++;
+        wait_left(p, p.rec.rd_cycle + REUSE_DONE_BOUND);
+        if (!p.emitted)
+          give_up($sformatf("long_reuse: record %0d of slot 5 (engine %0d) not done %0d cycles after its rd (bound %0d), %s",
+                            count, p.engine, cycle - p.rec.rd_cycle, REUSE_DONE_BOUND, progress(p)));
+      end
+      if (in_window < 5)
+        fail($sformatf("long_reuse: only %0d records of slot 5 were opened while B's long segment was under way",
+                       in_window));
+
+      wait_left(b_last, cycle + REUSE_DONE_BOUND);
+      wait_left(q_last, cycle + REUSE_DONE_BOUND);
+      if (!b_last.emitted || !q_last.emitted)
+        give_up($sformatf("long_reuse: %s not done %0d cycles after B's long segment left",
+                          b_last.emitted ? "Q" : "B", REUSE_DONE_BOUND));
+      drain();
+      release_done_slots();
+
+      $display("tb: long_reuse: %0d records on slot 5 in %0d cycles, %0d during B's long segment, longest rd wait %0d cycles (record %0d, bound %0d), B done at %0d cycles, Q at %0d",
+               count, cycle - start, in_window, longest, longest_record, RD_WAIT_BOUND,
+               b_last.emit_cycle - start, q_last.emit_cycle - start);
+    endtask
+
+    // ========================================================================
     // Test: resets
     // ========================================================================
 
@@ -3145,7 +3482,50 @@ module tlstx_tb;
     // Main
     // ========================================================================
 
+    // A leaked entry would keep OPENs of its slot waiting, and 45 of them
+    // would stop the dispatcher.
+    task automatic check_message_table();
+      int quiet;
+      int entries;
+      int shown;
+
+      if (outstanding() > 0) begin
+        if (errors == 0)
+          fail($sformatf("combiner table not checked with %0d items outstanding", outstanding()));
+        return;
+      end
+
+      quiet = 0;
+      for (int i = 0; i < QUIET_BOUND && quiet < QUIET_CYCLES; i++) begin
+        @(posedge clk);
+        quiet = (core_quiet === 1'b1) ? quiet + 1 : 0;
+      end
+      if (quiet < QUIET_CYCLES) begin
+        fail($sformatf("combiner table not checked, the core was not quiet within %0d cycles of the drain",
+                       QUIET_BOUND));
+        return;
+      end
+
+      entries = 0;
+      for (int k = 0; k < TABLE_ENTRIES; k++)
+        if (table_valid[k] !== 1'b0)
+          entries++;
+      if (entries > 0 || table_count !== '0) begin
+        fail($sformatf("combiner table holds %0d entries with message_count %0d after the drain, a HASH or REJECT never freed its entry",
+                       entries, table_count));
+        shown = 0;
+        for (int k = 0; k < TABLE_ENTRIES && shown < 8; k++)
+          if (table_valid[k] !== 1'b0) begin
+            $display("tb:   combiner table entry %0d: slot %0d identity %0d", k, table_slot[k], table_id[k]);
+            shown++;
+          end
+      end else begin
+        $display("tb: combiner table empty after the drain, message_count peak %0d", table_peak);
+      end
+    endtask
+
     task automatic finish_run();
+      check_message_table();
       $display("tb: %0d packets, %0d beats, %0d tags checked, %0d error packets, %0d parked, %0d failed records",
                packets_checked, beats_checked, tags_checked, error_packets, parked_packets, failed_records);
       $display("tb: latency direct beats max %0d, parked beats max %0d, probe beats %0d",
@@ -3264,6 +3644,30 @@ module tlstx_tb;
       core_flushed = 0;
   end
 
+  // combiner message table
+  always_comb begin
+    for (int k = 0; k < TABLE_ENTRIES; k++) begin
+      table_valid[k] = dut.u_combiner.message_valid[k];
+      table_slot[k]  = dut.u_combiner.message_slots[k];
+      table_id[k]    = dut.u_combiner.message_ids[k];
+    end
+    table_count = dut.u_combiner.message_count;
+    core_quiet  = dut.quiet;
+  end
+
+  // The count is random until the combiner's local reset has been applied.
+  always @(posedge clk) begin
+    if (table_known) begin
+      if (table_count > TABLE_BOUND && !table_over)
+        bench.fail($sformatf("combiner message_count %0d is above the bound of %0d", table_count, TABLE_BOUND));
+      table_over = table_count > TABLE_BOUND;
+      if (table_count > table_peak)
+        table_peak = table_count;
+    end
+    if (dut.u_combiner.rst_q === 1'b0)
+      table_known = 1;
+  end
+
   always @(posedge pclk) begin
     if (apb_psel && apb_penable && apb_pslverr === 1'b1) begin
       slverr_with_ready: assert (apb_pready === 1'b1)
@@ -3337,6 +3741,9 @@ module tlstx_tb;
     window_open         = 0;
     window_bytes        = 0;
     window_cycles       = 0;
+    table_known         = 0;
+    table_over          = 0;
+    table_peak          = 0;
     beats_checked       = 0;
     tags_checked        = 0;
     packets_checked     = 0;
@@ -3391,19 +3798,21 @@ module tlstx_tb;
     bench.read_expect(ADDR_ID, 32'h544C5354, "ID");
 
     case (test_name)
-      "workload":     bench.test_workload();
-      "mixed_keys":   bench.test_mixed_keys();
-      "long_records": bench.test_long_records();
-      "park":         bench.test_park();
-      "bist":         bench.test_bist();
-      "bist_faults":  bench.test_bist_faults();
-      "rekey":        bench.test_rekey();
-      "errors":       bench.test_errors();
-      "backpressure": bench.test_backpressure();
-      "reset_apb":    bench.test_reset(0);
-      "reset_core":   bench.test_reset(1);
-      "reset_both":   bench.test_reset(2);
-      default:        bench.fail($sformatf("unknown test %s", test_name));
+      "workload":       bench.test_workload();
+      "mixed_keys":     bench.test_mixed_keys();
+      "long_records":   bench.test_long_records();
+      "park":           bench.test_park();
+      "bist":           bench.test_bist();
+      "bist_faults":    bench.test_bist_faults();
+      "rekey":          bench.test_rekey();
+      "errors":         bench.test_errors();
+      "backpressure":   bench.test_backpressure();
+      "held_plaintext": bench.test_held_plaintext();
+      "long_reuse":     bench.test_long_reuse();
+      "reset_apb":      bench.test_reset(0);
+      "reset_core":     bench.test_reset(1);
+      "reset_both":     bench.test_reset(2);
+      default:          bench.fail($sformatf("unknown test %s", test_name));
     endcase
 
     bench.drain();
