@@ -1084,13 +1084,14 @@ Two Murphi models in ``model/`` check the record protocol (``make model``,
 described in ``model/README.rst``). ``messages.m`` follows every message
 between the DPU, the dispatcher, the engines and the combiner, with each
 combiner operation taken as one atomic step, which the one-operation-at-a-time
-rule makes exact. It holds the identities of section 4.3 with their era and
-counts, and the deferral of OPEN. It checks slot ownership, the data added to
+rule makes exact. It holds each slot's identity, the counts of section 4.3 by
+slot and identity, and the deferral of OPEN. It checks slot ownership, the data added to
 each accumulator, the order of messages and answers, and deadlock, at two
 slots, two engines, up to three records (a slot opened up to three times) and
 one injected fault a run. Every record is opened with the same seq_lo, so only
 the identity tells two records of a slot apart, and the model has two
-identities instead of four, so that the era wraps within three records.
+identities instead of four, so that a slot opened three times comes back to
+its first identity.
 ``combiner.m`` follows the combiner cycle by cycle with its tables and the
 record control port it shares with the dispatcher, over one record that is
 opened and then reopened, optionally while a descriptor of the first record
@@ -1104,23 +1105,27 @@ The models leave out session commits and key updates, BIST, resets, the
 plaintext and ciphertext beats, the session mismatch, an ``rd`` for an open
 slot, and the segment checks on offset, eor and length other than the
 oversized last segment. Arbitration is free rather than round-robin, so
-starvation is not checked, and no size beyond the one above is checked. The
+starvation is not checked. No size beyond the one above is checked, except
+four records in one run made outside ``make model``. The
 combiner model takes a multiply chain as one cycle, since longer chains only
 add free cycles for the dispatcher. The timing bounds of section 4.3 (a
-segment counted within six cycles of its check, the next decide step at least
-twelve cycles after an OPEN's write) are taken as given, and ``messages.m``
-takes each count at the latest point they allow. The width of the counts, the
-identities of more than two records of one slot in ``combiner.m``, and an
+segment counted within six cycles of its check, the search of a later OPEN of
+its slot at least two OPEN operations after the next write) are taken as
+given, and ``messages.m`` takes each count at the latest point they allow. The
+size of the combiner's table, the identities of more than two records of one
+slot in ``combiner.m``, and an
 OPEN deferred while its slot holds a tag request (which needs a broken DPU
-rule 2) are not checked. The results on the project machine are listed below.
+rule 2) are not checked. The results on the project machine, four threads a
+model, are listed below.
 
-===========================  ===========  ===========  ========
-model                        states       rules fired  time
-===========================  ===========  ===========  ========
-``messages.m``               4,714,926    16,206,495   124 s
-``messages.m``, queue of 2   12,275,660   44,427,090   390 s
-``combiner.m``               1,726,975    4,692,674    17 s
-===========================  ===========  ===========  ========
+============================  ===========  ===========  ========
+model                         states       rules fired  time
+============================  ===========  ===========  ========
+``messages.m``                3,084,088    10,653,275   77 s
+``messages.m``, queue of 2    8,369,676    30,409,375   229 s
+``messages.m``, four records  7,225,892    25,115,251   196 s
+``combiner.m``                1,726,975    4,692,674    15 s
+============================  ===========  ===========  ========
 
 13.2 Counterexamples
 --------------------
@@ -1175,15 +1180,23 @@ case are listed below.
 |                            | the same seq_lo takes the queued | a slot never share, not by seq_lo.     |                    |
 |                            | J0 and HASH of the failed one.   |                                        |                    |
 +----------------------------+----------------------------------+----------------------------------------+--------------------+
-| IDENTITY_COUNT (messages)  | After two more openings of the   | The era steps only onto an identity    | none               |
-|                            | slot the era comes back to the   | whose count of segments owing HASH or  |                    |
-|                            | identity that a queued J0 of its | REJECT is zero, and an OPEN that needs |                    |
-|                            | failed record carries, and the   | a refused step is deferred.            |                    |
+| IDENTITY_COUNT (messages)  | After two more openings of the   | An OPEN is deferred while a segment of | none               |
+|                            | slot its identity comes back to  | its own slot that carries its new      |                    |
+|                            | the one that a queued J0 of its  | identity still owes a HASH or REJECT.  |                    |
+|                            | failed record carries, and the   |                                        |                    |
 |                            | J0 is added to the third record. |                                        |                    |
 +----------------------------+----------------------------------+----------------------------------------+--------------------+
 | COUNT_BEFORE_NEXT_OPEN     | A segment is counted only when   | The dispatcher reports the segment one | none               |
 | (messages)                 | its engine starts it, after the  | cycle after its verdict, well before   |                    |
-|                            | OPEN that reuses its identity.   | the next decide step (section 4.3).    |                    |
+|                            | OPEN that reuses its identity.   | the search of a later OPEN of its slot |                    |
+|                            |                                  | (section 4.3).                         |                    |
++----------------------------+----------------------------------+----------------------------------------+--------------------+
+| IDENTITY_PER_SLOT          | With one era for all slots, a    | Each slot steps its own identity, and  | ``test=held_``     |
+| (messages, four records)   | slot reopened twice must step    | only entries of its own slot defer an  | ``plaintext``,     |
+|                            | the era onto the identity of a   | OPEN.                                  | ``test=long_reuse``|
+|                            | waiting segment of another slot, |                                        |                    |
+|                            | and its OPEN waits for that      |                                        |                    |
+|                            | segment with ``rd_ready`` at 0.  |                                        |                    |
 +----------------------------+----------------------------------+----------------------------------------+--------------------+
 | COMPLETE_AT_OR_ABOVE       | Overlapping first sends push     | Completion at bytes_covered >= len,    | ``test=errors``    |
 | (messages)                 | bytes_covered past len, the      | and J0, HASH and REJECT of a done slot |                    |

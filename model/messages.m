@@ -25,6 +25,7 @@ const
   MESSAGE_SEQUENCE_CHECK     : true;
   IDENTITY_NOT_SEQ_LO        : true;
   IDENTITY_COUNT             : true;
+  IDENTITY_PER_SLOT          : true;
   COUNT_BEFORE_NEXT_OPEN     : true;
   COMPLETE_AT_OR_ABOVE       : true;
 
@@ -139,8 +140,8 @@ var
   slots          : array [slot_t] of slot_state_t;
   dpu            : array [slot_t] of dpu_slot_t;
   fault          : array [slot_t] of array [record_t] of fault_t;
-  era            : identity_t;
-  outstanding    : array [identity_t] of 0..COUNT_LIMIT;
+  outstanding    : array [slot_t] of array [identity_t] of 0..COUNT_LIMIT;
+  era            : identity_t;    -- IDENTITY_PER_SLOT off only
   opening        : boolean;
   open_slot      : slot_t;
   open_owner     : record_t;
@@ -202,11 +203,33 @@ begin
   return (value + 1) % IDENTITIES;
 end;
 
--- the OPEN would step the era onto an identity that segments still carry
+-- With IDENTITY_PER_SLOT off, one era serves every slot, and a step of it
+-- waits for the segments of every slot that carry the value stepped onto.
+function open_identity() : identity_t;
+begin
+  alias st : slots[open_slot] do
+    if !IDENTITY_PER_SLOT then
+      if st.open & st.identity = era then
+        return next_identity(era);
+      end;
+      return era;
+    end;
+    if st.open then
+      return next_identity(st.identity);
+    end;
+    return 0;
+  end;
+end;
+
+-- segments of the slot that owe HASH or REJECT still carry the identity
+-- the OPEN would take
 function identity_busy() : boolean;
 begin
-  return slots[open_slot].open & slots[open_slot].identity = era &
-         outstanding[next_identity(era)] > 0;
+  if !IDENTITY_PER_SLOT then
+    return open_identity() != era &
+           exists s : slot_t do outstanding[s][open_identity()] > 0 end;
+  end;
+  return outstanding[open_slot][open_identity()] > 0;
 end;
 
 function open_deferred() : boolean;
@@ -260,7 +283,8 @@ procedure count_segment(e : engine_t; i : 0..QUEUE_DEPTH-1);
 begin
   alias c : engines[e].queue[i] do
     c.uncounted := false;
-    outstanding[c.identity] := outstanding[c.identity] + 1;
+    outstanding[c.segment.slot][c.identity] :=
+      outstanding[c.segment.slot][c.identity] + 1;
   end;
 end;
 
@@ -716,7 +740,7 @@ ruleset e : engine_t do
   var c : context_t;
   begin
     -- The count is taken as late as the design allows, here or at the
-    -- next OPEN's write, so that the era steps whenever it can.
+    -- next OPEN's write, so that an OPEN is deferred as rarely as it can be.
     if engines[e].queue[0].uncounted then
       count_segment(e, 0);
     end;
@@ -762,9 +786,9 @@ end;
 -- Combiner
 -- ====================================================================
 
--- An OPEN that would step the era onto a busy identity, or that meets
--- open_hold, ends without a write and is sent again. Each attempt
--- answers a held tag request of the slot with the failure.
+-- An OPEN whose identity is still carried by segments of its slot, or
+-- that meets open_hold, ends without a write and is sent again. Each
+-- attempt answers a held tag request of the slot with the failure.
 rule "combiner defers OPEN"
   opening & open_deferred() & slots[open_slot].tag_pending
 ==>
@@ -782,14 +806,14 @@ begin
       st.tag_pending := false;
       broadcast(open_slot, true);
     end;
-    if st.open & st.identity = era then
-      era := next_identity(era);
+    st.identity := open_identity();
+    if !IDENTITY_PER_SLOT then
+      era := st.identity;
     end;
     st.open := true;
     st.failed := open_session = 1;
     st.done := false;
     st.seq_lo := 0;
-    st.identity := era;
     st.owner := open_owner;
     st.bytes := 0;
     st.acc_a := 0;
@@ -843,7 +867,7 @@ ruleset e : engine_t do
         reject_record(m);
     end;
     if m.kind = MSG_HASH | m.kind = MSG_REJECT then
-      outstanding[m.identity] := outstanding[m.identity] - 1;
+      outstanding[m.slot][m.identity] := outstanding[m.slot][m.identity] - 1;
     end;
   end;
 end;
@@ -887,11 +911,11 @@ begin
     for g : record_t do
       fault[s][g] := FAULT_NONE;
     end;
+    for v : identity_t do
+      outstanding[s][v] := 0;
+    end;
   end;
   era := 0;
-  for v : identity_t do
-    outstanding[v] := 0;
-  end;
   opening := false;
   undefine open_slot;
   undefine open_owner;
@@ -899,6 +923,31 @@ begin
   records_opened := 0;
   faults_used := 0;
 end;
+
+-- a checked segment of the slot that carries the identity and still owes
+-- a HASH or REJECT, read from the queues rather than the counts
+function carried(s : slot_t; v : identity_t) : boolean;
+begin
+  return exists e : engine_t do
+           exists i : 0..QUEUE_DEPTH-1 do
+             i < engines[e].queue_count &
+             engines[e].queue[i].segment.slot = s &
+             engines[e].queue[i].identity = v &
+             !engines[e].queue[i].uncounted &
+             (engines[e].queue[i].report | hashed(engines[e].queue[i]))
+           end |
+           exists j : 0..FIFO_DEPTH-1 do
+             j < engines[e].fifo_count &
+             (engines[e].fifo[j].kind = MSG_HASH |
+              engines[e].fifo[j].kind = MSG_REJECT) &
+             engines[e].fifo[j].slot = s & engines[e].fifo[j].identity = v
+           end
+         end;
+end;
+
+invariant "an OPEN is deferred only by segments of its own slot"
+  (opening & IDENTITY_COUNT & identity_busy()) ->
+    carried(open_slot, open_identity());
 
 invariant "tag pending only on an open record awaiting completion"
   forall s : slot_t do

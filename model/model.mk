@@ -49,6 +49,7 @@ MODEL_CASES := \
   messages.IDENTITY_NOT_SEQ_LO \
   messages.IDENTITY_COUNT \
   messages.COUNT_BEFORE_NEXT_OPEN \
+  messages.IDENTITY_PER_SLOT \
   messages.COMPLETE_AT_OR_ABOVE \
   combiner.ONE_OPERATION_AT_A_TIME \
   combiner.CAPTURE_IN_READ_CYCLE \
@@ -64,6 +65,7 @@ EXPECT_messages.MESSAGE_SEQUENCE_CHECK     := partial of a replaced record added
 EXPECT_messages.IDENTITY_NOT_SEQ_LO        := partial of a replaced record added to the new record
 EXPECT_messages.IDENTITY_COUNT             := partial of a replaced record added to the new record
 EXPECT_messages.COUNT_BEFORE_NEXT_OPEN     := partial of a replaced record added to the new record
+EXPECT_messages.IDENTITY_PER_SLOT          := an OPEN is deferred only by segments of its own slot
 EXPECT_messages.COMPLETE_AT_OR_ABOVE       := deadlock
 EXPECT_combiner.ONE_OPERATION_AT_A_TIME    := accumulator update lost
 EXPECT_combiner.CAPTURE_IN_READ_CYCLE      := TAGREQ of a replaced record
@@ -71,13 +73,17 @@ EXPECT_combiner.DISPATCH_WAITS_FOR_OPEN    := dispatcher read a stale record con
 EXPECT_combiner.OPEN_AFTER_WAITING_SEGMENT := dispatcher read the new record for a segment of the old one
 EXPECT_combiner.PENDING_BIT                := a waiting TAGREQ is held by the pending bit
 
+# A segment of another slot can hold the combiner-wide era only from the
+# fourth record on.
+SIZES_messages.IDENTITY_PER_SLOT           := RECORDS=4
+
 model-cases: $(MODEL_CASES:%=$(MODEL_BUILD)/cases/%.ok)
 
 $(MODEL_BUILD)/cases/%.ok: $(MODEL_DIR)/run_case.sh
 	@mkdir -p $(MODEL_BUILD)/cases
 	rm -f $@
 	sh $(MODEL_DIR)/run_case.sh $(MODEL_DIR)/$(basename $*).m $(patsubst .%,%,$(suffix $*)) \
-	  "$(EXPECT_$*)" $(MODEL_BUILD)/cases
+	  "$(EXPECT_$*)" $(MODEL_BUILD)/cases $(SIZES_$*)
 	touch $@
 
 $(MODEL_BUILD)/cases/messages.%.ok: $(MODEL_DIR)/messages.m

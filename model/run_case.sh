@@ -2,13 +2,14 @@
 # ====================================================================
 # run_case.sh    rerun a model with one rule switched off
 # ====================================================================
-# usage: run_case.sh MODEL.m SWITCH "expected error" OUTPUT_DIR
+# usage: run_case.sh MODEL.m SWITCH "expected error" OUTPUT_DIR [CONST=VALUE ...]
 set -eu
 
 model=$1
 switch=$2
 expect=$3
 out=$4
+shift 4
 name=$(basename "$model" .m)_$switch
 cflags=${MODEL_CFLAGS:--O2 -mcx16}
 threads=1
@@ -19,6 +20,16 @@ if cmp -s "$model" "$out/$name.m"; then
   echo "$name: switch not found in $model"
   exit 1
 fi
+
+# sizes the case needs beyond the checked ones
+for setting in "$@"; do
+  constant=${setting%%=*}
+  if ! grep -q "^ *$constant *: [0-9]*;" "$out/$name.m"; then
+    echo "$name: constant $constant not found in $model"
+    exit 1
+  fi
+  sed -i "s/^\( *$constant *\): [0-9]*;/\1: ${setting#*=};/" "$out/$name.m"
+done
 
 rumur --deadlock-detection stuck --threads "$threads" --output "$out/$name.c" "$out/$name.m"
 cc $cflags -o "$out/$name" "$out/$name.c" -lpthread
