@@ -441,7 +441,8 @@ the message queue and three whose messages are in the message register or the
 part stage), 44 for four engines. The dispatcher starts no segment check
 while more than 44 entries are taken, and at most two more segments are
 counted after that decision, so the table cannot overflow even if the bound
-did not hold.
+did not hold. Assertions in simulation check that the count never exceeds 44
+and that every HASH or REJECT taken finds its entry.
 
 4.4 Session commit and key powers
 ---------------------------------

@@ -435,6 +435,33 @@ module combiner (
     end
   end
 
+  // Table checks, armed by a reset so that a random power-up state stays
+  // quiet. The register feeds nothing but assertions and is removed in
+  // synthesis.
+  localparam logic [15:0] CHECK_ARMED = 16'hA53C;
+
+  logic [15:0] check_arm_q;
+  logic        check_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      check_arm_q <= CHECK_ARMED;
+    end
+  end
+
+  assign check_on = rst_q && (check_arm_q == CHECK_ARMED);
+
+  always_ff @(posedge clk) begin
+    if (check_on) begin
+      assert (!(message_issued && !(|message_fill)))
+        else $error("combiner: message table overflow");
+      assert (!(retire && !(|retire_match)))
+        else $error("combiner: HASH or REJECT without a table entry");
+      assert (message_count <= 6'(MESSAGES - 4))
+        else $error("combiner: %0d segments owe a message, above eleven an engine", message_count);
+    end
+  end
+
   // The table is searched in CAPTURE for the slot of the operation. A segment
   // counted after that carries the slot's present identity, never the target.
   always_ff @(posedge clk) begin
