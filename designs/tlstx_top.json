@@ -78,15 +78,13 @@
       "+test=long_records +seed=3",
       "+test=park +seed=4",
       "+test=bist +seed=5 +stuck_cell=g_power[8] +bist_result=10000000",
-      "+test=rekey +seed=6",
+      "+test=rekey +seed=6 +then=open_wait",
       "+test=errors +seed=7",
       "+test=backpressure +seed=8",
       "+test=reset_apb +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=reset_core +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=reset_both +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=bist_faults +seed=12 +stuck_cell=u_fifo,u_park,u_session_table,u_combiner,g_power[0],g_power[1],g_power[2],g_power[3],g_power[4],g_power[5],g_power[6],g_power[7],g_power[9] +bist_result=efffffff",
-      "+test=held_plaintext +seed=13",
-      "+test=long_reuse +seed=14"
+      "+test=bist_faults +seed=12 +stuck_cell=u_fifo,u_park,u_session_table,u_combiner,g_power[0],g_power[1],g_power[2],g_power[3],g_power[4],g_power[5],g_power[6],g_power[7],g_power[9] +bist_result=efffffff"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1192,9 +1192,9 @@ case are listed below.
 |                            | OPEN that reuses its identity.   | the search of a later OPEN of its slot |                    |
 |                            |                                  | (section 4.3).                         |                    |
 +----------------------------+----------------------------------+----------------------------------------+--------------------+
-| IDENTITY_PER_SLOT          | With one era for all slots, a    | Each slot steps its own identity, and  | ``test=held_``     |
-| (messages, four records)   | slot reopened twice must step    | only entries of its own slot defer an  | ``plaintext``,     |
-|                            | the era onto the identity of a   | OPEN.                                  | ``test=long_reuse``|
+| IDENTITY_PER_SLOT          | With one era for all slots, a    | Each slot steps its own identity, and  | ``test=rekey``     |
+| (messages, four records)   | slot reopened twice must step    | only entries of its own slot defer an  | (``then=``         |
+|                            | the era onto the identity of a   | OPEN.                                  | ``open_wait``)     |
 |                            | waiting segment of another slot, |                                        |                    |
 |                            | and its OPEN waits for that      |                                        |                    |
 |                            | segment with ``rd_ready`` at 0.  |                                        |                    |

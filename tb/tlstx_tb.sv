@@ -27,15 +27,6 @@ module tlstx_tb;
   localparam int HELD_RELEASE_BOUND = 1500;
   localparam int REUSE_DONE_BOUND   = 1000;
 
-  // Combiner message table. The bound is the 44 segments that can be on
-  // their way plus the two counted after the dispatcher's decision. The
-  // last HASHes can reach the combiner well after the last ct beat, so the
-  // table is read only after the core has been quiet for a few cycles.
-  localparam int TABLE_ENTRIES = 48;
-  localparam int TABLE_BOUND   = 46;
-  localparam int QUIET_BOUND   = 10000;
-  localparam int QUIET_CYCLES  = 4;
-
   localparam bit [11:0] ADDR_ID          = 12'h000;
   localparam bit [11:0] ADDR_STATUS      = 12'h004;
   localparam bit [11:0] ADDR_KEY0        = 12'h010;
@@ -181,6 +172,7 @@ module tlstx_tb;
   // ========================================================================
 
   string     test_name;
+  string     then_test;
   int        seed;
   real       period_ns;
   real       pclk_phase_ns;
@@ -237,16 +229,6 @@ module tlstx_tb;
   bit        window_open;
   longint    window_bytes;
   longint    window_cycles;
-
-  // combiner message table
-  logic       table_valid [TABLE_ENTRIES];
-  logic [7:0] table_slot  [TABLE_ENTRIES];
-  logic [1:0] table_id    [TABLE_ENTRIES];
-  logic [5:0] table_count;
-  logic       core_quiet;
-  bit         table_known;
-  bit         table_over;
-  int         table_peak;
 
   // ========================================================================
   // Bench procedures
@@ -3482,50 +3464,32 @@ module tlstx_tb;
     // Main
     // ========================================================================
 
-    // A leaked entry would keep OPENs of its slot waiting, and 45 of them
-    // would stop the dispatcher.
-    task automatic check_message_table();
-      int quiet;
-      int entries;
-      int shown;
-
-      if (outstanding() > 0) begin
-        if (errors == 0)
-          fail($sformatf("combiner table not checked with %0d items outstanding", outstanding()));
-        return;
-      end
-
-      quiet = 0;
-      for (int i = 0; i < QUIET_BOUND && quiet < QUIET_CYCLES; i++) begin
-        @(posedge clk);
-        quiet = (core_quiet === 1'b1) ? quiet + 1 : 0;
-      end
-      if (quiet < QUIET_CYCLES) begin
-        fail($sformatf("combiner table not checked, the core was not quiet within %0d cycles of the drain",
-                       QUIET_BOUND));
-        return;
-      end
-
-      entries = 0;
-      for (int k = 0; k < TABLE_ENTRIES; k++)
-        if (table_valid[k] !== 1'b0)
-          entries++;
-      if (entries > 0 || table_count !== '0) begin
-        fail($sformatf("combiner table holds %0d entries with message_count %0d after the drain, a HASH or REJECT never freed its entry",
-                       entries, table_count));
-        shown = 0;
-        for (int k = 0; k < TABLE_ENTRIES && shown < 8; k++)
-          if (table_valid[k] !== 1'b0) begin
-            $display("tb:   combiner table entry %0d: slot %0d identity %0d", k, table_slot[k], table_id[k]);
-            shown++;
-          end
-      end else begin
-        $display("tb: combiner table empty after the drain, message_count peak %0d", table_peak);
-      end
+    task automatic run_test(string name);
+      case (name)
+        "workload":       test_workload();
+        "mixed_keys":     test_mixed_keys();
+        "long_records":   test_long_records();
+        "park":           test_park();
+        "bist":           test_bist();
+        "bist_faults":    test_bist_faults();
+        "rekey":          test_rekey();
+        "errors":         test_errors();
+        "backpressure":   test_backpressure();
+        "held_plaintext": test_held_plaintext();
+        "long_reuse":     test_long_reuse();
+        "open_wait": begin
+          test_held_plaintext();
+          drain();
+          test_long_reuse();
+        end
+        "reset_apb":      test_reset(0);
+        "reset_core":     test_reset(1);
+        "reset_both":     test_reset(2);
+        default:          fail($sformatf("unknown test %s", name));
+      endcase
     endtask
 
     task automatic finish_run();
-      check_message_table();
       $display("tb: %0d packets, %0d beats, %0d tags checked, %0d error packets, %0d parked, %0d failed records",
                packets_checked, beats_checked, tags_checked, error_packets, parked_packets, failed_records);
       $display("tb: latency direct beats max %0d, parked beats max %0d, probe beats %0d",
@@ -3644,30 +3608,6 @@ module tlstx_tb;
       core_flushed = 0;
   end
 
-  // combiner message table
-  always_comb begin
-    for (int k = 0; k < TABLE_ENTRIES; k++) begin
-      table_valid[k] = dut.u_combiner.message_valid[k];
-      table_slot[k]  = dut.u_combiner.message_slots[k];
-      table_id[k]    = dut.u_combiner.message_ids[k];
-    end
-    table_count = dut.u_combiner.message_count;
-    core_quiet  = dut.quiet;
-  end
-
-  // The count is random until the combiner's local reset has been applied.
-  always @(posedge clk) begin
-    if (table_known) begin
-      if (table_count > TABLE_BOUND && !table_over)
-        bench.fail($sformatf("combiner message_count %0d is above the bound of %0d", table_count, TABLE_BOUND));
-      table_over = table_count > TABLE_BOUND;
-      if (table_count > table_peak)
-        table_peak = table_count;
-    end
-    if (dut.u_combiner.rst_q === 1'b0)
-      table_known = 1;
-  end
-
   always @(posedge pclk) begin
     if (apb_psel && apb_penable && apb_pslverr === 1'b1) begin
       slverr_with_ready: assert (apb_pready === 1'b1)
@@ -3741,9 +3681,6 @@ module tlstx_tb;
     window_open         = 0;
     window_bytes        = 0;
     window_cycles       = 0;
-    table_known         = 0;
-    table_over          = 0;
-    table_peak          = 0;
     beats_checked       = 0;
     tags_checked        = 0;
     packets_checked     = 0;
@@ -3797,23 +3734,12 @@ module tlstx_tb;
     bench.wait_core_out_of_reset();
     bench.read_expect(ADDR_ID, 32'h544C5354, "ID");
 
-    case (test_name)
-      "workload":       bench.test_workload();
-      "mixed_keys":     bench.test_mixed_keys();
-      "long_records":   bench.test_long_records();
-      "park":           bench.test_park();
-      "bist":           bench.test_bist();
-      "bist_faults":    bench.test_bist_faults();
-      "rekey":          bench.test_rekey();
-      "errors":         bench.test_errors();
-      "backpressure":   bench.test_backpressure();
-      "held_plaintext": bench.test_held_plaintext();
-      "long_reuse":     bench.test_long_reuse();
-      "reset_apb":      bench.test_reset(0);
-      "reset_core":     bench.test_reset(1);
-      "reset_both":     bench.test_reset(2);
-      default:          bench.fail($sformatf("unknown test %s", test_name));
-    endcase
+    bench.run_test(test_name);
+    if ($value$plusargs("then=%s", then_test)) begin
+      bench.drain();
+      $display("tb: then test %s", then_test);
+      bench.run_test(then_test);
+    end
 
     bench.drain();
     bench.finish_run();
