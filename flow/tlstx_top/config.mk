@@ -88,6 +88,9 @@ export RAM_accumulator   = fakeram_256x128 *accumulator*
 export RAM_control       = fakeram_256x64 *control*
 export MACRO_ROW_HALO    = 1.0
 
+# Share of a RAM pin mouth that cells may take (macros.tcl), in percent
+export PIN_MOUTH_DENSITY = 40
+
 # Each engine's interface stages, found by these instance names and the
 # engine's index, are held in the strip beside the engine pins that they
 # serve, and the record descriptor stage in the corridor's north end.

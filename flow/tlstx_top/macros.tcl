@@ -162,7 +162,34 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
       check_keepout $name $x $y $ram_w $height $channel
       place_macro -macro_name $name -location [list $x $y] -orientation $orient
       utl::info FLW 948 [format "RAM %s in lane %d at %.3f %.3f %s." $name $lane $x $y $orient]
+      lappend lane_rams($lane) [list $y [expr {$y + $height}]]
     }
+  }
+  set lane_gap($lane) [list [expr {$bottom - $channel}] [expr {$top + $channel}]]
+}
+
+# Where a lane's column is empty beside the pin edge of the next lane's RAM,
+# that RAM's pins escape through the gap, so the gap takes cells only up to
+# PIN_MOUTH_DENSITY percent. Packed to 49%, with hold buffers, it left the
+# router with 68 shorts on M6 at the pins of u_key_power.g_power[6] (top run
+# 38a); a hard blockage there pushed the logic into the RAM gaps of the next
+# lanes and tripled global-route overflow (run 38b).
+for {set lane 0} {$lane < $lanes - 1} {incr lane} {
+  lassign $lane_gap($lane) gap_low gap_high
+  set next [expr {$lane + 1}]
+  foreach span [expr {[info exists lane_rams($next)] ? $lane_rams($next) : ""}] {
+    lassign $span ram_low ram_high
+    set low [expr {max($gap_low, $ram_low)}]
+    set high [expr {min($gap_high, $ram_high)}]
+    if {$high - $low < 1.0} {
+      continue
+    }
+    set x [lindex $lane_x $lane]
+    set mouth [odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($low * $dbu)}] \
+      [expr {round(($x + $ram_w) * $dbu)}] [expr {round($high * $dbu)}]]
+    $mouth setMaxDensity $::env(PIN_MOUTH_DENSITY)
+    utl::info FLW 964 [format "Pin mouth of lane %d, %.3f %.3f %.3f %.3f um, cells up to %s%%." \
+      $next $x $low [expr {$x + $ram_w}] $high $::env(PIN_MOUTH_DENSITY)]
   }
 }
 foreach inst [$block getInsts] {
