@@ -80,3 +80,9 @@ top_route_37c,tlstx_top,final,-139.3,-85769.3,-0.3,19442 tracks over,18,12952.8,
 top_route_37d,tlstx_top,final,-100.0,-83473.3,-0.1,19442 tracks over,18,12950.5,6afacae,37c's routed repair with the FF pass on missed ends only (aimed 1.5 ps past hold); no slew miss; placement -96.6 ps in the clk group
 top_signoff_37,tlstx_top,final,-116.0,,6.2,,0,12951,6afacae,whole sign-off with record on run 37d: SIGNOFF FAIL on four stale pending rows (electrical slew, port skew, drop on VSS now pass), the crossings of the resets' test bypass (listed after) and levels (the engine run had not ended); only setup at SS open (-116.0 ps); TT +22.3 ps; hold +10.0 SS +6.2 FF; port skew 23.2 ps SS
 top_recheck_37,tlstx_top,final,,,,,,,6afacae,levels crossings power ir clocks electrical alone on run 37d after engine_signoff_09 and without the stale pending rows: all pass; power 564.1 mW over the full-rate window; IR 1.82% VDD 1.77% VSS
+top_route_38a,tlstx_top,route,-177.1,,-19.5,22497 tracks over,68,,cdf2185,per-slot identity table (57617 synthesized cells) with 37d's flow; placed clk group -0.8 ps; 68 router violations (40 shorts on M6 over the pin edge of u_key_power.g_power[6] beside a lane-0 gap packed to 49% with 494 hold buffers); extraction refused the layout so no repair
+top_route_38b,tlstx_top,grt,-294.2,,-84.3,59386 tracks over,,,cdf2185,hard placement blockage over that lane-0 gap; the logic moved into the RAM gaps of lanes 1 and 2; stopped before detailed routing
+top_route_38d,tlstx_top,route,,,,,61,,cdf2185,38a's placement with global-route capacity on M5 and M6 halved over the gap; hot spot moved 1 um; not kept
+top_route_38e,tlstx_top,final,-82.6,-98109.1,3.1,17456 tracks over,18,13153.9,fd48c03,partial blockage (cells up to 40%) over the gap (15.6% used); routed -177.1 ps; repair -82.5 ps; hold +13.7 SS +3.1 FF; placed clk group +1.3 ps
+engine_signoff_10,tlstx_engine,final,18.9,0,11.5,,0,14525,761a1a8,whole sign-off of engine run 09 with the bench of 761a1a8 (open_wait after rekey): SIGNOFF PASS; 104 mW; IR 0.476% VDD 0.451% VSS
+top_signoff_38,tlstx_top,final,-97.6,,2.9,,0,13154,fd48c03,whole sign-off on run 38e: SIGNOFF OPEN 28 passed; open slack (setup -97.6 ps at SS; TT +25.3 ps; FF +76.7 ps); hold +13.7 SS +2.9 FF; power 564.4 mW; IR 1.89% VDD 1.57% VSS; DRC 343 windows pass

@@ -15,16 +15,16 @@ tlstx_engine,timed_endpoints,70690
 tlstx_engine,wire_length_um,643779
 tlstx_top,bench_latency_cycles,4
 tlstx_top,bench_throughput_gbps,214.2
-tlstx_top,cell_area_um2,12950.5
+tlstx_top,cell_area_um2,13153.9
 tlstx_top,core_area_um2,168145
 tlstx_top,die_area_um2,168145
 tlstx_top,excepted_endpoints,2562
 tlstx_top,exceptions,18
-tlstx_top,hold_slack_ns,0.006203
+tlstx_top,hold_slack_ns,0.002879
 tlstx_top,max_delays_ns,10.678
 tlstx_top,period_ns,0.678
-tlstx_top,power_mw,148.086
-tlstx_top,setup_slack_ns,-0.116007
-tlstx_top,synth_cells,55111
-tlstx_top,timed_endpoints,62019
-tlstx_top,wire_length_um,1.60917e+06
+tlstx_top,power_mw,564.368
+tlstx_top,setup_slack_ns,-0.097617
+tlstx_top,synth_cells,57615
+tlstx_top,timed_endpoints,64283
+tlstx_top,wire_length_um,1.58343e+06
