@@ -86,3 +86,4 @@ top_route_38d,tlstx_top,route,,,,,61,,cdf2185,38a's placement with global-route 
 top_route_38e,tlstx_top,final,-82.6,-98109.1,3.1,17456 tracks over,18,13153.9,fd48c03,partial blockage (cells up to 40%) over the gap (15.6% used); routed -177.1 ps; repair -82.5 ps; hold +13.7 SS +3.1 FF; placed clk group +1.3 ps
 engine_signoff_10,tlstx_engine,final,18.9,0,11.5,,0,14525,761a1a8,whole sign-off of engine run 09 with the bench of 761a1a8 (open_wait after rekey): SIGNOFF PASS; 104 mW; IR 0.476% VDD 0.451% VSS
 top_signoff_38,tlstx_top,final,-97.6,,2.9,,0,13154,fd48c03,whole sign-off on run 38e: SIGNOFF OPEN 28 passed; open slack (setup -97.6 ps at SS; TT +25.3 ps; FF +76.7 ps); hold +13.7 SS +2.9 FF; power 564.4 mW; IR 1.89% VDD 1.57% VSS; DRC 343 windows pass
+top_clocks_38,tlstx_top,final,,,,,,,fd48c03,clocks and electrical alone with -v on run 38e to read the passed figures: port-register skew 33.0 ps SS 28.5 ps TT 25.0 ps FF (at most 33.9); worst slew 264.9 ps SS (at most 320)

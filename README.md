@@ -14,7 +14,9 @@ tables, dispatch, APB and MBIST.
 The four engines stand stacked on the east; the west column holds the
 sixteen SRAMs in three lanes stacked from both edges, the keep-out, the top
 logic between the RAM stacks and a corridor beside the engines, with each
-engine's interface stages beside its pins (top run 37d). The routed engine
+engine's interface stages beside its pins (top run 38e). The dark pocket in
+the west lane, between two RAMs and beside the pins of a third, takes cells
+only up to 40%. The routed engine
 is shown in [runs/engine_routed.png](runs/engine_routed.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
@@ -23,56 +25,47 @@ tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The RTL of commit 6ad99ec mends six faults against the interface
-specification (park buffer release order and entries, segments accepted
-before a slot's next record, the record identity in the combiner, the BIST
-start check and core_in_reset after presetn), each with a bench case that
-fails on the RTL before it. Both levels were laid out again from it, with
-no ECO script or patch, and the figures below come from those layouts.
+Each opening of a record slot takes the slot's own next identity, and the
+combiner keeps the slot and identity of every segment that still owes a
+HASH or REJECT, so an OPEN waits only for old messages of its own slot
+(specification section 4.3, interface section 7 rule 8). The bench's
+`open_wait` test, run after `test=rekey`, holds one engine's plaintext while
+other slots are reopened and reuses a slot during a long segment. The RTL
+is that of commit 4b856e5, and the figures below come from its layouts:
+engine run 09 and top run 38e.
 
-The engine is signed off (`SIGNOFF PASS tlstx_engine`, `engine_signoff_09`).
-The top level's whole sign-off run `top_signoff_37` on top run 37d ended
-`SIGNOFF FAIL tlstx_top: 23 passed; failed: crossings, ir, clocks,
-electrical, levels; open: slack`. Of those, port skew, slew and the drop on
-VSS now pass and failed only on their stale pending rows, which are gone;
-the crossings of the pclk reset synchronizers' test bypass are now listed
-in `signoff/tlstx_top.toml`; and levels ran before the engine's run had
-ended. A run of levels, crossings, power, ir, clocks and electrical alone
-on the same layout afterwards (`top37_recheck`), with the engine's run in
-place and the pending rows removed, passed all six, the drop now with the
-engines' own power counted (564.1 mW in all). Setup at SS
-(-116.0 ps) is the one sign-off item open, and it stands in
+The engine is signed off (`SIGNOFF PASS tlstx_engine`, `engine_signoff_10`).
+The top level's whole sign-off run `top_signoff_38` ended `SIGNOFF OPEN
+tlstx_top (not signed off): 28 passed; open: slack`. Setup at SS (-97.6 ps)
+is the one sign-off item open, and it stands in
 [signoff/pending](signoff/pending) with the project's own misses, so the
-design as a whole is not signed off. The causes and runs are in
-[runs/top_route_37.rst](runs/top_route_37.rst), and earlier top runs in
-[runs/top_route_36.rst](runs/top_route_36.rst) and the records before it.
-Each figure names its run, recorded in [runs/](runs/) with the commit it
-started from (runs made on a working tree name the commit that then took in
-that tree).
+design as a whole is not signed off. The top's runs are recorded in
+[runs/top_route_38.rst](runs/top_route_38.rst), and earlier ones in the
+records before it. Each figure names its run, recorded in [runs/](runs/)
+with the commit it started from.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, four engines, AES-256, random payload, 1 KB segments | at least 188.5 Gb/s | 214.2 Gb/s | bench `test=workload` in `top_signoff_37` | 6afacae |
-| Latency, pt beat to ct beat, keystream ready | at most 8 cycles | 4 cycles | bench, every run | 6afacae |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS | `engine_signoff_09` | 6ad99ec |
-| Engine synthesized cells | at most 144,000 (plan 72,000) | 80,923 | `engine_signoff_09` | 6ad99ec |
-| Engine setup / hold slack, extracted | at least 0 | +18.9 ps / +11.5 ps | `engine_signoff_09` | 6ad99ec |
-| Engine static IR drop, full-rate window (2424 to 6491 ns) | at most 0.5% | 0.476% VDD, 0.451% VSS ([map](runs/engine_ir_vdd.png)) | `engine_signoff_09` | 6ad99ec |
-| Engine clock-pin slew at TT | at most 60 ps | passes (clocks check) | `engine_signoff_09` | 6ad99ec |
-| Top synthesized cells | at most 58,000 (plan 29,000) | 55,111 | `top_signoff_37` | 6afacae |
-| Top placed WNS at SS, clk group | at least -34 ps | -96.6 ps (open) | `top_route_37d` | 6afacae |
-| Top setup / hold slack, extracted | at least 0 | -116.0 ps (SS), +22.3 ps (TT), +77.4 ps (FF) / +6.2 ps (setup open) | `top_signoff_37` | 6afacae |
-| Top and engines flat, setup / hold | at least 0 | -109.1 ps (SS) / +6.2 ps (FF) (setup open) | `make flat-timing` on `top_signoff_37` | 6afacae |
-| Top routing | no router violations | passes sign-off; the router reports 18 between the engines' abstracts | `top_signoff_37` | 6afacae |
-| Top LVS | no fault | passes | `top_signoff_37` | 6afacae |
-| Top DRC, 343 of 1,711 windows | no marker beyond a stock block's | passes | `top_signoff_37` | 6afacae |
-| Top static IR drop, full-rate window | at most 1.9% | 1.82% VDD, 1.77% VSS ([map](runs/top_ir_vdd.png)) | `top37_recheck` | 6afacae |
-| Top port-register skew | at most 33.9 ps | 23.2 ps at SS, 17.2 ps at TT, 22.2 ps at FF | `top_signoff_37` | 6afacae |
-| SLVT share of cells, placed / final | at most 32% | engine 3.4% / 4.9%, top 11.3% / 15.7% | `make floorplan-check` on runs 09 and 37d | 6afacae |
-| Channels between hard objects | at most 12 um | engine 30.00 um, top 27.86 um (open) | `make floorplan-check` on runs 09 and 37d | 6afacae |
-| Line / branch coverage | at least 90% | passes at both levels | `engine_signoff_09`, `top_signoff_37` | 6afacae |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | pass at both levels | `engine_signoff_09`, `top_signoff_37` | 6afacae |
-
+| Throughput, four engines, AES-256, random payload, 1 KB segments | at least 188.5 Gb/s | 214.2 Gb/s | bench `test=workload` in `top_signoff_38` | fd48c03 |
+| Latency, pt beat to ct beat, keystream ready | at most 8 cycles | 4 cycles | bench, every run | fd48c03 |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS | `engine_signoff_10` | 761a1a8 |
+| Engine synthesized cells | at most 144,000 (plan 72,000) | 80,923 | `engine_signoff_10` | 761a1a8 |
+| Engine setup / hold slack, extracted | at least 0 | +18.9 ps / +11.5 ps | `engine_signoff_10` | 761a1a8 |
+| Engine static IR drop, full-rate window (2424 to 6491 ns) | at most 0.5% | 0.476% VDD, 0.451% VSS ([map](runs/engine_ir_vdd.png)) | `engine_signoff_10` | 761a1a8 |
+| Engine clock-pin slew at TT | at most 60 ps | passes (clocks check) | `engine_signoff_10` | 761a1a8 |
+| Top synthesized cells | at most 58,000 (plan 29,000) | 57,615 | `top_signoff_38` | fd48c03 |
+| Top placed WNS at SS, clk group | at least -34 ps | +1.3 ps | `top_route_38e` | fd48c03 |
+| Top setup / hold slack, extracted | at least 0 | -97.6 ps (SS), +25.3 ps (TT), +76.7 ps (FF) / +2.9 ps (setup open) | `top_signoff_38` | fd48c03 |
+| Top and engines flat, setup / hold | at least 0 | -106.4 ps (SS) / -15.2 ps (FF, rd_ready output against an engine register as reference) (open) | `make flat-timing` on `top_signoff_38` | fd48c03 |
+| Top routing | no router violations | passes sign-off; the router reports 18 between the engines' abstracts | `top_signoff_38` | fd48c03 |
+| Top LVS | no fault | passes | `top_signoff_38` | fd48c03 |
+| Top DRC, 343 of 1,711 windows | no marker beyond a stock block's | passes | `top_signoff_38` | fd48c03 |
+| Top static IR drop, full-rate window | at most 1.9% | 1.89% VDD, 1.57% VSS ([map](runs/top_ir_vdd.png)) | `top_signoff_38` | fd48c03 |
+| Top port-register skew | at most 33.9 ps | 33.0 ps at SS, 28.5 ps at TT, 25.0 ps at FF | `top_clocks_38` (clocks and electrical alone, -v, on run 38e) | fd48c03 |
+| SLVT share of cells, placed / final | at most 32% | engine 3.4% / 4.9%, top 11.7% / 14.9% | `make floorplan-check` on runs 09 and 38e | fd48c03 |
+| Channels between hard objects | at most 12 um | engine 30.00 um, top 27.86 um (open) | `make floorplan-check` on runs 09 and 38e | fd48c03 |
+| Line / branch coverage | at least 90% | passes at both levels | `engine_signoff_10`, `top_signoff_38` | fd48c03 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | pass at both levels | `engine_signoff_10`, `top_signoff_38` | fd48c03 |
 Power and drop are taken over the workload run's full-rate span, 2424 to
 6491 ns, which the run prints and `make workload-window` holds each
 level's window to.
@@ -80,24 +73,32 @@ level's window to.
 Closed: the engine's whole sign-off, and at the top every check but setup
 at SS: lock, size, placement, structure, grid, design, equivalence, bench,
 coverage, mutants, RTL, gate-level simulation, corners, parasitics, macros,
-power, drop, clocks, electrical, exceptions, constraints, SDC, routing,
-LVS and DRC. The project's own checks pass on both routed levels: both
-netlists are proven equal to the RTL, a shift through every chain passes
-(16 engine chains, 72 at the top), every scan input of the routed top
-reaches only scan-select pins, the four-state reset check passes, and the
-Murphi models pass (`make model`, 14 cases). Open: setup at SS at the top,
-spread over the descriptor ports, whose registers carry up to six hold
-buffers for the fast corner, and the path from `rst_n` through the test
-bypass of the pclk reset synchronizer (-75.0 ps; functional mode holds
-`test_mode` at 0, so the path carries no transfer there); the flat timing
-at SS (-109.1 ps); the channels of both floorplans (the engine's 30 um
-band between its park RAMs, the top's 27.86 um corridor beside the engines
-and 24.09 um from the keep-out's halo to engine 1), listed as misses of
-the floorplan check; and the router's 18 spacing markers between the
-abutting engines' abstracts. A clean clone of commit 4f6877d (the same
-files as this commit but for the README and run records) ran `.ci/run` in
-58 minutes: 23 passed, 0 failed, its top flow reproducing run 37d's final
-report.
+power, drop, clocks, electrical, exceptions, constraints, SDC, crossings,
+routing, LVS, DRC and levels. The project's own checks pass on both routed
+levels: both netlists are proven equal to the RTL, a shift through every
+chain passes (16 engine chains, 72 at the top), every scan input of the
+routed top reaches only scan-select pins, the four-state reset check
+passes, the power windows lie inside the workload's full-rate span, and the
+Murphi models pass (`make model`, 15 cases). Open: setup at SS at the top
+(-97.6 ps), worst on the descriptor ports, whose registers carry hold
+buffers for the fast corner, then in the combiner's accumulate step and on
+the path from `rst_n` through the test bypass of the pclk reset
+synchronizer (-73.1 ps; functional mode holds `test_mode` at 0, so the path
+carries no transfer there); the flat timing (-106.4 ps setup at SS, and
+-15.2 ps hold at FF on the `rd_ready` output, whose port budget counts from
+the register at the mean clock arrival, an engine register once the netlist
+is flat); the channels of both floorplans (the engine's 30 um band between
+its park RAMs, the top's 27.86 um corridor beside the engines and 24.09 um
+from the keep-out's halo to engine 1), listed as misses of the floorplan
+check; and the router's 18 spacing markers between the abutting engines'
+abstracts. Weaknesses that no check covers: a leaked entry of the
+combiner's table would only show as an OPEN of that slot waiting (the
+assertions catch an entry missing at a HASH or REJECT and a count above
+44); the bench's open-wait phases run at fixed timing, and their random
+phase favours one slot so that it catches the shared-era fault.
+A clean clone of commit 9c74418 (the same files as this commit but for the
+README and run records) ran `.ci/run` with an empty HOME in 41 minutes: 23
+passed, 0 failed, its top flow reproducing run 38e's final report exactly.
 
 ## Building and testing
 
