@@ -409,11 +409,10 @@ no.  rule                                          outcome when broken
      consistent, and a segment that ends a record  descriptor with len outside 1 to 16,385 is not
      is at most 8,192 bytes.                       checked, and that record's tag is not defined.
 7    A segment names its record's session.         Its ciphertext and the record's tag are wrong.
-8    A slot is opened the fourth time after a      The fourth opening waits until the engines have
-     record only once every first-send segment of  sent the HASH or REJECT of those segments.
-     that record that was accepted has had all     ``rd_ready`` stays 0 meanwhile, so no record of
-     its plaintext taken.                          any slot is accepted until that plaintext is
-                                                   taken.
+8    A slot is opened the fourth time after a      The fourth opening can wait until that plaintext
+     record only once every first-send segment of  is taken, with ``rd_ready`` at 0 for every slot
+     that record that was accepted has had all     meanwhile.
+     its plaintext taken.
 ===  ============================================  ==================================================
 
 8 Resets
@@ -522,8 +521,8 @@ record open and partials     A segment of the slot accepted after the ``rd`` tra
                              partial is added after them. One accepted in the cycle of the transfer
                              or earlier is checked against the previous record, and OPEN waits for
                              that check. Partials of the previous record that are still queued carry
-                             the identity of its opening and are dropped. OPEN also waits for a
-                             HASH or REJECT of the record opened in the same slot four openings
+                             the identity of its opening and are dropped. OPEN can also wait for
+                             a HASH or REJECT of the record opened in the same slot four openings
                              before, when rule 8 of section 7 is broken. ``rd_ready`` stays 0 while
                              OPEN waits.
 record open and tag request  An OPEN of a slot whose tag request is held answers it with the failure,

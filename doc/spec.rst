@@ -433,7 +433,8 @@ the slot's present identity, never the new one. J0 needs no entry, because
 the engine sends it before its segment's HASH, and TAGREQ carries no identity
 check. An OPEN thus waits for a message only in this case, which rule 8 of
 interface section 7 lets the DPU avoid. Under rule 2 it arises only for a
-failed record whose other segments have not had their plaintext taken.
+record that failed, or whose record-ending segment was never presented,
+while a segment of it that owes a HASH or REJECT still waits for plaintext.
 
 At most eleven counted segments can be on their way per engine (the
 dispatcher's bank, the context stages, two engine context registers, four in
