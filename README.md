@@ -96,9 +96,10 @@ combiner's table would only show as an OPEN of that slot waiting (the
 assertions catch an entry missing at a HASH or REJECT and a count above
 44); the bench's open-wait phases run at fixed timing, and their random
 phase favours one slot so that it catches the shared-era fault.
-A clean clone of commit 9c74418 (the same files as this commit but for the
-README and run records) ran `.ci/run` with an empty HOME in 41 minutes: 23
-passed, 0 failed, its top flow reproducing run 38e's final report exactly.
+A clean clone of commit 397973b (the same files as this commit but for the
+README) ran `.ci/run` with an empty HOME in 41 minutes: 23 passed, 0 failed,
+its top route check giving top_signoff_38's setup figure at SS again (-97.6
+ps, 2,613 of 31,362 endpoints).
 
 ## Building and testing
 
